@@ -1,0 +1,189 @@
+.. ============================================================================
+.. design_review.rst  Plan review findings and their coverage
+.. ============================================================================
+
+=============================
+Yaqui-BPE Plan Review Results
+=============================
+
+1. Scope
+========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading later added cases R1 to R5. Every finding below was fixed in
+the plan or the specification before the affected RTL was written. The
+last column names the testbench run (``+test=NAME``), check or flow run
+that covers the case. The runs are described in the verification plan.
+
+2. Findings
+===========
+
+The table below lists each finding with its failing case, severity, fix
+and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - An instruction that pops an empty input FIFO stalls in X after P has
+       already driven the next instruction's indices, so holding the PC
+       drops the stalled instruction and runs the next one twice.
+     - serious
+     - Resource flags in the sequencing field are checked in P. While
+       stalled, the firmware memory re-reads the P stage's PC, X takes an
+       empty slot, and loop, pointer and mode state hold.
+     - ``stream`` with input gaps and output stalls
+   * - O2
+     - A two-instruction loop reads and writes one bank on alternate
+       cycles. A stall moves a read onto the write's macro and the read
+       returns a wrong word.
+     - serious
+     - The read takes the macro, the write waits in a two-entry write
+       buffer with forwarding, and only an overflow drops a write and sets
+       a sticky flag.
+     - ``bankconflict``, ``stream``
+   * - O3
+     - A control register added late between a profile macro and a distant
+       unit shifts that unit by a cycle, and operands pair with the wrong
+       instruction.
+     - moderate
+     - Control latency is fixed at two cycles with no spare register, and
+       each profile macro stands beside its units.
+     - placed timing of stage X at SS
+   * - O4
+     - With three lanes, 128-bit buses cannot feed six operands, and with
+       one or three lanes a lone 32-bit result overwrites its neighbour in
+       a 64-bit bank word.
+     - moderate
+     - Bus Y gives each lane its own slot, bus X broadcasts or feeds own
+       slots. Banks are written in whole words packed by the write-back
+       unit, and AHB halves are joined by the load port.
+     - ``matmul`` and ``workload`` at ``MAC_LANES`` 1 and 3, once
+   * - E1
+     - ``rst_n`` pulses for one core cycle during a pending AHB request. The
+       engine forgets the request and the bus hangs.
+     - serious
+     - After its reset the engine answers a request that it finds pending
+       with an error acknowledge, and the strip errors at once while its
+       synchronized ``rst_n`` view is low.
+     - ``reset_core``
+   * - E2
+     - ``hresetn`` drops the strip's request while the engine's
+       acknowledge is high, and the first read after the reset takes the
+       previous transfer's data.
+     - serious
+     - The strip raises a request only while its synchronized acknowledge
+       reads 0, and that synchronizer resets to 1. Held address and data
+       are not reset.
+     - ``reset_fabric``
+   * - E3
+     - Cells that the flow inserts on always-on nets land in VDD_SW rows,
+       and the strip loses ``hclk`` when the engine is off.
+     - serious
+     - Every cell on an always-on net is put in the strip's region after
+       each step that inserts cells, and a check fails on a VDD_SW cell
+       that drives always-on logic or a port.
+     - floorplan check in CI, gate-level power-down simulation
+   * - E4
+     - The clamps assert on an ``hclk`` edge while the output stream moves
+       every cycle, and the neighbour takes a corrupt beat.
+     - serious
+     - Power-down waits for the engine halted and its output empty, has
+       the engine drop ``s_axis_tready`` and confirm, and only then
+       clamps. Clamped values equal reset values.
+     - ``power``
+   * - E5
+     - The isolation flip-flop in the strip's scan chain takes a 1 while
+       shifting, clamps the engine's scan outputs and toggles ``pwr_ack``.
+     - serious
+     - The isolation enable, the engine reset request and ``pwr_ack`` stay
+       out of the chains (extended by R5).
+     - scan shift simulation
+   * - E6
+     - Two reciprocal instructions one cycle apart both pass the issue
+       check.
+     - moderate
+     - The busy flag is set at issue, so starts in flight are counted.
+     - ``units``
+   * - B1
+     - With no VDD_SW bump below y = 60 um, the south corners drop 2.8% to
+       4.5% against 3%.
+     - serious
+     - VDD_SW and VSS straps cover at least 40% of M8 and M9, each bump
+       feeds every strap crossing under its pad, and the drop is estimated
+       at the floorplan.
+     - early drop estimate, sign-off IR check
+   * - B2
+     - M3 writing straight into a bank at the die's edge takes 960 to
+       1,070 ps.
+     - moderate
+     - A W stage registers results at the lane and writes at the
+       destination. The matrix product takes 39 cycles.
+     - placed timing of stage W at SS, ``matmul``
+   * - B3
+     - A stall decided in X needs about 850 ps of profile read, compare
+       and fan-out.
+     - moderate
+     - The issue check moves to P and reads the firmware word.
+     - placed timing of stage P at SS
+   * - B4
+     - The lane count chosen from a pre-repair cell estimate and fixed
+       throughput goals disagree.
+     - moderate
+     - The count is taken after the first placement, and the goals are
+       restated in proportion if it changes.
+     - cell count at the first placement, runs table
+   * - B5
+     - The sign-off utilisation_pct counts macros and reads far above 56%
+       on a core sized by the plan's definition.
+     - moderate
+     - The plan's definition stands, and both figures are reported.
+     - utilization script on the placed and routed design
+   * - R1
+     - A one-instruction loop pops, multiplies and writes with a
+       write-back delay of 4. A one-cycle input gap makes X take an empty
+       slot while a delayed write-back is due, so the result is lost or
+       two results go to one address.
+     - serious
+     - The delay lines move every cycle with a valid bit, and each entry
+       carries the write address taken at issue.
+     - ``stream`` with input gaps
+   * - R2
+     - An AHB access raised just before the clamps assert is never
+       acknowledged, or a write that starts the engine completes after the
+       halted check.
+     - serious
+     - In DRAIN the strip refuses new engine accesses and waits for the
+       open handshake to finish. The engine refuses ``CTRL.start`` once
+       quiesced, and confirms only while halted and empty.
+     - ``power``
+   * - R3
+     - ``hresetn`` asserts the clamps at once while the engine streams, so
+       stream pins change at an arbitrary point of the neighbour's clock.
+     - serious
+     - ``hresetn`` raises the engine reset first, and the clamps follow 8
+       ``hclk`` cycles later, after the engine's outputs have reset to 0 on
+       ``clk`` edges.
+     - ``reset_fabric``
+   * - R4
+     - A buffered write retires over a newer direct write to the same
+       word.
+     - moderate
+     - Writes to one macro complete in order. A new write queues behind a
+       waiting entry, and a read forwards from the newest entry.
+     - ``bankconflict``
+   * - R5
+     - Shifting through chain 8 loads the power-state controller's state
+       flip-flops, and the next ``hclk`` edge clamps the engine.
+     - serious
+     - All of the power-state controller, its ``pwr_req`` synchronizer and
+       the reset flip-flops that feed it are kept out of the chains, and
+       scan runs with the engine awake.
+     - scan shift simulation, chain check in CI

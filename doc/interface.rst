@@ -1,0 +1,661 @@
+.. ============================================================================
+.. interface.rst  Yaqui-BPE ports, registers and programming model
+.. ============================================================================
+
+=====================================
+Yaqui-BPE Interface Specification
+=====================================
+
+1. Overview
+===========
+
+Yaqui-BPE executes one 64-bit micro-instruction per core clock (``clk``,
+983.04 MHz). Six 6-bit indices in each micro-instruction address six
+64-entry profile tables, and the profile words control the operators. The
+pipeline is exposed: every action of a micro-instruction happens at a fixed
+number of cycles after its issue, and firmware schedules around every
+latency. The only stall is at issue.
+
+The block has two supply domains. The engine (``u_engine``) is on the
+switched supply VDD_SW. The always-on strip (``u_aon``) is on VDD_AON and
+holds the AHB-Lite slave, the power-state controller and the output clamps.
+
+Numbers are decimal unless written as ``0x`` hexadecimal. A complex word
+is 32 bits, with I in bits [15:0] and Q in bits [31:16], each a signed
+Q1.15 value. A 64-bit data word holds two complex words, the lower one in
+bits [31:0].
+
+2. Ports
+========
+
+All ports are on the south edge. The table below lists them by interface.
+
+=====================  =====  =====  ======================================
+Port                   Dir    Clock  Function
+=====================  =====  =====  ======================================
+``clk``                in     --     core clock, 983.04 MHz
+``rst_n``              in     clk    core reset, active low, synchronous
+``hclk``               in     --     fabric clock, 400 MHz, asynchronous
+``hresetn``            in     hclk   fabric reset, active low, synchronous
+``s_axis_tdata[63:0]`` in     clk    input stream data
+``s_axis_tvalid``      in     clk    input stream valid
+``s_axis_tlast``       in     clk    input stream last beat
+``s_axis_tready``      out    clk    input stream ready
+``m_axis_tdata[63:0]`` out    clk    output stream data
+``m_axis_tvalid``      out    clk    output stream valid
+``m_axis_tlast``       out    clk    output stream last beat
+``m_axis_tready``      in     clk    output stream ready
+``hsel``               in     hclk   AHB-Lite slave select
+``haddr[15:0]``        in     hclk   byte address
+``htrans[1:0]``        in     hclk   transfer type
+``hwrite``             in     hclk   write
+``hsize[2:0]``         in     hclk   transfer size, only 32-bit (``010``)
+``hburst[2:0]``        in     hclk   burst type, not used
+``hprot[3:0]``         in     hclk   protection, not used
+``hmastlock``          in     hclk   locked transfer, not used
+``hwdata[31:0]``       in     hclk   write data
+``hready``             in     hclk   previous transfer complete
+``hrdata[31:0]``       out    hclk   read data
+``hreadyout``          out    hclk   transfer done
+``hresp``              out    hclk   error response
+``irq``                out    hclk   interrupt, level, active high
+``pwr_req``            in     async  power request from the power manager
+``pwr_ack``            out    async  power acknowledge
+``scan_en``            in     --     scan shift enable
+``scan_in[8:0]``       in     --     scan chain inputs
+``scan_out[8:0]``      out    --     scan chain outputs
+=====================  =====  =====  ======================================
+
+Every input is captured by a flip-flop beside its port, and every output is
+driven by a flip-flop, through its clamp where it has one. Two ports are the
+exception, because a registered handshake at both ends cannot move one beat
+per cycle: ``m_axis_tready`` selects the next value of the output stage
+registers directly, and ``hready``, ``hsel`` and ``htrans`` are decoded
+into the AHB address-phase registers. No path runs from an input port to
+an output port. ``rst_n`` passes two flip-flops before it is distributed.
+
+3. Micro-instruction
+====================
+
+3.1 Format
+----------
+
+Each micro-instruction holds a sequencing field in bits [63:36] and six
+profile indices in bits [35:0].
+
+=========  ==========  ===================================================
+Bits       Field       Meaning
+=========  ==========  ===================================================
+[63:61]    ``op``      0 NOP, 1 MODE, 2 HALT, 3 NOP, 4 to 7 LOOP level 0 to 3
+[60]       ``pop``     pops one input stream beat
+[59]       ``push``    pushes one output stream word
+[58]       ``recip``   starts the reciprocal unit
+[57:49]    ``end``     LOOP: address of the last body instruction
+[48:37]    ``count``   LOOP: iterations minus one
+[57:55]    ``wbdly``   MODE: write-back index delay, 0 to 7 cycles
+[54:53]    ``macdly``  MODE: MAC index delay, 0 to 3 cycles
+[36]       --          must be 0
+[5:0]      ``i_mac``   MAC table index
+[11:6]     ``i_opnd``  operand table index
+[17:12]    ``i_agen``  address generator table index
+[23:18]    ``i_wb``    write-back table index
+[29:24]    ``i_spec``  special unit table index
+[35:30]    ``i_strm``  stream table index
+=========  ==========  ===================================================
+
+Bits of a field that an ``op`` does not use must be 0.
+
+3.2 Timing
+----------
+
+The table below gives the stage of a micro-instruction that issues (enters
+stage X) in cycle t. Every action below is fixed to that cycle, whatever
+happens to later micro-instructions.
+
+======  =====  ============================================================
+Stage   Cycle  Action
+======  =====  ============================================================
+F       t-2    next PC presented to the firmware memory, read at the edge
+P       t-1    issue check, loop and mode set-up, profile tables read
+X       t      pointers selected and updated, bank and register array
+                addresses issued, stream beat popped, control registered
+R       t+1    bank and register array data registered on buses X and Y
+M1      t+2    four 16x16 products; CORDIC, compare-select start
+M2      t+3    products added to the selected accumulator
+M3      t+4    shift, round and saturate into the lane result register
+W       t+5    write-back to a bank, a register array or the output FIFO
+======  =====  ============================================================
+
+A result register is read by a write-back in cycle w when it was updated at
+the end of cycle w-1 or earlier. The result registers are updated as
+follows, for a micro-instruction issued in cycle t.
+
+=====================  ================  =================================
+Result                 Updated at end    First write-back cycle
+=====================  ================  =================================
+lane result            t+4               t+5 (its own W)
+compare-select         t+2               t+3
+CORDIC                 t+7               t+8
+reciprocal             t+18              t+19
+=====================  ================  =================================
+
+Control latency, from the firmware memory's read edge to the control
+registers of the operators, is two cycles (end of F to end of X).
+
+3.3 Issue check and stalls
+--------------------------
+
+A micro-instruction in P issues unless one of these holds:
+
+- ``pop`` is set and the input FIFO holds no beat that is not already
+  claimed by the micro-instruction in X;
+- ``push`` is set and the output FIFO entries plus the pushes issued and
+  not yet written reach 16;
+- ``recip`` is set and the reciprocal unit is busy. The busy flag is set
+  when a ``recip`` micro-instruction issues (end of P) and cleared at the
+  end of cycle t+18, so two reciprocal starts are at least 20 cycles apart.
+
+While the check fails, the firmware memory reads the same address again,
+the micro-instruction stays in P, and stage X takes an empty slot. Loop
+counters, loop set-up, mode writes and pointer updates hold. Every stage
+after X, and both index delay lines, keep moving. An empty slot reads no
+bank or register array, places zero on buses X and Y, pops nothing and
+starts nothing.
+
+Results never depend on stalls when firmware keeps to the rules below, in
+the stall-free schedule. The testbench only runs such firmware, and the
+reference model computes the stall-free schedule and rejects firmware that
+breaks them.
+
+- A bank word is read (X) only after the write to it has landed (W in an
+  earlier cycle), and a register array word is read with its X stage no
+  earlier than the W of the write to it.
+- A write-back or MAC delay does not span a micro-instruction that can
+  stall (one with ``pop``, ``push`` or ``recip``), because the delays count
+  cycles, not micro-instructions. The same holds for reading a CORDIC,
+  reciprocal or compare-select result, or the hold register, across such a
+  micro-instruction.
+- Writes to one location, and pushes, stay in issue order across any
+  micro-instruction that can stall.
+
+3.4 Sequencing
+--------------
+
+A LOOP at address a sets up loop level L = ``op`` - 4 when it issues: start
+a+1, end ``end``, count ``count``, remaining ``count``, active. ``end``
+must be greater than a, so the first body instruction is never the LOOP
+itself. The LOOP's own indices execute as in any micro-instruction, once.
+
+For the micro-instruction at PC p in P, the next PC is found as follows.
+The active levels whose ``end`` equals p are taken from level 3 down to
+level 0. The first of them with remaining not zero gives the next PC, its
+start, and its remaining count falls by one. Every active level above it
+(inner) with ``end`` equal to p becomes inactive, and its LOOP, which lies
+inside the outer body, sets it up again on the next pass. If none has
+remaining not zero, all of them become inactive and the next PC is p+1.
+Levels must be nested, with the inner loop on the higher level and its body
+within the outer one's.
+All four levels may end on one micro-instruction. Loop branches cost no
+cycle.
+
+A MODE micro-instruction writes the write-back and MAC delays when it
+issues. Micro-instructions issued after it use the new delays. Entries
+already in a delay line keep their timing. When a delay is reduced, a new
+entry can land in the same slot as an older one, and the new entry then
+replaces it, so the older action is lost. Because every issued
+micro-instruction enters the line, NOPs included, firmware leaves the
+difference in delays, in cycles, between the last entry that matters and
+the MODE.
+
+HALT issues like any micro-instruction and stops fetching after it. The
+engine reports halted (``STATUS.halted``) 24 cycles after the HALT's X
+stage, when every action in flight has ended. ``CTRL.stop`` acts like a
+HALT in place of the micro-instruction in P, which does not issue, and
+halted rises 25 cycles after the stop.
+
+3.5 Index delays
+----------------
+
+The MAC index and the write-back index pass delay lines of 0 to 3 and 0 to
+7 cycles before they address their tables. Each delay line moves every
+cycle, stalls included, and each entry carries a valid bit. An empty slot
+enters as an invalid entry, and an invalid entry performs no action.
+
+The write-back delay line also carries, beside each index, the write
+address taken from address generator 2 when the micro-instruction issued,
+its ``push`` flag and the ``tlast`` bit of its stream table word. A
+micro-instruction issued in cycle t with write-back delay d therefore
+writes in cycle t+5+d, and writes the lane result of the slot issued in
+cycle t+d.
+
+A micro-instruction issued in cycle t with MAC delay d applies its MAC
+control to the operands of the slot issued in cycle t+d.
+
+4. Profile tables
+=================
+
+Six tables of 64 entries are loaded over AHB. Bits not listed must be 0.
+
+4.1 Operand table (28 bits)
+---------------------------
+
+============  ======================================================
+Bits          Meaning
+============  ======================================================
+[0]           bank 0 read
+[1]           bank 0 double read (even and odd word)
+[2]           bank 1 read
+[3]           bank 1 double read
+[4]           register array 0 read, ports a and b
+[5]           register array 1 read, ports a and b
+[8:6]         bus X source
+[11:9]        bus Y source
+[13:12]       lane 0 X select
+[15:14]       lane 1 X select
+[17:16]       lane 2 X select
+============  ======================================================
+
+Buses X and Y each have four 32-bit slots. The sources are:
+
+====  ========  ===========================================================
+Code  Name      Slots 0, 1, 2, 3
+====  ========  ===========================================================
+0     ZERO      0, 0, 0, 0
+1     BANK0     single: word[31:0], word[63:32], 0, 0; double: even word
+                low, even word high, odd word low, odd word high
+2     BANK1     as BANK0, from bank 1
+3     RFILE     array 0 port a, array 0 port b, array 1 port a, array 1 port b
+4     STREAM    popped beat [31:0], popped beat [63:32], 0, 0
+5     HALF      ``0x00004000`` in every slot (0.5 + 0j)
+6, 7  ZERO      0, 0, 0, 0
+====  ========  ===========================================================
+
+Bit [1] and bit [3] apply only with the bank's read bit set. A single read
+of word address A returns word A. A double read of A returns
+word A with bit 0 cleared (even) and word A with bit 0 set (odd). Data of a
+bank that is not read, or of an array that is not read, is zero. STREAM is
+the beat popped by the same micro-instruction, and zero when it pops none.
+
+Lane l takes its Y operand from slot l of bus Y. Its X operand is chosen by
+its X select: 0 slot l, 1 slot 0, 2 slot 1, 3 slot 2 of bus X.
+
+4.2 Address generator table (28 bits)
+-------------------------------------
+
+Five address generators each own four 9-bit pointers, a base, a length and
+a stride. Generator g uses bits [5g+4:5g]: [1:0] pointer select and [4:2]
+update. The selected pointer's value before the update is the address.
+
+====  =========  ====  =========
+Code  Update     Code  Update
+====  =========  ====  =========
+0     none       4     -1
+1     +1         5     +stride
+2     +2         6     -stride
+3     +4         7     base
+====  =========  ====  =========
+
+The update is modulo: q = p + step as a signed integer, then q - length if
+q >= base + length, then q + length if q < base, and the pointer takes q
+modulo 512. A length of 0 means 512.
+The step must be smaller than the length, and pointers must lie in
+[base, base + length).
+
+=========  ================================================================
+Generator  Address
+=========  ================================================================
+0          bank 0 read word address
+1          bank 1 read word address
+2          write-back address (bank word address, or array word in [4:0])
+3          register array 0 read: port a word [4:0], port b word [4:0] + 1
+4          register array 1 read, as generator 3
+=========  ================================================================
+
+Generators update at the end of X, in every issued micro-instruction,
+whether or not the address is used.
+
+4.3 MAC table (28 bits)
+-----------------------
+
+One MAC word controls every lane.
+
+=======  ================================================================
+Bits     Meaning
+=======  ================================================================
+[0]      accumulate enable
+[1]      clear: the accumulator takes the product alone
+[2]      accumulator written in M2 (0 or 1)
+[3]      negate the product
+[4]      conjugate Y
+[5]      accumulator read in M3 (0 or 1)
+[9:6]    right shift in M3, 0 to 15
+[10]     round in M3
+[13:11]  lane enable, bit l for lane l
+=======  ================================================================
+
+A lane accumulates in M2 when bit [0] and its own lane enable bit are
+both set. For operands x and y (16-bit I and Q), the product is
+p = x * y, or x * conj(y) with [4]. Its parts are
+p.I = x.I*y.I - x.Q*y.Q and p.Q = x.I*y.Q + x.Q*y.I
+(conjugate: x.I*y.I + x.Q*y.Q and x.Q*y.I - x.I*y.Q), each exact in 40 bits.
+In M2, an enabled lane sets acc[s] = (clear ? 0 : acc[s]) + (negate ? -p : p)
+for I and Q separately, in 40-bit two's complement that wraps. A lane that
+is not enabled keeps its accumulators.
+
+In M3 every lane, enabled or not, reads acc[r] (its value after the M2 of
+the same slot), and for I and Q computes v = (acc + (round and shift > 0 ?
+2^(shift-1) : 0)) >> shift (arithmetic, with the sum taken exactly in
+41 bits, so that it never wraps), saturated to [-32768, 32767]. The
+two values form the lane result register. An empty slot uses a MAC word of
+zero. Lanes that the build does not have give results of 0.
+
+4.4 Write-back table (21 bits)
+------------------------------
+
+=======  ================================================================
+Bits     Meaning
+=======  ================================================================
+[2:0]    destination: 0 none, 1 bank 0, 2 bank 1, 3 array 0, 4 array 1,
+         5 to 7 none
+[5:3]    source of data word bits [31:0]
+[8:6]    source of data word bits [63:32]
+[11:9]   source of a register array write
+[12]     load the hold register
+[15:13]  source of the hold register
+=======  ================================================================
+
+The 32-bit sources are 0 lane 0, 1 lane 1, 2 lane 2, 3 CORDIC, 4
+reciprocal, 5 compare-select value, 6 compare-select index (zero-extended),
+7 hold register. A bank write and a push both take the 64-bit data word.
+The hold register is loaded at the end of W, so a source of 7 in the same W
+reads its previous value. A bank write goes to the word address from
+generator 2. An array write goes to word [4:0] of that address.
+
+4.5 Special unit table (21 bits)
+--------------------------------
+
+=====  =================================================================
+Bits   Meaning
+=====  =================================================================
+[0]    CORDIC start
+[1]    CORDIC mode: 0 rotate, 1 vector
+[2]    compare-select enable
+[3]    compare-select clear (start a new search with this element)
+[5:4]  compare-select operation
+=====  =================================================================
+
+4.6 Stream table (21 bits)
+--------------------------
+
+=====  =================================================================
+Bits   Meaning
+=====  =================================================================
+[0]    ``tlast`` of the word that this micro-instruction pushes
+[1]    firmware event: sets ``IRQ_STATUS.event`` (bit 2)
+=====  =================================================================
+
+5. Operators
+============
+
+5.1 MAC lanes
+-------------
+
+``MAC_LANES`` lanes (1 to 3, built with 2) take their operands from the
+buses at the end of R. The accumulate path (40-bit add and the clear
+select) completes in M2, so accumulation runs back to back.
+
+5.2 CORDIC
+----------
+
+The CORDIC starts on slot 0 of bus X (x = I[15:4], y = Q[15:4], 12-bit
+signed) and, in rotate mode, on the angle a = I[15:4] of slot 0 of bus Y
+(12-bit signed, 2048 = pi). Values x and y are held in 14 bits and the
+angle z in 13 bits, all signed, and a >>> i is an arithmetic shift.
+
+- Rotate: if a[11] differs from a[10], x0 = -x, y0 = -y and z0 =
+  {~a[11], a[10:0]} sign-extended; otherwise x0 = x, y0 = y, z0 = a. For
+  i = 0 to 11: if z >= 0, x' = x - (y >>> i), y' = y + (x >>> i),
+  z' = z - T[i]; otherwise x' = x + (y >>> i), y' = y - (x >>> i),
+  z' = z + T[i]. The result is I = sat16(16 x12), Q = sat16(16 y12).
+- Vector: if x < 0, x0 = -x, y0 = -y, z0 = 2048; otherwise x0 = x,
+  y0 = y, z0 = 0. For i = 0 to 11: if y < 0, x' = x - (y >>> i),
+  y' = y + (x >>> i), z' = z - T[i]; otherwise x' = x + (y >>> i),
+  y' = y - (x >>> i), z' = z + T[i]. The result is I = sat16(16 x12) and
+  Q = 16 times z12 taken as a 12-bit signed value (bits [11:0]).
+
+T = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0 (round(atan(2^-i) 2048/pi)).
+The gain of about 1.647 is not removed. The unit takes a new start every
+cycle, two iterations a stage.
+
+5.3 Reciprocal
+--------------
+
+A ``recip`` micro-instruction starts the unit on slot 0 of bus X, taken as
+a 32-bit unsigned value v. The result is 0xFFFFFFFF for v = 0, and
+floor(0xFFFFFFFF / v) otherwise. The unit is iterative (radix 4).
+
+5.4 Compare-select
+------------------
+
+The unit compares slot 0 of bus X with its best element. The operations
+are 0 largest magnitude, 1 smallest magnitude, 2 largest signed 32-bit
+word, 3 smallest signed 32-bit word, where the magnitude is |I| + |Q| (17
+bits). A clear takes the element as best with index 0 and sets the count
+to 1. Otherwise an enabled element replaces the best only when it is
+strictly better, with the count as its index, and the count rises by one.
+The index is 16 bits and wraps. A clear acts whether or not the enable
+bit is set.
+
+6. Memories
+===========
+
+6.1 Data banks
+--------------
+
+Each bank holds 512 words of 64 bits in two macros, even words in macro 0
+and odd words in macro 1. A bank serves in each cycle one read (single or
+double) and one write. A read takes its macros. A write whose macro is
+free is written at once, unless an older write for that macro waits in the
+write buffer. Otherwise the write enters the bank's two-entry write buffer.
+Writes to one macro complete in order: in each cycle in which a macro has
+no read, the oldest buffered write for it retires, and a new write for it
+then queues behind any waiting entry. A read returns the newest buffered
+data for its word. A read and a write of one word at the same clock edge
+return the old word.
+
+A write that finds the buffer full after the retirements of its cycle is
+dropped and sets the bank's sticky flag (``ERROR``, ``STATUS`` and
+``IRQ_STATUS.error``). The buffer fills when a macro is read in every cycle
+while writes to it arrive, for example with a double read of the bank on
+three cycles in a row, each with a write to the bank.
+
+6.2 Register arrays
+-------------------
+
+Each array holds 32 complex words with two read ports and one write port.
+A read in R of the word written in the same cycle (W of an earlier
+micro-instruction) returns the old word.
+
+6.3 Firmware and profile memories
+---------------------------------
+
+Firmware holds 512 micro-instructions in two macros (PC bit 8 selects).
+The six profile tables are one macro each. These memories, the banks and
+the register arrays are read and written over AHB only while the engine
+is halted.
+
+7. AHB-Lite slave
+=================
+
+7.1 Transfers
+-------------
+
+The slave takes 32-bit transfers at word-aligned addresses. A transfer of
+another size, an unaligned one, an unmapped address, or an access that the
+engine's state forbids gets an ERROR response (two cycles with ``hresp``
+high, ``hreadyout`` low in the first). IDLE and BUSY transfers get OKAY
+with no wait. Strip registers answer with no wait state. Engine accesses
+cross to ``clk`` and take wait states.
+
+An engine access is refused at once with ERROR while the engine is off,
+waking, isolated, draining for power-down, or in reset (``rst_n`` or the
+power-state controller, as seen through a synchronizer). Memories, and
+every engine register write except ``CTRL`` and ``ERROR``, are refused
+while the engine runs.
+
+7.2 Address map
+---------------
+
+The map below gives byte addresses.
+
+===============  ================  =======================================
+Address          Space             Notes
+===============  ================  =======================================
+0x0000-0x000F    strip registers   always answered
+0x0040-0x00CF    engine registers  see 7.4
+0x1000-0x1FFF    firmware          word n at 0x1000 + 8n
+0x2000-0x2FFF    bank 0            word n at 0x2000 + 8n
+0x3000-0x3FFF    bank 1            word n at 0x3000 + 8n
+0x4000-0x45FF    profile tables    table k entry n at 0x4000 + 0x100k + 4n
+0x5000-0x50FF    register arrays   array r word n at 0x5000 + 0x80r + 4n
+===============  ================  =======================================
+
+Profile tables are numbered 0 MAC, 1 operand, 2 address generator, 3
+write-back, 4 special, 5 stream. Unused upper bits read 0. In a 64-bit
+memory, byte offset 0 is bits [31:0] and offset 4 is bits [63:32]. A write
+of the low half is held in the load port, and a write of the high half
+writes the whole word with the held low half. Reads of either half read
+the word.
+
+7.3 Strip registers
+-------------------
+
+==========  ======  ======================================================
+Address     Name    Bits
+==========  ======  ======================================================
+0x0000      ID      R: 0x59425045
+0x0004      PWR     R: [2:0] state, [3] clamps, [4] engine reset request,
+                    [5] ``pwr_req`` synchronized, [6] engine ready
+0x0008      IRQ     R, write 1 to clear: [0] halted, [1] error, [2] event
+0x000C      IRQEN   RW: [2:0] enables, reset 0
+==========  ======  ======================================================
+
+``IRQ.halted`` is set when the engine's halted status rises, ``IRQ.error``
+when a bank's sticky flag rises, and ``IRQ.event`` on each firmware event.
+``irq`` is high while any enabled status bit is set. The strip takes
+these edges only in the states ON, DRAIN and QUIESCE, so that clamping and
+waking never set a bit.
+
+The state codes are 0 OFF, 1 WAKE, 2 RELEASE, 3 ON, 4 DRAIN, 5 QUIESCE, 6
+ISOLATE, 7 RESET.
+
+7.4 Engine registers
+--------------------
+
+==========  ==========  ==================================================
+Address     Name        Bits
+==========  ==========  ==================================================
+0x0040      CTRL        W: [0] start, [1] stop; reads 0
+0x0044      STATUS      R: [0] running, [1] halted, [2] quiesced, [3] input
+                        FIFO empty, [4] output empty, [5] bank 0 dropped,
+                        [6] bank 1 dropped, [7] reciprocal busy, [8]
+                        ``tlast`` of the last popped beat
+0x0048      START_PC    RW: [8:0], reset 0
+0x004C      PC          R: [8:0], PC of the micro-instruction in P
+0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1 dropped
+0x0054      MODE        R: [2:0] write-back delay, [5:4] MAC delay
+0x0058      CYCLES      R: cycles since the first fetch
+0x005C      MACS        R: lane MACs performed (M2 of an enabled lane)
+0x0060      FIRST_MAC   R: CYCLES value at the first MAC's M2
+0x0064      LAST_MAC    R: CYCLES value at the last MAC's M2
+0x0068      LAST_WRITE  R: CYCLES value at the W of the last bank or
+                        array write or push
+0x0080+16g  AG_BASE     RW: [8:0] base, [24:16] length (0 means 512)
+0x0084+16g  AG_STRIDE   RW: [8:0] stride
+0x0088+16g  AG_PTR01    RW: [8:0] pointer 0, [24:16] pointer 1
+0x008C+16g  AG_PTR23    RW: [8:0] pointer 2, [24:16] pointer 3
+==========  ==========  ==================================================
+
+A write of ``CTRL.start`` while halted clears the counters, loads the PC
+from ``START_PC`` and starts fetching, and that fetch is cycle 0 of
+``CYCLES``. It is ignored while running or quiesced. ``CTRL.stop`` stops
+fetching as a HALT would. Engine registers all reset to 0 (halted set).
+``CYCLES`` counts while running and stops when halted rises. Other
+addresses from 0x0040 to 0x00FF are unmapped and get ERROR. A write to a
+read-only register is ignored with OKAY while halted. Memory accesses and
+register writes are refused from the start until halted rises again,
+the 24-cycle drain included. Clearing an ``ERROR`` bit also clears the
+matching ``STATUS`` bit. The write
+that ends a 4x4 matrix product in cycle c of ``CYCLES`` gives the figure
+``matmul_cycles`` = c + 1.
+
+8. Streams
+==========
+
+The streams follow AXI4-Stream. ``s_axis_tready`` is high while the input
+FIFO, with the beat in the input register, holds fewer than 14 beats, and
+low during engine reset and after a quiesce request. A beat is taken at a
+rising edge of ``clk`` with ``tvalid`` and ``tready`` high. The input FIFO
+and the output FIFO hold 16 beats each, and the output stage adds two more
+registers. The output holds ``tvalid`` and its data until taken.
+
+9. Power states
+===============
+
+9.1 Sequence
+------------
+
+``hresetn`` low puts the power-state controller in RESET. The engine reset
+request rises at once, the clamps assert 8 ``hclk`` cycles later (the
+engine's outputs are at their reset value by then, with ``clk`` running),
+``pwr_ack`` falls, and the controller then enters OFF. ``hresetn`` must be
+held low for at least 16 ``hclk`` cycles at power-up, with ``clk`` running.
+
+Wake starts in OFF when the synchronized ``pwr_req`` is high. In WAKE, the
+engine reset is held for 16 ``hclk`` cycles (at least 39 core cycles), the
+clamps then release (RELEASE), the reset request falls, and once the
+engine reports ready through its synchronizer, ``pwr_ack`` rises (ON).
+
+Power-down starts in ON when the synchronized ``pwr_req`` falls (DRAIN).
+New engine accesses are refused with ERROR, and the open crossing
+handshake finishes. Once the engine reports halted and its output empty,
+the controller raises the quiesce request (QUIESCE). The engine drops
+``s_axis_tready``, refuses ``CTRL.start``, and confirms once halted and
+empty. The clamps then assert (ISOLATE), the engine reset request rises,
+``pwr_ack`` falls and the controller enters OFF. If ``pwr_req`` rises
+again in DRAIN or QUIESCE, the controller returns to ON and drops the
+quiesce request.
+
+9.2 Clamps
+----------
+
+Every engine output to the strip or a port passes a clamp whose value is
+0: the output stream (data, ``tvalid``, ``tlast``), ``s_axis_tready``, the
+crossing's acknowledge, error and read data, the engine status levels and
+``scan_out[7:0]``. Every clamped port value is also the port's reset value,
+so the clamps never move a pin. The status levels are internal to the
+block, and the strip ignores their edges while clamping or waking.
+
+10. Resets
+==========
+
+=============  ============================================================
+Reset          Effect
+=============  ============================================================
+``rst_n``      resets the engine only: sequencer halted, FIFOs empty,
+               pipeline empty, accumulators and result registers 0,
+               registers and address generators 0. Memories and register
+               arrays keep their contents. The strip sees the engine not
+               ready and refuses engine accesses. A crossing request
+               pending when the engine leaves reset is answered with
+               ERROR, and an acknowledge already on its way to the strip
+               carries ERROR.
+``hresetn``    resets the strip. The controller passes RESET to OFF, which
+               also resets the engine. A transfer in progress is lost.
+               After the reset, the strip raises a new crossing request
+               only once its synchronized acknowledge reads 0.
+=============  ============================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and AHB accesses to the
+engine are refused.

@@ -1,0 +1,301 @@
+.. ============================================================================
+.. plan.rst  Yaqui-BPE implementation plan and specification
+.. ============================================================================
+
+==================================
+Yaqui-BPE Implementation Plan
+==================================
+
+1. Design
+=========
+
+Yaqui-BPE is a complex-arithmetic VLIW baseband processing element for a
+handset modem, where a cluster carries eight copies. It is hardened as one
+flat ASAP7 block, ``yaqui_bpe``, with the engine on the switched supply
+VDD_SW and a thin always-on strip on VDD_AON along the south edge. The
+engine issues one 64-bit micro-instruction per core clock. Six 6-bit
+indices in each micro-instruction address six 64-entry profile tables,
+which expand them into the wide control words of the operators. This
+profile-table expansion and the operator mix follow the engine's ancestor,
+described in "MEPHISTO: a low-power VLIW ASIP for complex signal
+processing" (sections III and IV).
+
+The operators are two complex MAC lanes, a 12-bit CORDIC, a 32-bit
+reciprocal unit, a compare-select unit, two register arrays and five
+modulo address generators. Samples enter and leave over 64-bit
+AXI4-Stream. Firmware, tables and data are loaded over 32-bit AHB-Lite on
+the fabric clock. The ports, registers and programming model are given in
+the Yaqui-BPE Interface Specification, which is the reference for
+verification.
+
+The lane count is the parameter ``MAC_LANES`` (1 to 3, built with 2). The
+datapath works for every count, and throughput scales with it.
+
+2. Names, Clocks and Modes
+==========================
+
+The top holds two instances, ``u_aon`` (always-on strip) and ``u_engine``
+(switched engine). Their prefixes survive synthesis, because the floorplan
+assigns cells to supply regions by them and the power-down simulation
+forces engine state by them. The names below are shared by the RTL, the
+constraints, the sign-off configuration and the specification's limits.
+
+===========  ============================================  ===================
+Name         Kind                                          Value
+===========  ============================================  ===================
+``clk``      core clock, engine                            983.04 MHz, 1017.25 ps
+``hclk``     fabric clock, AHB and strip                   400 MHz, 2500 ps
+``rst_n``    core reset, active low, synchronous to clk    --
+``hresetn``  fabric reset, active low, synchronous to hclk --
+``func``     mode, engine on                               scan_en = 0
+``off``      mode, engine off                              clamps held asserted
+``shift``    mode, scan shift                              both clocks 10 ns
+===========  ============================================  ===================
+
+The core clock is 32 times the 30.72 MHz sample rate. ``clk`` and
+``hclk`` are asynchronous. Setup is signed off at SS (0.63 V, 100 C) and
+hold at FF, with 5% OCV on cells and nets, 30 ps of setup uncertainty and
+10 ps of hold uncertainty in every mode. The SRAM views are typical only,
+so they carry a 10% derate, and every figure that rests on them is an
+estimate.
+
+3. Port Budgets
+===============
+
+All ports are on the south edge, grouped by interface. The budgets below
+are counted from the mean clock arrival at the port registers.
+
+==================  ==========  =====================================  ===========
+Interface           Clock       Ports                                  Budget
+==================  ==========  =====================================  ===========
+Stream in and out   clk         ``s_axis_*``, ``m_axis_*``             410 ps
+Core reset          clk         ``rst_n``                              410 ps
+AHB-Lite            hclk        ``h*``                                 1250 ps
+Interrupt           hclk        ``irq``                                1250 ps
+Power handshake     none        ``pwr_req``, ``pwr_ack``               1000 ps max delay
+Scan                shift only  ``scan_en``, ``scan_in``, ``scan_out`` 2500 ps
+==================  ==========  =====================================  ===========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+The scan ports are timed only in ``shift``. In ``func`` and ``off`` they
+are false paths, because the chains only shift with the core clocks at
+100 MHz.
+
+4. Engine Microarchitecture
+===========================
+
+4.1 Units
+---------
+
+Each unit is one module. The cell figures are measured at the first
+synthesis and recorded in the runs table.
+
+===================  =====================  ============================================
+Instance             Unit                   Contents
+===================  =====================  ============================================
+``u_seq``            sequencer              PC, four nested loops, issue check, mode,
+                                            counters, firmware macros
+``u_prof``           profile tables         six profile macros, index delay lines
+``u_agen0..4``       address generators     four 9-bit pointers, base, length, stride
+``u_bank0..1``       data banks             two 256x64 macros, two-entry write buffer
+``u_rfile0..1``      register arrays        32 complex words, 2 reads, 1 write, word
+                                            clock gates
+``u_lane[l]``        complex MAC lanes      four 16x16 multipliers, two 40-bit
+                                            accumulator pairs, shift, round, saturate
+``u_cordic``         CORDIC                 12-bit, 12 iterations, two a stage
+``u_recip``          reciprocal             32-bit, radix 4, 16 iterations
+``u_cmpsel``         compare-select         magnitude and signed compare, index
+``u_opnd``           operand crossbar       buses X and Y into the lanes and units
+``u_wback``          write-back crossbar    results into whole words, hold register
+``u_sin``, ``u_sout`` stream FIFOs          16 beats of 64 bits each, port stages
+``u_load``           load port              engine side of the AHB crossing, registers
+===================  =====================  ============================================
+
+The strip holds ``u_ahb`` (AHB-Lite slave and strip registers), ``u_psc``
+(power-state controller) and ``u_iso`` (clamps).
+
+4.2 Pipeline
+------------
+
+The pipeline is exposed, and the only stall is at issue. The stages, their
+work and their cycle relative to issue are given in section 3.2 of the
+interface specification. The control latency from the firmware read edge
+to the operators' control registers is two cycles against the limit of
+four, with no spare register, so the profile macros stand beside the units
+they control. A 4x4 complex matrix product takes 32 issue cycles on two
+lanes, and its last result is written in cycle 38 after the first fetch,
+which gives the figure ``matmul_cycles`` = 39 against the goal of 40.
+
+4.3 Hazards closed by the design
+--------------------------------
+
+- The accumulator loop (40-bit add and feedback select) completes in M2,
+  and is never retimed across the feedback.
+- A macro output is used only in the cycle after its read, because the
+  model drives unknown data when ``ce_in`` is low.
+- Bank reads and writes meeting in one macro are resolved by the write
+  buffer with in-order completion and forwarding (interface section 6.1).
+- Register arrays return the old word on a read of the word being written.
+- A loop whose body ends on the micro-instruction after its set-up needs no
+  bypass, because the set-up is written at issue and read by the next P
+  stage. A LOOP whose end is its own address is not allowed.
+- Index delay lines move every cycle with a valid bit, and carry the write
+  address taken at issue, so a stall never loses or misplaces a delayed
+  write-back.
+- Every input port is captured by a flip-flop beside its port, and every
+  output is driven by one. ``rst_n`` passes two flip-flops before it is
+  distributed.
+- Every signal between ``clk`` and ``hclk`` is a level held until its
+  synchronized acknowledge, or a toggle.
+
+5. Memories
+===========
+
+Twelve macros are placed, all on VDD_SW. Each stands behind a wrapper, and
+the project has its own behavioural model of each, because the kit's
+64x28 model is an empty stub and its 256x64 model ORs writes.
+
+========================  ===================  ============  ==================
+Instance                  Macro                Size (um)     Use
+========================  ===================  ============  ==================
+``u_bank0/u_ram0..1``     ``fakeram_256x64``   16.72 x 42.0  data bank 0
+``u_bank1/u_ram0..1``     ``fakeram_256x64``   16.72 x 42.0  data bank 1
+``u_seq/u_fw0..1``        ``fakeram_256x64``   16.72 x 42.0  firmware
+``u_prof/u_mac``          ``fakeram7_64x28``   14.63 x 6.0   MAC table
+``u_prof/u_opnd``         ``fakeram7_64x28``   14.63 x 6.0   operand table
+``u_prof/u_agen``         ``fakeram7_64x28``   14.63 x 6.0   address table
+``u_prof/u_wback``        ``fakeram7_64x21``   5.51 x 11.2   write-back table
+``u_prof/u_spec``         ``fakeram7_64x21``   5.51 x 11.2   special table
+``u_prof/u_strm``         ``fakeram7_64x21``   5.51 x 11.2   stream table
+========================  ===================  ============  ==================
+
+The macro area is 4,662 um2.
+
+6. Power Domains
+================
+
+The engine (``u_engine``) runs on VDD_SW, which the PMIC switches off the
+die. The strip (``u_aon``) runs on VDD_AON, with its own rows and grid.
+VSS is shared and joined in metal. Both domains are described in
+``upf/yaqui_bpe.upf``.
+
+Every cell on an always-on net is placed in the strip and powered by
+VDD_AON: the ``hclk`` tree, the buffers of the ports that the strip
+serves, the buffers between clamps and pins, and the input buffers that
+carry ports across the strip into the engine. The flow adds each cell that
+a step inserts on such a net to the strip's region.
+
+ASAP7 has no isolation cells, so the clamps are plain AND gates
+(``AND2x2_ASAP7_75t_R``) behind the wrapper ``yaqui_clamp``, placed in the
+strip. Every clamped value is 0, which is also each signal's reset value,
+so the clamps switch only while the engine already drives 0. The
+power-state sequence and the behaviour of each reset are given in sections
+9 and 10 of the interface specification.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 1.2:1 rectangle with the long edge south. Utilization is
+the standard-cell area (taps, clock tree and repair buffers included, fill
+and decap excluded) over the core area outside the macros, and the target
+is 56% on the routed design. The sign-off command's utilisation_pct counts
+the macros as well, and is reported beside it. The die is sized from the
+measured cell area A and the macro area M = 4,662 um2 as
+W x H = (A / 0.56 + M) with W = 1.2 H. The plan's estimate of 7,300 um2
+of cells gives a core of about 145 um by 121 um. The measured figures are
+in the runs table.
+
+7.2 Placement
+-------------
+
+- The strip is about 20 rows (5.4 um) high across the whole width, fenced
+  to the strip's cells, with its own VDD_AON rails and straps.
+- Data bank 0 stands in a column flush with the west edge, and bank 1 with
+  the east edge, each pair stacked with pins facing the center.
+- The firmware macros stand flush with the north edge at the center, pins
+  facing each other across the sequencer.
+- Each profile macro stands beside the unit it controls: the address
+  generator and operand tables toward the banks and lanes, the MAC table at
+  the lanes.
+- The lanes and register arrays fill the center between the bank columns.
+  The operand crossbar sits between the lanes, and each bank's address
+  generator sits at its column.
+- The stream FIFOs sit above the strip, the input FIFO under the stream-in
+  pins (south-west of center) and the output FIFO under the stream-out
+  pins (south-east). The AHB pins and ``u_ahb`` are at the center of the
+  south edge.
+
+7.3 Power grid and bumps
+------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Bumps lie on a
+40 um grid from (20, 20) um at the die's lower-left corner. VDD_SW and VSS
+alternate in a checkerboard, and in the south row VDD_AON takes the VDD_SW
+sites. VDD_SW therefore has no bump below y = 60 um, so its M8 and M9
+straps cover at least 40% of each layer. Each bump feeds the IR analysis
+at every strap crossing under its 16 um pad.
+
+8. Test
+=======
+
+Scan chains stay within one domain and one clock. Chains 0 to 7 hold the
+engine's flip-flops on ``clk``, and chain 8 holds the strip's AHB slave
+flip-flops on ``hclk``. Flip-flops are swapped to ``SDFHx1`` after the
+floorplan and stitched by location after global placement. Chains invert,
+because the scan flop has only QN. Clock gates use ``ICGx1`` with SE on
+``scan_en``. No chain ends on a synchronizer's first stage. The whole
+power-state controller, its ``pwr_req`` synchronizer and the reset flops
+that feed it are kept out of the chains, so that neither shifting nor
+capture can load the off state, clamp the engine's scan outputs or move
+``pwr_ack``. Scan is run with the engine awake and ``pwr_req`` and
+``hresetn`` held high.
+
+9. Budgets
+==========
+
+9.1 Timing
+----------
+
+The timing budget at SS is 1017 ps, less 30 ps of uncertainty and about 5%
+OCV. The SRAMs' 218 ps clock-to-output and 50 ps setup grow by their 10%
+typical-view derate. The tightest planned stages are listed below.
+
+=========  ======================================================  ==========
+Stage      Path                                                    Estimate
+=========  ======================================================  ==========
+M2         40-bit accumulate and feedback select                   800-950 ps
+X          profile read, pointer select, bank address, hold        about 700 ps
+P          firmware read, issue check, re-read select              about 600 ps
+R          bank read into the lanes' operand registers             about 500 ps
+=========  ======================================================  ==========
+
+9.2 Power and IR drop
+---------------------
+
+The IR limit is 3% at 1.25 times peak power. Static drop scales with
+current, so the specification's limit is 2.4% at the peak workload's
+power, on each of VDD_SW, VDD_AON and VSS. Peak power comes from channel
+estimation, with both lanes and both banks busy every cycle. It is about
+37 mW at the typical corner: 22.8 mW of SRAM (3.0 mW for each 256x64 macro
+and 0.8 mW for each profile macro) and about 14 mW of logic. The grid is
+checked with an early drop estimate at the floorplan. SLVT cells are at
+most 28% of all cells, measured by the project's own script.
+
+10. Throughput
+==============
+
+The workload run of the testbench is channel estimation with both lanes
+and both banks busy each cycle. It gives the activity for power and prints
+the throughput figures below, which scale with ``MAC_LANES``.
+
+=============================  =============================================  ========
+Figure                         Definition                                     Goal
+=============================  =============================================  ========
+``matmul_cycles``              core cycles from the first fetch of a 4x4      at most 40
+                               complex matrix product to its last write
+``cmacs_per_cycle``            complex MACs divided by the cycles from the    at least 2.0
+                               first to the last MAC of the main loop
+=============================  =============================================  ========
