@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------------
+// AND2x2_ASAP7_75t_R.v  Behavioural model of the two-input AND cell
+// ----------------------------------------------------------------------------
+module AND2x2_ASAP7_75t_R (
+    Y,
+    A,
+    B
+);
+
+    output Y;
+    input  A;
+    input  B;
+
+    assign Y = A & B;
+
+endmodule
