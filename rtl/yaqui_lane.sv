@@ -33,14 +33,17 @@ module yaqui_lane #(
   logic       m1_accumulate;
   logic       m1_clear;
   logic       m1_write_sel;
-  logic       m1_negate;
-  logic       m1_conjugate;
+  logic       m1_invert_ii;
+  logic       m1_invert_qq;
+  logic       m1_invert_iq;
+  logic       m1_invert_qi;
   logic       m1_read_sel;
   logic [3:0] m1_shift;
   logic       m1_round;
 
   logic       m2_accumulate;
-  logic       m2_clear;
+  logic       m2_take_0;
+  logic       m2_take_1;
   logic       m2_write_sel;
   logic       m2_invert_ii;
   logic       m2_invert_qq;
@@ -81,8 +84,10 @@ module yaqui_lane #(
       m1_accumulate <= 1'b0;
       m1_clear      <= 1'b0;
       m1_write_sel  <= 1'b0;
-      m1_negate     <= 1'b0;
-      m1_conjugate  <= 1'b0;
+      m1_invert_ii  <= 1'b0;
+      m1_invert_qq  <= 1'b0;
+      m1_invert_iq  <= 1'b0;
+      m1_invert_qi  <= 1'b0;
       m1_read_sel   <= 1'b0;
       m1_shift      <= 4'd0;
       m1_round      <= 1'b0;
@@ -90,20 +95,22 @@ module yaqui_lane #(
       m1_accumulate <= r_accumulate;
       m1_clear      <= r_clear;
       m1_write_sel  <= r_write_sel;
-      m1_negate     <= r_negate;
-      m1_conjugate  <= r_conjugate;
+      m1_invert_ii  <= r_negate;
+      m1_invert_qq  <= r_negate ^ ~r_conjugate;
+      m1_invert_iq  <= r_negate ^ r_conjugate;
+      m1_invert_qi  <= r_negate;
       m1_read_sel   <= r_read_sel;
       m1_shift      <= r_shift;
       m1_round      <= r_round;
     end
   end
 
-  // Product signs
-  // I = ii - qq, Q = iq + qi; conjugate: I = ii + qq, Q = qi - iq; negate flips all
+  // Carry-in of the negated products
   always_ff @(posedge clk) begin
     if (rst) begin
       m2_accumulate <= 1'b0;
-      m2_clear      <= 1'b0;
+      m2_take_0     <= 1'b0;
+      m2_take_1     <= 1'b0;
       m2_write_sel  <= 1'b0;
       m2_invert_ii  <= 1'b0;
       m2_invert_qq  <= 1'b0;
@@ -114,12 +121,13 @@ module yaqui_lane #(
       m2_round      <= 1'b0;
     end else begin
       m2_accumulate <= m1_accumulate;
-      m2_clear      <= m1_clear;
+      m2_take_0     <= ~m1_clear & ~m1_write_sel;
+      m2_take_1     <= ~m1_clear & m1_write_sel;
       m2_write_sel  <= m1_write_sel;
-      m2_invert_ii  <= m1_negate;
-      m2_invert_qq  <= m1_negate ^ ~m1_conjugate;
-      m2_invert_iq  <= m1_negate ^ m1_conjugate;
-      m2_invert_qi  <= m1_negate;
+      m2_invert_ii  <= m1_invert_ii;
+      m2_invert_qq  <= m1_invert_qq;
+      m2_invert_iq  <= m1_invert_iq;
+      m2_invert_qi  <= m1_invert_qi;
       m2_read_sel   <= m1_read_sel;
       m2_shift      <= m1_shift;
       m2_round      <= m1_round;
@@ -144,17 +152,27 @@ module yaqui_lane #(
 
   // Operands load only for a slot that accumulates here, so the multipliers
   // stay quiet otherwise.
-  logic signed [15:0] m1_x_i;
-  logic signed [15:0] m1_x_q;
-  logic signed [15:0] m1_y_i;
-  logic signed [15:0] m1_y_q;
+  // Each multiplier has its own copy of its operands, which halves the fanout
+  // of every operand flop.
+  logic signed [15:0] m1_x_i_ii;
+  logic signed [15:0] m1_y_i_ii;
+  logic signed [15:0] m1_x_q_qq;
+  logic signed [15:0] m1_y_q_qq;
+  logic signed [15:0] m1_x_i_iq;
+  logic signed [15:0] m1_y_q_iq;
+  logic signed [15:0] m1_x_q_qi;
+  logic signed [15:0] m1_y_i_qi;
 
   always_ff @(posedge clk) begin
     if (r_accumulate) begin
-      m1_x_i <= x_op[15:0];
-      m1_x_q <= x_op[31:16];
-      m1_y_i <= y_op[15:0];
-      m1_y_q <= y_op[31:16];
+      m1_x_i_ii <= x_op[15:0];
+      m1_y_i_ii <= y_op[15:0];
+      m1_x_q_qq <= x_op[31:16];
+      m1_y_q_qq <= y_op[31:16];
+      m1_x_i_iq <= x_op[15:0];
+      m1_y_q_iq <= y_op[31:16];
+      m1_x_q_qi <= x_op[31:16];
+      m1_y_i_qi <= y_op[15:0];
     end
   end
 
@@ -162,17 +180,31 @@ module yaqui_lane #(
   // M1: products
   // ==========================================================================
 
+  // I = ii - qq, Q = iq + qi; conjugate: I = ii + qq, Q = qi - iq; negate
+  // flips all. Products leave M1 already complemented where negative, to
+  // keep the inversion out of the accumulator loop.
+
   logic signed [31:0] m2_prod_ii;
   logic signed [31:0] m2_prod_qq;
   logic signed [31:0] m2_prod_iq;
   logic signed [31:0] m2_prod_qi;
 
+  logic signed [31:0] m1_prod_ii;
+  logic signed [31:0] m1_prod_qq;
+  logic signed [31:0] m1_prod_iq;
+  logic signed [31:0] m1_prod_qi;
+
+  assign m1_prod_ii = m1_x_i_ii * m1_y_i_ii;
+  assign m1_prod_qq = m1_x_q_qq * m1_y_q_qq;
+  assign m1_prod_iq = m1_x_i_iq * m1_y_q_iq;
+  assign m1_prod_qi = m1_x_q_qi * m1_y_i_qi;
+
   always_ff @(posedge clk) begin
     if (m1_accumulate) begin
-      m2_prod_ii <= m1_x_i * m1_y_i;
-      m2_prod_qq <= m1_x_q * m1_y_q;
-      m2_prod_iq <= m1_x_i * m1_y_q;
-      m2_prod_qi <= m1_x_q * m1_y_i;
+      m2_prod_ii <= m1_prod_ii ^ {32{m1_invert_ii}};
+      m2_prod_qq <= m1_prod_qq ^ {32{m1_invert_qq}};
+      m2_prod_iq <= m1_prod_iq ^ {32{m1_invert_iq}};
+      m2_prod_qi <= m1_prod_qi ^ {32{m1_invert_qi}};
     end
   end
 
@@ -186,8 +218,10 @@ module yaqui_lane #(
   logic [ACC_WIDTH-1:0] next_q;
 
   yaqui_lane_acc_sum u_sum_i (
-    .base     (acc_i[m2_write_sel]),
-    .clear    (m2_clear),
+    .base_0   (acc_i[0]),
+    .base_1   (acc_i[1]),
+    .take_0   (m2_take_0),
+    .take_1   (m2_take_1),
     .prod_a   (m2_prod_ii),
     .invert_a (m2_invert_ii),
     .prod_b   (m2_prod_qq),
@@ -196,8 +230,10 @@ module yaqui_lane #(
   );
 
   yaqui_lane_acc_sum u_sum_q (
-    .base     (acc_q[m2_write_sel]),
-    .clear    (m2_clear),
+    .base_0   (acc_q[0]),
+    .base_1   (acc_q[1]),
+    .take_0   (m2_take_0),
+    .take_1   (m2_take_1),
     .prod_a   (m2_prod_qi),
     .invert_a (m2_invert_qi),
     .prod_b   (m2_prod_iq),
