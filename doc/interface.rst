@@ -400,7 +400,7 @@ Bits   Meaning
 5.1 MAC lanes
 -------------
 
-``MAC_LANES`` lanes (1 to 3, built with 2) take their operands from the
+``MAC_LANES`` lanes (1 to 3, built with 3) take their operands from the
 buses at the end of R. The accumulate path (40-bit add and the clear
 select) completes in M2, so accumulation runs back to back.
 

@@ -28,8 +28,12 @@ the fabric clock. The ports, registers and programming model are given in
 the Yaqui-BPE Interface Specification, which is the reference for
 verification.
 
-The lane count is the parameter ``MAC_LANES`` (1 to 3, built with 2). The
-datapath works for every count, and throughput scales with it.
+The lane count is the parameter ``MAC_LANES`` (1 to 3). The datapath works
+for every count, and throughput scales with it. The count is chosen to
+bring the placed standard cells (taps, fill and decap aside) nearest
+50,000. The first placements gave about 36,700 cells with two lanes and
+about 42,000 with three, so the block is built with three lanes, and the
+throughput goals are restated in proportion (section 10).
 
 2. Names, Clocks and Modes
 ==========================
@@ -124,7 +128,9 @@ to the operators' control registers is two cycles against the limit of
 four, with no spare register, so the profile macros stand beside the units
 they control. A 4x4 complex matrix product takes 32 issue cycles on two
 lanes, and its last result is written in cycle 38 after the first fetch,
-which gives the figure ``matmul_cycles`` = 39 against the goal of 40.
+which gives the figure ``matmul_cycles`` = 39 against the goal of 40. On
+three lanes the 16 results form six groups of three, so it takes 24 issue
+cycles and gives 31.
 
 4.3 Hazards closed by the design
 --------------------------------
@@ -287,15 +293,18 @@ most 28% of all cells, measured by the project's own script.
 10. Throughput
 ==============
 
-The workload run of the testbench is channel estimation with both lanes
+The workload run of the testbench is channel estimation with every lane
 and both banks busy each cycle. It gives the activity for power and prints
-the throughput figures below, which scale with ``MAC_LANES``.
+the throughput figures below. The specification's goals are stated for two
+lanes. With three lanes they are restated in proportion, as the table's
+last column shows, and the sign-off configuration holds the design to
+both.
 
-=============================  =============================================  ========
-Figure                         Definition                                     Goal
-=============================  =============================================  ========
-``matmul_cycles``              core cycles from the first fetch of a 4x4      at most 40
-                               complex matrix product to its last write
-``cmacs_per_cycle``            complex MACs divided by the cycles from the    at least 2.0
-                               first to the last MAC of the main loop
-=============================  =============================================  ========
+=====================  ==========================================  ============  ============
+Figure                 Definition                                  Two lanes     Three lanes
+=====================  ==========================================  ============  ============
+``matmul_cycles``      core cycles from the first fetch of a 4x4   at most 40    at most 32
+                       complex matrix product to its last write
+``cmacs_per_cycle``    complex MACs divided by the cycles from     at least 2.0  at least 3.0
+                       the first to the last MAC of the main loop
+=====================  ==========================================  ============  ============

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module yaqui_bpe #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

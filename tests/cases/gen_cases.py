@@ -27,8 +27,13 @@ COMMAND = 'python3 tests/cases/gen_cases.py'
 # Case file builder
 # ----------------------------------------------------------------------------
 
+# The block is built with three lanes. Other lane counts get their own
+# matrix product and workload cases.
+BUILT_LANES = 3
+
+
 class Case:
-    def __init__(self, name, lanes=2):
+    def __init__(self, name, lanes=BUILT_LANES):
         self.name = name
         self.lanes = lanes
         self.engine = Engine(lanes)
@@ -182,7 +187,7 @@ BLOCKS = 12
 
 
 def workload(lanes):
-    case = Case('workload' if lanes == 2 else 'workload_l%d' % lanes, lanes)
+    case = Case('workload' if lanes == BUILT_LANES else 'workload_l%d' % lanes, lanes)
     rng = random.Random(0x5EED + lanes)
     lanes_on = lane_mask(lanes)
 
@@ -277,7 +282,7 @@ def reference_product(a, b):
 
 
 def matmul(lanes):
-    case = Case('matmul' if lanes == 2 else 'matmul_l%d' % lanes, lanes)
+    case = Case('matmul' if lanes == BUILT_LANES else 'matmul_l%d' % lanes, lanes)
     rng = random.Random(0xC0FFEE)
     a, b = matrices(rng)
     case.a, case.b = a, b
@@ -839,9 +844,9 @@ def modes():
 # ----------------------------------------------------------------------------
 
 def main():
-    builders = [lambda: workload(2), lambda: matmul(2), ahb, stream_copy, stream,
+    builders = [lambda: workload(3), lambda: matmul(3), ahb, stream_copy, stream,
                 bankconflict, units, loops, modes,
-                lambda: matmul(1), lambda: matmul(3), lambda: workload(1), lambda: workload(3)]
+                lambda: matmul(1), lambda: matmul(2), lambda: workload(1), lambda: workload(2)]
     for build in builders:
         case, result = build()
         words = case.save()
