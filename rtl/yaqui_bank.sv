@@ -211,7 +211,7 @@ module yaqui_bank (
             ld_read_q <= 1'b0;
         end
         else begin
-            ld_read_q <= ld_en;
+            ld_read_q <= ld_en & ~ld_we;
         end
     end
 
@@ -252,7 +252,7 @@ module yaqui_bank (
     // Checks
     // ------------------------------------------------------------------------
 
-    // load port only with the pipeline idle
-    ld_alone: assert property (@(posedge clk) rst || !ld_en || (!rd_en && !wr_en && buffer_valid == 2'b00));
+    // load port only with the pipeline idle, checked once reset is known
+    ld_alone: assert property (@(posedge clk) rst !== 1'b0 || !ld_en || (!rd_en && !wr_en && buffer_valid == 2'b00));
 
 endmodule

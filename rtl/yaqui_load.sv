@@ -252,7 +252,7 @@ module yaqui_load (
             end else if (read_q) begin
                 xack   <= 1'b1;
                 xerr   <= 1'b0;
-                xrdata <= memory_rdata;
+                xrdata <= write_q ? '0 : memory_rdata;
             end else if (~request) begin
                 xack <= 1'b0;
             end

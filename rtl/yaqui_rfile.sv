@@ -80,7 +80,7 @@ module yaqui_rfile (
         end
         else begin
             read_q    <= rd_en;
-            ld_read_q <= ld_en;
+            ld_read_q <= ld_en & ~ld_we;
         end
     end
 
@@ -88,7 +88,7 @@ module yaqui_rfile (
     // R stage is an AND-OR per bit instead of a mux tree on a 1024-pin select.
     always_comb begin
         for (int i = 0; i < WORDS; i++) begin
-            read_select[i] = (ld_en & (ld_addr == i[4:0])) | (~ld_en & rd_en & (rd_addr == i[4:0]));
+            read_select[i] = (ld_en & ~ld_we & (ld_addr == i[4:0])) | (~ld_en & rd_en & (rd_addr == i[4:0]));
         end
     end
 
@@ -113,7 +113,7 @@ module yaqui_rfile (
     // Checks
     // ------------------------------------------------------------------------
 
-    // load port only with the pipeline idle
-    ld_alone: assert property (@(posedge clk) rst || !ld_en || (!rd_en && !wr_en));
+    // load port only with the pipeline idle, checked once reset is known
+    ld_alone: assert property (@(posedge clk) rst !== 1'b0 || !ld_en || (!rd_en && !wr_en));
 
 endmodule

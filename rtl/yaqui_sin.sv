@@ -125,7 +125,8 @@ module yaqui_sin (
     // Checks
     // ------------------------------------------------------------------------
 
-    no_overflow:  assert property (@(posedge clk) rst || !push || count_q < DEPTH[4:0] || pop);
-    no_underflow: assert property (@(posedge clk) rst || !pop || count_q != 5'd0);
+    // checked once reset is known
+    no_overflow:  assert property (@(posedge clk) rst !== 1'b0 || !push || count_q < DEPTH[4:0] || pop);
+    no_underflow: assert property (@(posedge clk) rst !== 1'b0 || !pop || count_q != 5'd0);
 
 endmodule

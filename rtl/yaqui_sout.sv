@@ -117,6 +117,7 @@ module yaqui_sout (
     // Checks
     // ------------------------------------------------------------------------
 
-    no_overflow: assert property (@(posedge clk) rst || !push || count_q < DEPTH[4:0] || fetch);
+    // checked once reset is known
+    no_overflow: assert property (@(posedge clk) rst !== 1'b0 || !push || count_q < DEPTH[4:0] || fetch);
 
 endmodule
