@@ -77,9 +77,11 @@ module yaqui_prof (
 
     assign mac_direct = issue & (mode_macdly == 2'd0);
 
-    // issue selects the P index only for a delay of 0, on the same path depth as the next PC
+    // issue selects the P index only for a delay of 0, on the same path depth
+    // as the next PC. The table reads only for a live entry, because an empty
+    // slot's index is unknown and an unknown address spoils the macro.
     assign mac_addr = halted ? ld_prof_addr : (mac_direct ? p_instr[5:0] : mac_index[0]);
-    assign mac_ce   = halted ? ld_select[TABLE_MAC] : (p_valid | mac_index_valid[0]);
+    assign mac_ce   = halted ? ld_select[TABLE_MAC] : (mac_direct | mac_index_valid[0]);
 
     always_ff @(posedge clk) begin
         for (int j = 0; j < 2; j++) begin
@@ -143,7 +145,7 @@ module yaqui_prof (
     assign wb_direct = issue & (mode_wbdly == 3'd0);
 
     assign wb_addr = halted ? ld_prof_addr : (wb_direct ? p_instr[23:18] : wb_index[0]);
-    assign wb_ce   = halted ? ld_select[TABLE_WBACK] : (p_valid | wb_index_valid[0]);
+    assign wb_ce   = halted ? ld_select[TABLE_WBACK] : (wb_direct | wb_index_valid[0]);
 
     always_ff @(posedge clk) begin
         x_wb_delay <= mode_wbdly;

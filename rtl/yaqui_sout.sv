@@ -70,7 +70,8 @@ module yaqui_sout (
 
     assign out_stays = out_valid_q & ~m_axis_tready;
 
-    // O keeps its beat, else takes K, else the FIFO head
+    // O keeps its beat, else takes K, else the FIFO head, else clears. The
+    // data fall to 0 with tvalid, so that clamping never moves a pin.
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid_q <= 1'b0;
@@ -89,6 +90,9 @@ module yaqui_sout (
         end
         else if (~out_stays & fetch) begin
             out_q <= head;
+        end
+        else if (~out_stays) begin
+            out_q <= '0;
         end
     end
 
