@@ -1,0 +1,287 @@
+.. ============================================================================
+.. verification.rst  Top-level bench runs and their checks
+.. ============================================================================
+
+===============================
+Yaqui-BPE Verification Plan
+===============================
+
+1. Bench
+========
+
+The top-level bench ``yaqui_bpe_tb`` holds one instance of ``yaqui_bpe``,
+named ``dut``, at its default parameters. It drives ``clk`` at the period
+given by ``+period_ns`` (1.01725 ns when absent) and ``hclk`` at 2.5 ns.
+The first ``hclk`` edge comes 0.377 ns after time zero, so that the two
+clocks seldom share an edge. ``scan_en`` and ``scan_in`` stay at 0.
+
+The bench is built with Verilator (``--binary --timing``) and with the
+four-state simulator from the files that ``design.json`` lists, the kit
+cell and memory models in ``rtl/models``, and ``tb/yaqui_bpe_tb.sv``. It
+runs from the project root and reads its stimulus and expected results
+from ``tests/cases``, which the reference model generates. A run selects
+its test with ``+test=NAME``.
+
+A run that passes prints ``BENCH PASS`` as its last line. A failed check
+prints ``BENCH FAIL`` with the reason, the test and the simulation time,
+raises an error and ends the run. A watchdog fails any run after 2 ms of
+simulated time.
+
+1.1 Components
+--------------
+
+The bench is built from the components below. The AHB master, the access
+checker and the case interpreter each run as a single process that the
+tests hand work to.
+
+===================  =======================================================
+Component            Function
+===================  =======================================================
+AHB master           Drives address and control at the falling edge of
+                     ``hclk`` and samples the slave at the rising edge.
+                     Runs single transfers or up to 16 back to back,
+                     counts wait states, and checks the two-cycle ERROR
+                     form. A transfer with more than 2,000 wait states
+                     fails as a hang. A transfer in progress is dropped
+                     when ``hresetn`` falls.
+Interconnect         ``hready`` follows ``hreadyout`` while the design owns
+                     the data phase, and is 1 otherwise.
+Input source         Sends the queued input beats on ``s_axis``, with
+                     random gaps, one-cycle gaps, or one long pause at a
+                     chosen beat. ``s_axis_tdata`` carries noise while
+                     ``s_axis_tvalid`` is low.
+Output sink          Drives ``m_axis_tready`` with random stalls or one
+                     long pause, and compares each beat taken with the
+                     expected queue, in order.
+Case interpreter     Executes a case file command by command.
+===================  =======================================================
+
+1.2 Case commands
+-----------------
+
+Each case file is a list of 32-bit words that form commands. The bench
+acts on each command as the table below gives.
+
+=============  ============================================================
+Command        Bench action
+=============  ============================================================
+``END``        Fails if an expected output beat has not arrived, or if
+               the case checked nothing, and ends the case.
+``WRITE``      AHB write, OKAY expected.
+``READ``       AHB read, OKAY expected, data compared under the mask.
+``WRITE_ERR``  AHB write, ERROR expected.
+``READ_ERR``   AHB read, ERROR expected.
+``IN_BEAT``    Appends a beat to the input queue.
+``OUT_BEAT``   Appends a beat to the expected output queue.
+``RUN``        Queues every beat listed before the next ``RUN`` or
+               ``END``, writes ``CTRL.start`` and polls ``STATUS`` until
+               the engine is halted and every expected beat has arrived.
+               Fails after the timeout given, in ``hclk`` cycles.
+``FIGURE``     Prints ``FIGURE matmul_cycles`` (``LAST_WRITE`` + 1) or
+               ``FIGURE cmacs_per_cycle`` (``MACS`` over the span from
+               ``FIRST_MAC`` to ``LAST_MAC``).
+``WAIT``       Waits the given number of ``hclk`` cycles.
+``MARK``       No action in the present runs.
+=============  ============================================================
+
+The reference model computes the schedule without stalls. Where a run
+injects input gaps or output stalls, a read of ``CYCLES``, ``FIRST_MAC``,
+``LAST_MAC`` or ``LAST_WRITE`` must give at least the model's value, since
+stalls can only delay issue. Every other read must match exactly.
+
+1.3 Power-up
+------------
+
+Every run powers up in the same way. ``hresetn`` and ``rst_n`` are held
+low for 20 ``hclk`` cycles with ``clk`` running. ``rst_n`` is released,
+then ``hresetn``. The bench reads ``ID``, waits for the OFF state, and
+checks that ``PWR`` shows the clamps and the engine reset request, that
+``IRQEN`` is 0 and that ``pwr_ack`` is low. It then raises ``pwr_req``,
+waits for ``pwr_ack``, and checks that ``PWR`` shows ON with the engine
+ready and that ``STATUS`` reads halted with both FIFOs empty and every
+other bit 0.
+
+2. Runs
+=======
+
+The sign-off list holds the eleven runs below, each with ``+period_ns``
+added. Runs whose case is not named use their own test name as the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - Case ``workload``, with no gaps or stalls.
+     - Every result word against the model. Prints
+       ``FIGURE cmacs_per_cycle``.
+   * - ``matmul``
+     - Case ``matmul``, with no gaps or stalls.
+     - Every result word against the model. Prints
+       ``FIGURE matmul_cycles``.
+   * - ``ahb``
+     - Engine accesses before wake, case ``ahb``, then directed
+       transfers. Byte, halfword and doubleword sizes, unaligned and
+       unmapped addresses, IDLE and BUSY transfers, back-to-back
+       sequences on the strip and across the crossing, and a kernel that
+       loops 4,096 times while memories and registers are accessed.
+     - Engine accesses while off end in ERROR with no wait state. Wrong
+       sizes and addresses end in the two-cycle ERROR. IDLE and BUSY end
+       in OKAY with no wait state. Back-to-back reads return the data just
+       written. While the engine runs, every memory access and every
+       register write except ``CTRL`` and ``ERROR`` is refused.
+       ``CTRL.stop`` halts the engine, ``CYCLES`` holds, ``IRQ.halted``
+       sets, and ``irq`` follows ``IRQEN`` and the clear.
+   * - ``stream``
+     - Case ``stream`` with 25% random input gaps, a one-cycle gap before
+       every seventh beat, a 120-cycle input pause a third of the way in,
+       30% random output stalls and a 120-cycle output pause half way.
+     - Every output beat in order, none lost or repeated. Every result
+       word. The case must load a ``MODE`` with a write-back delay above
+       0, and at least four one-cycle gaps must occur.
+   * - ``bankconflict``
+     - Case ``bankconflict``.
+     - Every result word, the dropped-write flags and the ``ERROR``
+       register against the model.
+   * - ``units``
+     - Case ``units``.
+     - Every result of the CORDIC, reciprocal and compare-select units.
+   * - ``loops``
+     - Case ``loops``.
+     - Every result word against the model.
+   * - ``modes``
+     - Case ``modes``.
+     - Every result word against the model.
+   * - ``reset_core``
+     - Case ``stream_copy`` with 10% gaps and stalls. A one-cycle
+       ``rst_n`` pulse lands while an engine read waits, with a second read
+       queued behind it, then a third read follows. After a full run, an
+       ``rst_n`` pulse of more than 60 ``clk`` cycles lands with the
+       source still offering beats.
+     - Every read ends in OKAY or ERROR. A ``START_PC`` read that ends in
+       OKAY returns the loaded value or 0. The stream ports close after
+       the short pulse. During the long pulse ``ID`` reads correctly,
+       ``PWR`` shows the engine not ready, and engine accesses end in
+       ERROR with no wait state. After each pulse ``STATUS``, ``CYCLES``
+       and ``ERROR`` read their reset values, and a full run of the case
+       matches the model.
+   * - ``reset_fabric``
+     - Case ``stream_copy`` with the output streaming. ``hresetn`` falls
+       for 16 cycles while an engine read of ``CYCLES`` waits, in the
+       second, third and fourth wait state before the read's last. It
+       falls for 2 cycles half way through the read, and for 16 cycles once
+       more with a read of ``ID`` as the first transfer after it. The
+       first transfer is otherwise an engine read of ``START_PC``, in the
+       first cycle after ``hresetn`` rises.
+     - The first read ends in ERROR, or in OKAY with the loaded
+       ``START_PC`` or 0, never with the previous transfer's data.
+       ``PWR`` shows RESET, OFF or WAKE with the engine reset requested,
+       and the clamps set outside RESET. ``IRQEN`` reads 0. Engine
+       accesses end in ERROR with no wait state. The stream outputs are 0.
+       ``pwr_ack`` falls and rises again. The engine registers read their
+       reset values, and a final full run matches the model.
+   * - ``power``
+     - Case ``stream_copy`` with the output held. ``pwr_req`` falls at
+       eight offsets around the start of an engine read and returns while
+       the controller is in DRAIN. Then ``pwr_req`` falls for good, the
+       output drains with 30% stalls, the engine stays off for more than
+       40 ``hclk`` cycles, and wakes.
+     - Each read ends in OKAY or ERROR. DRAIN refuses engine accesses at
+       once, the return goes to ON, and ``pwr_ack`` never falls. No output
+       beat is lost, repeated or corrupted, and all have arrived when the
+       clamps assert and when ``pwr_ack`` falls. While off, engine
+       accesses end in ERROR with no wait state, and the stream stays at
+       0. After wake the engine registers read their reset values and a
+       full run matches the model.
+
+3. Monitors
+===========
+
+The monitors below run in every test once ``hresetn`` has first been
+released.
+
+=========================  ==================================================
+Monitor                    Failure
+=========================  ==================================================
+Unknown values             An X or Z on ``irq``, ``hreadyout``, ``hresp`` or
+                           ``pwr_ack`` at an ``hclk`` edge, on
+                           ``m_axis_tvalid``, ``s_axis_tready`` or
+                           ``pwr_ack`` at a ``clk`` edge, on the output beat
+                           while ``m_axis_tvalid`` is high, or on ``hrdata``
+                           where a read ends in OKAY.
+Idle slave                 ``hreadyout`` low or ``hresp`` high outside a data
+                           phase of the design.
+Stream pin timing          Any change of ``s_axis_tready``, ``m_axis_tvalid``,
+                           ``m_axis_tlast`` or ``m_axis_tdata`` at a time
+                           other than a rising edge of ``clk``.
+Output hold                An offered beat withdrawn or changed before it is
+                           taken, outside the reset windows that the tests
+                           open.
+Core reset window          ``s_axis_tready`` or ``m_axis_tvalid`` high at a
+                           ``clk`` edge when ``rst_n`` was low at the three
+                           edges from the second to the fourth before it.
+Clamped stream             Any stream output not 0 while the power test
+                           holds the engine off.
+=========================  ==================================================
+
+4. Review coverage
+==================
+
+The table below maps the findings of the Yaqui-BPE Plan Review Results,
+section 2, to the runs that cover them.
+
+=========  ==================  ===============================================
+Finding    Run                 Coverage
+=========  ==================  ===============================================
+O1         ``stream``          Pops meet an empty input FIFO at random gaps
+                               and during the input pause, and every beat and
+                               result is checked.
+O2         ``bankconflict``,   The case's alternating bank reads and writes,
+           ``stream``          and the same kernel shapes under stalls.
+O4         ``matmul``,         Run at the built three lanes. At one lane the
+           ``workload``        same runs pass ``+lanes=1``, which selects the
+                               one-lane case files, on a build with
+                               ``MAC_LANES`` set to 1. That build needs its own
+                               instance and is run once, outside the sign-off
+                               list.
+E1         ``reset_core``      One-cycle ``rst_n`` pulse under a pending engine
+                               read, and a second read queued behind it.
+E2         ``reset_fabric``    ``hresetn`` in the last wait states of an
+                               engine read, then an engine read in the first
+                               cycle after the reset.
+E4         ``power``           Power-down with the stream in flight, checked
+                               beat by beat and by the stream pin timing
+                               monitor.
+E6         ``units``           Reciprocal starts as the case places them.
+R1         ``stream``          One-cycle input gaps, with a case whose
+                               firmware sets a write-back delay above 0.
+R2         ``power``           ``pwr_req`` falls at eight offsets around the
+                               start of an engine access.
+R3         ``reset_fabric``    ``hresetn`` falls while the output streams, and
+                               the stream pin timing monitor checks every
+                               change.
+R4         ``bankconflict``    The case's buffered writes to one macro,
+                               read back against the model.
+R5         none                Scan shifting and the clamps are checked by a
+                               separate shift simulation, not by this bench.
+=========  ==================  ===============================================
+
+5. Limits
+=========
+
+Verilator simulates two states, so the unknown-value monitor acts only in
+the four-state simulator.
+
+The bench sees only the ports. It aims the resets at the crossing's
+acknowledge by counting wait states, and it cannot confirm that an issue
+stall met a delayed write-back in the ``stream`` run. It can confirm only
+that the case sets such a delay and that one-cycle gaps reached the port.
+
+Under injected stalls the four cycle counters are checked as lower bounds,
+not exactly. The runs without stalls check them exactly.
+
+The random gaps and stalls come from a fixed seed, which ``+seed=N``
+changes. The sign-off list runs one seed.
