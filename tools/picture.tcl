@@ -1,0 +1,12 @@
+###############################################################################
+# picture.tcl  Layout picture of the placed block
+###############################################################################
+
+source flow/settings.tcl
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list { read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef }
+foreach macro $macro_cells { read_lef $platform_dir/lef/$macro.lef }
+read_def $build_dir/detail_place.def
+
+save_image -resolution 0.1 $build_dir/reports/placed.png
