@@ -1,0 +1,142 @@
+###############################################################################
+# Makefile  Synthesis, floorplan and placement of yaqui_bpe
+###############################################################################
+
+TOP       := yaqui_bpe
+FLOW_DIR  := build/flow
+STAGES    := floorplan pdn scan_swap global_place stitch detail_place
+export FLOW_BUILD := $(FLOW_DIR)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place ci-flow equivalence modes early check picture clean-flow $(STAGES)
+
+# -----------------------------------------------------------------------------
+# Content hashes
+# -----------------------------------------------------------------------------
+
+# A step reruns only when the content of its inputs changes: its stamp holds
+# the hash of every input file, the previous checkpoint included.
+hash = cat $(1) | sha256sum | cut -d' ' -f1
+run_if_changed = new=$$($(call hash,$(2))); \
+	if [ -f $(FLOW_DIR)/$(1).stamp ] && [ "$$(cat $(FLOW_DIR)/$(1).stamp)" = "$$new" ] && [ -f $(3) ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    echo "$(1): running"; rm -f $(FLOW_DIR)/$(1).stamp; \
+	    $(4) && echo "$$new" > $(FLOW_DIR)/$(1).stamp; \
+	fi
+
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
+CONSTRAINTS  := $(wildcard constraints/*.sdc)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(FLOW_DIR)/rtl.f: design.json | $(FLOW_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(f for f in d["files"] if not f.startswith("rtl/models/")))' > $@.new
+	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(FLOW_DIR):
+	mkdir -p $(FLOW_DIR)/reports
+
+synth: $(FLOW_DIR)/rtl.f
+	@$(call run_if_changed,synth,$(FLOW_DIR)/rtl.f $$(cat $(FLOW_DIR)/rtl.f) tools/synth.tcl $(CONSTRAINTS),$(FLOW_DIR)/synth.v,\
+	    rm -rf $(FLOW_DIR)/stages && $(call synthesize,$(TOP),$(FLOW_DIR)/rtl.f,$(FLOW_DIR)))
+	@grep -E 'FLOW-040|ERROR' $(FLOW_DIR)/synth.log || true
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+floorplan: synth
+	@$(call run_if_changed,floorplan,$(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(FLOW_DIR)/floorplan.odb,$(call layout,floorplan))
+
+pdn: floorplan
+	@$(call run_if_changed,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS),$(FLOW_DIR)/pdn.odb,$(call layout,pdn))
+
+scan_swap: pdn
+	@$(call run_if_changed,scan_swap,$(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(FLOW_SCRIPTS),$(FLOW_DIR)/scan_swap.odb,$(call layout,scan_swap))
+
+global_place: scan_swap
+	@$(call run_if_changed,global_place,$(FLOW_DIR)/scan_swap.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(FLOW_DIR)/global_place.odb,$(call layout,global_place))
+
+stitch: global_place
+	@$(call run_if_changed,stitch,$(FLOW_DIR)/global_place.odb flow/stitch.tcl $(FLOW_SCRIPTS),$(FLOW_DIR)/stitch.odb,$(call layout,stitch))
+
+detail_place: stitch
+	@$(call run_if_changed,detail_place,$(FLOW_DIR)/stitch.odb flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS),$(FLOW_DIR)/detail_place.odb,$(call layout,detail_place))
+
+place: detail_place
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+MODES := func off shift
+
+equivalence: detail_place
+	@$(call run_if_changed,equivalence,$(FLOW_DIR)/rtl.f $$(cat $(FLOW_DIR)/rtl.f) $(FLOW_DIR)/detail_place.v tools/equivalence.sh,$(FLOW_DIR)/equivalence/passed,\
+	    $(call equivalence,$(TOP),$(FLOW_DIR)/rtl.f,$(FLOW_DIR)/detail_place.v,$(FLOW_DIR)/stages,$(FLOW_DIR)/equivalence))
+
+# Unconstrained endpoints and constraints that match nothing, in each mode.
+modes: detail_place
+	@status=0; for mode in $(MODES); do $(call check_mode,$$mode) || status=1; done; exit $$status
+
+# Only SIGNOFF PARTIAL with no failed check passes: --early never passes outright.
+early: detail_place
+	@signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/detail_place.def > $(FLOW_DIR)/early.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(FLOW_DIR)/early.log; \
+	[ $$status -eq 0 ] && tail -1 $(FLOW_DIR)/early.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(FLOW_DIR)/early.log
+
+check: detail_place
+	@$(call check,check_floorplan,utilization|pins|strip|chain|M8|M9|check_floorplan)
+	@$(call check,utilization,utilization)
+	@$(call check,slvt_share,slvt)
+
+picture: detail_place
+	$(picture)
+
+# CI: synthesis through placement and stitching, then the checks side by side.
+ci-flow: detail_place
+	$(MAKE) -j4 --output-sync=target equivalence early modes check
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# -----------------------------------------------------------------------------
+# Model, cases and testbench
+# -----------------------------------------------------------------------------
+
+.PHONY: model cases bench ci
+
+model:
+	python3 model/test_model.py
+
+# The committed cases must be exactly what their generator writes.
+cases:
+	python3 tests/cases/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# The sign-off command's function checks on the RTL and the testbench.
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	@passed=0; failed=0; \
+	for step in model cases bench ci-flow; do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+
+-include flow/backend.mk

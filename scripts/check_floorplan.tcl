@@ -1,0 +1,367 @@
+###############################################################################
+# check_floorplan.tcl  Placed design against the floorplan and scan plan
+###############################################################################
+
+source flow/settings.tcl
+
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/detail_place.def"}]
+if {![file exists $def]} {
+    puts "FAIL: no placed design at $def"
+    exit 1
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list { read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef }
+foreach macro $macro_cells { read_lef $platform_dir/lef/$macro.lef }
+read_def $def
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set faults 0
+
+proc fault {text} {
+    global faults
+    puts "FAIL: $text"
+    incr faults
+}
+
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+proc um {value} { format %.2f [expr {$value / double([[ord::get_db_block] getDefUnits])}] }
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match *FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "utilization: %.1f um2 of cells over %.1f um2 of core outside the macros: %.1f%% (target %.0f%%)" \
+    $cell_area [expr {$core_area - $macro_area}] [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {$utilization > $target_utilization + $utilization_margin} { fault "utilization above the target before clock tree and routing" }
+if {$utilization < $target_utilization - $utilization_margin} { fault "utilization far below the target: the core is oversized" }
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $die_aspect) > 0.005} { fault [format "outline is %.3f:1, not %.1f:1" $aspect $die_aspect] }
+
+# -----------------------------------------------------------------------------
+# Macros: inside the core, no overlap, keep-outs, pins toward the logic
+# -----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+if {[llength $macros] != 12} { fault "[llength $macros] macros, not 12" }
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set center [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [plain_name $inst]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { fault "$name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fault "$name leaves the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set o [$other getBBox]
+        if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+            fault "$name overlaps [plain_name $other]"
+        }
+    }
+    # Every pin of the kit's memories is on the master's left edge.
+    set facing [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
+    set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $center ? "east" : "west"}]
+    if {$facing ne $wanted} { fault "$name has its pins facing $facing, away from the logic" }
+}
+set crowded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set b [$inst getBBox]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$b xMin] < [$m xMax] + $halo_x && [$m xMin] - $halo_x < [$b xMax] && [$b yMin] < [$m yMax] + $halo_y && [$m yMin] - $halo_y < [$b yMax]} {
+            if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { incr crowded }
+        }
+    }
+}
+if {$crowded} { fault "$crowded cells stand inside a macro's keep-out" }
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            incr pins
+            if {[$box yMin] != [$die yMin]} { fault "[$bterm getName] is not on the south edge" }
+            if {[[$box getTechLayer] getName] ne $pin_layer} { fault "[$bterm getName] is on [[$box getTechLayer] getName]" }
+        }
+    }
+}
+puts "pins: $pins on the south edge checked"
+
+# -----------------------------------------------------------------------------
+# Always-on strip
+# -----------------------------------------------------------------------------
+
+set strip_top [expr {[$core yMin] + round($strip_rows * 0.270 * $dbu)}]
+proc in_strip {inst} {
+    global strip_top
+    set b [$inst getBBox]
+    expr {[$b yMin] < $strip_top}
+}
+
+proc supply_of {inst} {
+    set power [$inst findITerm VDD]
+    expr {$power eq "NULL" || [$power getNet] eq "NULL" ? "open" : [[$power getNet] getName]}
+}
+
+proc is_clamp_input {iterm} {
+    expr {[regexp {^u_aon/u_iso/u_clamp_[a-z_]+/bits\[[0-9]+\]\.u_and$} [plain_name [$iterm getInst]]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
+# Input ports that reach a gate of the strip through added cells serve it;
+# the others are the engine's, whose input buffers stand in the strip but
+# drive engine nets.
+proc serves_strip {net} {
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set name [plain_name [$load getInst]]
+                if {[string match u_aon/* $name]} { return 1 }
+                if {[string match u_engine/* $name] || [dict exists $seen $name]} continue
+                dict set seen $name 1
+                foreach out [[$load getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+# Always-on nets: driven by the strip's cells or by a port that serves it, or
+# reaching a port, and on through every cell that is not the engine's.
+set always_on   {}
+set engine_port {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" || [serves_strip $net]} {
+            dict set always_on [$net getName] 1
+        } else {
+            dict set engine_port [$net getName] 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match u_aon/* [plain_name [$iterm getInst]]]} { dict set always_on [$net getName] 1 }
+    }
+}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match u_engine/* [plain_name $inst]]} continue
+        set fed 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $always_on [[$iterm getNet] getName]]} { set fed 1 }
+        }
+        if {!$fed} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {![dict exists $always_on [[$iterm getNet] getName]]} {
+                dict set always_on [[$iterm getNet] getName] 1
+                set grown 1
+            }
+        }
+    }
+}
+
+set strip_cells 0
+set aon_cells   0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name   [plain_name $inst]
+    set inside [in_strip $inst]
+    set supply [supply_of $inst]
+    if {$inside} { incr strip_cells }
+    if {$inside && $supply ne "VDD_AON"} { fault "$name in the strip is on $supply" }
+    if {!$inside && $supply ne "VDD_SW"} { fault "$name outside the strip is on $supply" }
+
+    if {[string match u_engine/* $name]} {
+        if {$inside} { fault "$name of the engine stands in the strip" }
+    } else {
+        set wanted [string match u_aon/* $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            set net_name [[$iterm getNet] getName]
+            if {[dict exists $always_on $net_name] || [$iterm isInputSignal] && [dict exists $engine_port $net_name]} { set wanted 1 }
+        }
+        if {$wanted} { incr aon_cells }
+        if {$wanted && !$inside} { fault "$name is on an always-on net or a port but stands outside the strip" }
+    }
+
+    # A cell on the switched supply may drive a clamp's data input, nothing
+    # else on the strip's supply, and no port.
+    if {$supply ne "VDD_SW"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} { fault "$name on VDD_SW drives port [[lindex [$net getBTerms] 0] getName]" }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [supply_of [$load getInst]] eq "VDD_SW" || [is_clamp_input $load]} continue
+            fault "$name on VDD_SW drives [plain_name [$load getInst]]/[[$load getMTerm] getName] on [supply_of [$load getInst]]"
+        }
+    }
+}
+puts "strip: $strip_cells cells in the strip, $aon_cells of them the strip's own, on always-on nets or at ports"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The next scan input on a net, searched breadth first through buffers,
+# inverters and the scan clamps; else the scan output port that it reaches.
+proc chain_next {net} {
+    set front [list $net]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getName] eq "SI"} { return [list flop [$load getInst]] }
+            }
+        }
+        foreach net $front {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                set buffer [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
+                set clamp  [expr {[string match u_aon/u_iso/u_clamp_scan/* [plain_name $cell]] && [[$load getMTerm] getName] eq "A"}]
+                if {!$buffer && !$clamp} continue
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return {none {}}
+}
+
+set chained {}
+for {set k 0} {$k <= $engine_chains} {incr k} {
+    set net [[$block findBTerm scan_in\[$k\]] getNet]
+    set length 0
+    set clocks {}
+    set domains {}
+    set last ""
+    while 1 {
+        lassign [chain_next $net] kind next
+        if {$kind ne "flop"} break
+        set name [plain_name $next]
+        if {[dict exists $chained $name]} { fault "$name is on two chains"; set kind loop; break }
+        dict set chained $name $k
+        if {[regexp $scan_excluded $name]} { fault "$name of the power-state controller is on chain $k" }
+        dict set clocks [clock_port [$next findITerm CLK]] 1
+        dict set domains [lindex [split $name /] 0] 1
+        set last $name
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$length == 0} { fault "chain $k holds no flop"; continue }
+    if {$kind ne "port" || $next ne "scan_out\[$k\]"} { fault "chain $k ends at $kind $next, not at scan_out\[$k\]" }
+    if {[dict size $clocks] != 1} { fault "chain $k crosses clocks: [dict keys $clocks]" }
+    if {[dict size $domains] != 1} { fault "chain $k crosses domains: [dict keys $domains]" }
+    if {[string match */stage1_q* $last]} { fault "chain $k ends on the synchronizer stage $last" }
+    set wanted [expr {$k < $engine_chains ? "clk u_engine" : "hclk u_aon"}]
+    if {"[dict keys $clocks] [dict keys $domains]" ne $wanted} { fault "chain $k is on [dict keys $clocks] [dict keys $domains], not $wanted" }
+    puts "chain $k: $length flops on [dict keys $clocks], ends at $last"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [plain_name $inst]]} {
+        fault "scan flop [plain_name $inst] is on no chain"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+
+set signal_top [lindex [split $signal_layers -] end]
+if {$signal_top ne "M7"} { fault "signals are routed up to $signal_top, not M7" }
+foreach layer {M8 M9} {
+    set covered 0.0
+    foreach name {VDD_SW VSS VDD_AON} {
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$name ne "VDD_AON"} { set covered [expr {$covered + double([$box getDX]) * [$box getDY]}] }
+            }
+        }
+    }
+    set share [expr {$covered / ([$die dx] * double([$die dy]))}]
+    puts [format "%s: VDD_SW and VSS straps cover %.1f%% of the die" $layer [expr {100 * $share}]]
+    if {$share < 0.40} { fault "$layer straps of VDD_SW and VSS cover under 40%" }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach wire [list [$net getWire]] {
+        if {$wire ne "NULL"} {
+            foreach layer {M8 M9} {
+                if {[$wire getLength] > 0 && [string match *$layer* [$wire getWireType]]} { fault "signal [$net getName] on $layer" }
+            }
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Power intent
+# -----------------------------------------------------------------------------
+
+set upf [read [open upf/yaqui_bpe.upf]]
+foreach supply {VDD_AON VDD_SW VSS} {
+    if {[$block findNet $supply] eq "NULL"} { fault "the layout has no supply net $supply" }
+    if {![regexp "create_supply_net $supply" $upf]} { fault "the power intent has no supply net $supply" }
+}
+if {![regexp {create_power_domain\s+PD_ENGINE\s+-elements\s+\{u_engine\}} $upf]} { fault "the power intent does not put u_engine in its own domain" }
+
+if {$faults} {
+    puts "check_floorplan: $faults faults"
+    exit 1
+}
+puts "check_floorplan: pass"
