@@ -9,4 +9,9 @@ foreach vt $vt_list { read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_su
 foreach macro $macro_cells { read_lef $platform_dir/lef/$macro.lef }
 read_def $build_dir/detail_place.def
 
-save_image -resolution 0.1 $build_dir/reports/placed.png
+# Cells, macros and the strip; the power straps would hide them
+set hidden {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Layers/V8}
+set options {}
+foreach control $hidden { lappend options -display_option [list $control false] }
+
+save_image -width 640 {*}$options $build_dir/reports/placed.png
