@@ -128,12 +128,18 @@ bench:
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow; do \
+	for step in model cases bench ci-flow sim_checks; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Scan, unknown-value and power-down simulations
+# -----------------------------------------------------------------------------
+
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS
