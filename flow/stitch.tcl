@@ -103,19 +103,19 @@ proc output_net {inst} {
     $qn getNet
 }
 
-# Chain outputs: the clamp input of scan_out[7:0], or the cell that drives
-# scan_out[8]. Both hold a tied-low net until now.
+# Chain outputs: the scan gate in front of each scan_out port, whose input
+# holds a tied-low net until now.
 proc chain_sink {k} {
     set block [ord::get_db_block]
     if {$k < 8} {
-        foreach inst [$block getInsts] {
-            if {[plain_name $inst] eq "u_aon/u_iso/u_clamp_scan/bits\[$k\].u_and"} { return [$inst findITerm A] }
-        }
-        error "stitch: no clamp for scan_out\[$k\]"
+        set gate "u_engine/u_scan_gate/bits\[$k\].u_and"
+    } else {
+        set gate "u_aon/u_scan_gate/bits\[0\].u_and"
     }
-    set driver [[[$block findBTerm scan_out\[8\]] getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { error "stitch: scan_out\[8\] has no buffer to rewire" }
-    [$driver getInst] findITerm A
+    foreach inst [$block getInsts] {
+        if {[plain_name $inst] eq $gate} { return [$inst findITerm A] }
+    }
+    error "stitch: no scan gate for scan_out\[$k\]"
 }
 
 set record [open $build_dir/reports/scan_chains.txt w]

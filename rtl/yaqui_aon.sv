@@ -126,8 +126,19 @@ module yaqui_aon (
     .scan_out        (scan_out[7:0])
   );
 
-  // The strip's own chain is stitched after placement.
-  assign scan_out[8] = 1'b0;
+  // The strip's chain is stitched after placement onto the tail input, and
+  // the gate holds scan_out[8] at 0 outside shift
+  logic scan_tail;
+
+  assign scan_tail = 1'b0;
+
+  yaqui_clamp #(
+    .WIDTH (1)
+  ) u_scan_gate (
+    .pass (scan_en),
+    .d    (scan_tail),
+    .q    (scan_out[8])
+  );
 
   // ==========================================================================
   // Status synchronizer

@@ -579,7 +579,20 @@ module yaqui_engine #(
   assign st_error     = error_q;
   assign st_event     = event_q;
 
-  // Chains are stitched after placement
-  assign scan_out = 8'd0;
+  // Chain outputs
+  // The chains are stitched after placement onto the tail inputs, tied low
+  // here. The gates hold scan_out at 0 outside shift, because a chain's last
+  // flop need not have a reset.
+  logic [7:0] scan_tail;
+
+  assign scan_tail = 8'd0;
+
+  yaqui_clamp #(
+    .WIDTH (8)
+  ) u_scan_gate (
+    .pass (scan_en),
+    .d    (scan_tail),
+    .q    (scan_out)
+  );
 
 endmodule

@@ -253,7 +253,8 @@ proc clock_port {iterm} {
 }
 
 # The next scan input on a net, searched breadth first through buffers,
-# inverters and the scan clamps; else the scan output port that it reaches.
+# inverters, the scan gates and the scan clamps; else the scan output port
+# that it reaches.
 proc chain_next {net} {
     set front [list $net]
     for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
@@ -271,7 +272,7 @@ proc chain_next {net} {
                 if {![$load isInputSignal]} continue
                 set cell [$load getInst]
                 set buffer [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
-                set clamp  [expr {[string match u_aon/u_iso/u_clamp_scan/* [plain_name $cell]] && [[$load getMTerm] getName] eq "A"}]
+                set clamp  [expr {[regexp {^(u_aon/u_iso/u_clamp_scan|u_engine/u_scan_gate|u_aon/u_scan_gate)/} [plain_name $cell]] && [[$load getMTerm] getName] eq "A"}]
                 if {!$buffer && !$clamp} continue
                 foreach out [$cell getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
