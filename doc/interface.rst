@@ -178,6 +178,10 @@ breaks them.
 - Writes to one location, and pushes, stay in issue order across any
   micro-instruction that can stall.
 
+A schedule that breaks these rules still has a defined outcome in the
+cycles where it runs, as sections 6.1 and 6.2 state, and the testbench
+checks some such schedules with no stall.
+
 3.4 Sequencing
 --------------
 

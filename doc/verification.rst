@@ -143,14 +143,23 @@ added. Runs whose case is not named use their own test name as the case.
        word. The case must load a ``MODE`` with a write-back delay above
        0, and at least four one-cycle gaps must occur.
    * - ``bankconflict``
-     - Case ``bankconflict``.
-     - Every result word, the dropped-write flags and the ``ERROR``
-       register against the model.
+     - Case ``bankconflict``: cycle-by-cycle write-buffer plans and random
+       cycles on both banks, then a read of every register array word in
+       the cycle in which it is written.
+     - Every written word, the dropped-write flags and the ``ERROR``
+       register against the model. The array reads must return the old
+       word (interface specification 6.2). That part breaks the
+       stall-free rules on purpose, so its expected words are computed
+       from section 6.2 rather than by the model.
    * - ``units``
-     - Case ``units``.
-     - Every result of the CORDIC, reciprocal and compare-select units.
+     - Case ``units``: the special units, CORDIC starts with gaps and with
+       saturation, lane results at every shift with and without rounding,
+       and the address generators' decrement, stride and base updates.
+     - Every result of the CORDIC, reciprocal and compare-select units,
+       every lane result and every generator register.
    * - ``loops``
-     - Case ``loops``.
+     - Case ``loops``, including a loop that crosses firmware word 255 to
+       256, a start at word 300 and a halt in word 511.
      - Every result word against the model.
    * - ``modes``
      - Case ``modes``.
