@@ -2,7 +2,7 @@
 # yaqui_bpe.toml  Sign-off configuration of the block
 # ----------------------------------------------------------------------------
 
-include = "signoff/yaqui_bpe.limits.toml"
+include = ["signoff/yaqui_bpe.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -52,3 +52,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after global placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Feed points at every strap crossing under each bump's pad, generated
+# from the layout in signoff/power_sources.toml
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Throughput at three lanes
+# ----------------------------------------------------------------------------
+
+# The specification's goals are stated for two lanes. The block is built
+# with three, so the goals are also held in proportion.
+[[goal]]
+figure = "bench_matmul_cycles"
+max    = 32
+
+[[goal]]
+figure = "bench_cmacs_per_cycle"
+min    = 3.0
