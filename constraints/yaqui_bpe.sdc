@@ -123,8 +123,10 @@ set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0.0          [get_ports {scan_out[8]}]
 
 # Outside shift the chain inputs reach only scan inputs that scan_en = 0
-# shuts, and a chain output carries a functional flop that nothing outside
-# captures: the tester drives and reads these ports in shift mode alone.
+# shuts, and the scan gates hold the chain outputs at 0: the tester drives
+# and reads these ports in shift mode alone. The equivalence check of the
+# stitched netlist, with scan_en held at 0, proves that no function depends
+# on scan_in.
 if {$sdc_mode ne "shift"} {
     set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to   [get_ports {scan_out[*]}]

@@ -30,41 +30,41 @@ bits [31:0].
 
 All ports are on the south edge. The table below lists them by interface.
 
-=====================  =====  =====  ======================================
-Port                   Dir    Clock  Function
-=====================  =====  =====  ======================================
-``clk``                in     --     core clock, 983.04 MHz
-``rst_n``              in     clk    core reset, active low, synchronous
-``hclk``               in     --     fabric clock, 400 MHz, asynchronous
-``hresetn``            in     hclk   fabric reset, active low, synchronous
-``s_axis_tdata[63:0]`` in     clk    input stream data
-``s_axis_tvalid``      in     clk    input stream valid
-``s_axis_tlast``       in     clk    input stream last beat
-``s_axis_tready``      out    clk    input stream ready
-``m_axis_tdata[63:0]`` out    clk    output stream data
-``m_axis_tvalid``      out    clk    output stream valid
-``m_axis_tlast``       out    clk    output stream last beat
-``m_axis_tready``      in     clk    output stream ready
-``hsel``               in     hclk   AHB-Lite slave select
-``haddr[15:0]``        in     hclk   byte address
-``htrans[1:0]``        in     hclk   transfer type
-``hwrite``             in     hclk   write
-``hsize[2:0]``         in     hclk   transfer size, only 32-bit (``010``)
-``hburst[2:0]``        in     hclk   burst type, not used
-``hprot[3:0]``         in     hclk   protection, not used
-``hmastlock``          in     hclk   locked transfer, not used
-``hwdata[31:0]``       in     hclk   write data
-``hready``             in     hclk   previous transfer complete
-``hrdata[31:0]``       out    hclk   read data
-``hreadyout``          out    hclk   transfer done
-``hresp``              out    hclk   error response
-``irq``                out    hclk   interrupt, level, active high
-``pwr_req``            in     async  power request from the power manager
-``pwr_ack``            out    async  power acknowledge
-``scan_en``            in     --     scan shift enable
-``scan_in[8:0]``       in     --     scan chain inputs
-``scan_out[8:0]``      out    --     scan chain outputs
-=====================  =====  =====  ======================================
+========================  =====  =====  ======================================
+Port                      Dir    Clock  Function
+========================  =====  =====  ======================================
+``clk``                   in     --     core clock, 983.04 MHz
+``rst_n``                 in     clk    core reset, active low, synchronous
+``hclk``                  in     --     fabric clock, 400 MHz, asynchronous
+``hresetn``               in     hclk   fabric reset, active low, synchronous
+``s_axis_tdata[63:0]``    in     clk    input stream data
+``s_axis_tvalid``         in     clk    input stream valid
+``s_axis_tlast``          in     clk    input stream last beat
+``s_axis_tready``         out    clk    input stream ready
+``m_axis_tdata[63:0]``    out    clk    output stream data
+``m_axis_tvalid``         out    clk    output stream valid
+``m_axis_tlast``          out    clk    output stream last beat
+``m_axis_tready``         in     clk    output stream ready
+``hsel``                  in     hclk   AHB-Lite slave select
+``haddr[15:0]``           in     hclk   byte address
+``htrans[1:0]``           in     hclk   transfer type
+``hwrite``                in     hclk   write
+``hsize[2:0]``            in     hclk   transfer size, only 32-bit (``010``)
+``hburst[2:0]``           in     hclk   burst type, not used
+``hprot[3:0]``            in     hclk   protection, not used
+``hmastlock``             in     hclk   locked transfer, not used
+``hwdata[31:0]``          in     hclk   write data
+``hready``                in     hclk   previous transfer complete
+``hrdata[31:0]``          out    hclk   read data
+``hreadyout``             out    hclk   transfer done
+``hresp``                 out    hclk   error response
+``irq``                   out    hclk   interrupt, level, active high
+``pwr_req``               in     async  power request from the power manager
+``pwr_ack``               out    async  power acknowledge
+``scan_en``               in     --     scan shift enable
+``scan_in[8:0]``          in     --     scan chain inputs
+``scan_out[8:0]``         out    --     scan chain outputs
+========================  =====  =====  ======================================
 
 Every input is captured by a flip-flop beside its port, and every output is
 driven by a flip-flop, through its clamp where it has one. Two ports are the
@@ -443,7 +443,7 @@ floor(0xFFFFFFFF / v) otherwise. The unit is iterative (radix 4).
 
 The unit compares slot 0 of bus X with its best element. The operations
 are 0 largest magnitude, 1 smallest magnitude, 2 largest signed 32-bit
-word, 3 smallest signed 32-bit word, where the magnitude is |I| + |Q| (17
+word, 3 smallest signed 32-bit word, where the magnitude is abs(I) + abs(Q) (17
 bits). A clear takes the element as best with index 0 and sets the count
 to 1. Otherwise an enabled element replaces the best only when it is
 strictly better, with the count as its index, and the count rises by one.

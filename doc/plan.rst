@@ -44,17 +44,17 @@ assigns cells to supply regions by them and the power-down simulation
 forces engine state by them. The names below are shared by the RTL, the
 constraints, the sign-off configuration and the specification's limits.
 
-===========  ============================================  ===================
-Name         Kind                                          Value
-===========  ============================================  ===================
-``clk``      core clock, engine                            983.04 MHz, 1017.25 ps
-``hclk``     fabric clock, AHB and strip                   400 MHz, 2500 ps
-``rst_n``    core reset, active low, synchronous to clk    --
-``hresetn``  fabric reset, active low, synchronous to hclk --
-``func``     mode, engine on                               scan_en = 0
-``off``      mode, engine off                              clamps held asserted
-``shift``    mode, scan shift                              both clocks 10 ns
-===========  ============================================  ===================
+===========  ===============================================  =======================
+Name         Kind                                             Value
+===========  ===============================================  =======================
+``clk``      core clock, engine                               983.04 MHz, 1017.25 ps
+``hclk``     fabric clock, AHB and strip                      400 MHz, 2500 ps
+``rst_n``    core reset, active low, synchronous to clk       --
+``hresetn``  fabric reset, active low, synchronous to hclk    --
+``func``     mode, engine on                                  scan_en = 0
+``off``      mode, engine off                                 clamps held asserted
+``shift``    mode, scan shift                                 both clocks 10 ns
+===========  ===============================================  =======================
 
 The core clock is 32 times the 30.72 MHz sample rate. ``clk`` and
 ``hclk`` are asynchronous. Setup is signed off at SS (0.63 V, 100 C) and
@@ -69,16 +69,16 @@ estimate.
 All ports are on the south edge, grouped by interface. The budgets below
 are counted from the mean clock arrival at the port registers.
 
-==================  ==========  =====================================  ===========
-Interface           Clock       Ports                                  Budget
-==================  ==========  =====================================  ===========
-Stream in and out   clk         ``s_axis_*``, ``m_axis_*``             410 ps
-Core reset          clk         ``rst_n``                              410 ps
-AHB-Lite            hclk        ``h*``                                 1250 ps
-Interrupt           hclk        ``irq``                                1250 ps
-Power handshake     none        ``pwr_req``, ``pwr_ack``               1000 ps max delay
-Scan                shift only  ``scan_en``, ``scan_in``, ``scan_out`` 2500 ps
-==================  ==========  =====================================  ===========
+==================  ==========  ========================================  ==================
+Interface           Clock       Ports                                     Budget
+==================  ==========  ========================================  ==================
+Stream in and out   clk         ``s_axis_*``, ``m_axis_*``                410 ps
+Core reset          clk         ``rst_n``                                 410 ps
+AHB-Lite            hclk        ``h*``                                    1250 ps
+Interrupt           hclk        ``irq``                                   1250 ps
+Power handshake     none        ``pwr_req``, ``pwr_ack``                  1000 ps max delay
+Scan                shift only  ``scan_en``, ``scan_in``, ``scan_out``    2500 ps
+==================  ==========  ========================================  ==================
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
 The scan ports are timed only in ``shift``. In ``func`` and ``off`` they
@@ -94,26 +94,26 @@ are false paths, because the chains only shift with the core clocks at
 Each unit is one module. The cell figures are measured at the first
 synthesis and recorded in the runs table.
 
-===================  =====================  ============================================
-Instance             Unit                   Contents
-===================  =====================  ============================================
-``u_seq``            sequencer              PC, four nested loops, issue check, mode,
-                                            counters, firmware macros
-``u_prof``           profile tables         six profile macros, index delay lines
-``u_agen0..4``       address generators     four 9-bit pointers, base, length, stride
-``u_bank0..1``       data banks             two 256x64 macros, two-entry write buffer
-``u_rfile0..1``      register arrays        32 complex words, 2 reads, 1 write, word
-                                            clock gates
-``u_lane[l]``        complex MAC lanes      four 16x16 multipliers, two 40-bit
-                                            accumulator pairs, shift, round, saturate
-``u_cordic``         CORDIC                 12-bit, 12 iterations, two a stage
-``u_recip``          reciprocal             32-bit, radix 4, 16 iterations
-``u_cmpsel``         compare-select         magnitude and signed compare, index
-``u_opnd``           operand crossbar       buses X and Y into the lanes and units
-``u_wback``          write-back crossbar    results into whole words, hold register
-``u_sin``, ``u_sout`` stream FIFOs          16 beats of 64 bits each, port stages
-``u_load``           load port              engine side of the AHB crossing, registers
-===================  =====================  ============================================
+======================  =====================  ============================================
+Instance                Unit                   Contents
+======================  =====================  ============================================
+``u_seq``               sequencer              PC, four nested loops, issue check, mode,
+                                               counters, firmware macros
+``u_prof``              profile tables         six profile macros, index delay lines
+``u_agen0..4``          address generators     four 9-bit pointers, base, length, stride
+``u_bank0..1``          data banks             two 256x64 macros, two-entry write buffer
+``u_rfile0..1``         register arrays        32 complex words, 2 reads, 1 write, word
+                                               clock gates
+``u_lane[l]``           complex MAC lanes      four 16x16 multipliers, two 40-bit
+                                               accumulator pairs, shift, round, saturate
+``u_cordic``            CORDIC                 12-bit, 12 iterations, two a stage
+``u_recip``             reciprocal             32-bit, radix 4, 16 iterations
+``u_cmpsel``            compare-select         magnitude and signed compare, index
+``u_opnd``              operand crossbar       buses X and Y into the lanes and units
+``u_wback``             write-back crossbar    results into whole words, hold register
+``u_sin``, ``u_sout``    stream FIFOs           16 beats of 64 bits each, port stages
+``u_load``              load port              engine side of the AHB crossing, registers
+======================  =====================  ============================================
 
 The strip holds ``u_ahb`` (AHB-Lite slave and strip registers), ``u_psc``
 (power-state controller) and ``u_iso`` (clamps).
