@@ -16,6 +16,15 @@ estimate_parasitics -placement
 # Every switching port gets a buffer; those and the scan enable's tree stand
 # on always-on nets and join the strip before legalization.
 buffer_ports -buffer_cell $port_buffer
+
+# buffer_ports leaves out the scan outputs, which case analysis holds at 0
+# in this mode. They switch in shift, so they get their buffers here.
+foreach port [get_ports scan_out*] {
+    set index [regsub -all {[^0-9]} [get_full_name $port] ""]
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {[llength [$net getITerms]] == 1 && [[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq $port_buffer} continue
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name scan_out${index}_buffer -net_name scan_out${index}_net
+}
 hold_strip_inputs 1
 repair_design
 hold_strip_inputs 0

@@ -105,7 +105,11 @@ proc macro_size {inst} {
 }
 
 # The kit's memories have every pin on their left edge. MY turns them east.
+# A macro's pins land on the M4 tracks only from a corner on the 0.108 by
+# 0.048 um grid; off it, the router finds no access point on its pins.
 proc put_macro {inst x y facing} {
+    set x [expr {floor($x / 0.108 + 1e-6) * 0.108}]
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     set orient [expr {$facing eq "east" ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -115,7 +119,7 @@ proc put_macro {inst x y facing} {
 set column_height 0.0
 foreach ram {u_ram0 u_ram1} {
     lassign [macro_size [find_macro "bank\\\[?0\\\]?.*$ram/"]] width height
-    set column_height [expr {$column_height + $height}]
+    set column_height [expr {$column_height + $height + 2.0 * $macro_halo_y}]
 }
 set bank_bottom [expr {($strip_top + $core_top - $column_height) / 2.0}]
 set bank_bottom [expr {floor($bank_bottom / $row_height) * $row_height}]
@@ -126,7 +130,7 @@ foreach b {0 1} facing {east west} {
         lassign [macro_size $inst] width height
         set x [expr {$facing eq "east" ? $core_left : $core_right - $width}]
         put_macro $inst $x $y $facing
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + 2.0 * $macro_halo_y}]
     }
 }
 
