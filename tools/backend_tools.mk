@@ -1,5 +1,5 @@
 ###############################################################################
-# backend_tools.mk  Command of the GDS merge
+# backend_tools.mk  Commands of the GDS merge and the views
 ###############################################################################
 
 STREAM_TOOL := klayout
@@ -10,3 +10,8 @@ stream = $(STREAM_TOOL) -zz -r flow/finish.py \
 	-rd platform_dir=$(FLOW_HOME)/platforms/asap7 \
 	-rd def_file=$(1) -rd out_file=$(2) -rd top=$(TOP) -rd black_boxes='fakeram.*' \
 	> $(3) 2>&1
+
+# view VIEW: one session of flow/views.tcl, the abstract or one corner's
+# timing model, with its log in the build folder.
+view = VIEW=$(1) $(LAYOUT_TOOL) -threads 4 -exit flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 \
+	&& tools/check_log.sh $(FLOW_DIR)/views_$(1).log
