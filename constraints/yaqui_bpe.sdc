@@ -69,7 +69,11 @@ set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast s_axis
 set ahb_inputs     [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready hresetn}]
 set ahb_outputs    [get_ports {hrdata[*] hreadyout hresp irq}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with sdc_views set: a driving cell would be
+# counted into every arc of the block's model.
+if {![info exists ::sdc_views] || !$::sdc_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -278,7 +278,36 @@ R5         none                Scan shifting and the clamps are checked by a
                                separate shift simulation, not by this bench.
 =========  ==================  ===============================================
 
-5. Limits
+5. Gate-Level Simulations
+=========================
+
+Three simulations of the project's own run on netlists of the flow, each
+from ``make``. They end on one result line and fail on any miss, on a
+missing netlist or report, and on a line that they cannot parse.
+
+====================  =========================  ==============================================
+Target                Netlist                    Check
+====================  =========================  ==============================================
+``make scan_shift``   stitched, ``stitch.v``     with the engine awake and scan_en high at 100
+                                                 MHz, a 0011 pattern and a random pattern pass
+                                                 each of the nine chains after exactly its length
+                                                 and with its inversion, while ``pwr_ack`` stays
+                                                 high and no clamp asserts
+``make xcheck``       RTL and ``synth.v``        from an all-unknown start, every output port is
+                                                 known from the twelfth ``hclk`` cycle of reset on,
+                                                 through idle and register traffic
+``make powerdown``    ``synth.v``, or the final  a copy kernel runs, the engine powers down, every
+                      netlist with its DEF       switched-supply cell's output is forced unknown,
+                                                 every port and strip input stays known and engine
+                                                 accesses get ERROR, then the engine wakes, the
+                                                 kernel is reloaded and its output matches again
+====================  =========================  ==============================================
+
+Each was seen to fail on a spoiled input: a bypassed scan flop, an output
+cut from its flop, a clamp replaced by a buffer, and a strip buffer moved
+into VDD_SW rows in the DEF.
+
+6. Limits
 =========
 
 Verilator simulates two states, so the unknown-value monitor acts only in

@@ -1,10 +1,10 @@
 ###############################################################################
-# backend.mk  Clock tree, routing, ECO and GDS of yaqui_bpe
+# backend.mk  Clock tree, routing, ECO, GDS and views of yaqui_bpe
 ###############################################################################
 
 include tools/backend_tools.mk
 
-.PHONY: cts route eco gds
+.PHONY: cts route eco gds views
 
 # -----------------------------------------------------------------------------
 # Layout stages
@@ -26,3 +26,22 @@ eco: route
 gds: eco
 	@$(call run_if_changed,gds,$(FLOW_DIR)/final.def flow/finish.py tools/backend_tools.mk,$(FLOW_DIR)/final.gds,\
 	    $(call stream,$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/gds.log))
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+VIEWS_DIR   := build/views
+VIEW_INPUTS := $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS) tools/backend_tools.mk
+
+$(VIEWS_DIR):
+	mkdir -p $(VIEWS_DIR)
+
+# The timing models read the parasitics that the abstract step writes.
+views: gds | $(VIEWS_DIR)
+	@$(call run_if_changed,views_abstract,$(VIEW_INPUTS),$(VIEWS_DIR)/$(TOP).spef,$(call view,abstract))
+	@$(call run_if_changed,views_ss,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_ss.lib,$(call view,ss))
+	@$(call run_if_changed,views_ff,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_ff.lib,$(call view,ff))
+	@$(call run_if_changed,views_tt,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_tt.lib,$(call view,tt))
+	@$(call run_if_changed,views_gds,$(FLOW_DIR)/final.gds,$(VIEWS_DIR)/$(TOP).gds,cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds)
+	@python3 scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def

@@ -238,6 +238,30 @@ puts "strip: $strip_cells cells in the strip, $aon_cells of them the strip's own
 # Scan chains
 # -----------------------------------------------------------------------------
 
+# Buffers, inverters and delay cells by their pins, one signal in and one
+# out: repair and hold fixing put clock inverters and delay cells of any name
+# on the chains.
+set passthrough {}
+proc passthrough_input {inst} {
+    global passthrough
+    set master [$inst getMaster]
+    if {![dict exists $passthrough [$master getName]]} {
+        set inputs  0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+            if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+        }
+        dict set passthrough [$master getName] [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+    }
+    if {![dict get $passthrough [$master getName]]} { return NULL }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
 proc clock_port {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -245,7 +269,7 @@ proc clock_port {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [passthrough_input $inst]}]
         if {$input eq "NULL"} { return "" }
         set net [$input getNet]
     }
@@ -253,11 +277,12 @@ proc clock_port {iterm} {
 }
 
 # The next scan input on a net, searched breadth first through buffers,
-# inverters, the scan gates and the scan clamps; else the scan output port
-# that it reaches.
+# inverters, delay cells, the scan gates and the scan clamps; else the scan
+# output port that it reaches. Repair and hold fixing add cells on a link,
+# so the search goes 32 cells deep.
 proc chain_next {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach load [$net getITerms] {
@@ -271,7 +296,7 @@ proc chain_next {net} {
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
                 set cell [$load getInst]
-                set buffer [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
+                set buffer [expr {[passthrough_input $cell] ne "NULL"}]
                 set clamp  [expr {[regexp {^(u_aon/u_iso/u_clamp_scan|u_engine/u_scan_gate|u_aon/u_scan_gate)/} [plain_name $cell]] && [[$load getMTerm] getName] eq "A"}]
                 if {!$buffer && !$clamp} continue
                 foreach out [$cell getITerms] {
@@ -339,16 +364,28 @@ foreach layer {M8 M9} {
     puts [format "%s: VDD_SW and VSS straps cover %.1f%% of the die" $layer [expr {100 * $share}]]
     if {$share < 0.40} { fault "$layer straps of VDD_SW and VSS cover under 40%" }
 }
+
+# Signal wires and vias, shape by shape; a via counts on its top layer.
+set shape  [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set routed 0
+set high   {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    foreach wire [list [$net getWire]] {
-        if {$wire ne "NULL"} {
-            foreach layer {M8 M9} {
-                if {[$wire getLength] > 0 && [string match *$layer* [$wire getWireType]]} { fault "signal [$net getName] on $layer" }
-            }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    incr routed
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layer [[$via getTopLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
         }
+        if {$layer in {M8 M9}} { dict set high [$net getName] $layer }
     }
 }
+dict for {name layer} $high { fault "signal $name on $layer" }
+puts "M8 and M9: $routed routed signal nets, [dict size $high] of them on M8 or M9"
 
 # -----------------------------------------------------------------------------
 # Power intent

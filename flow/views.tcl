@@ -1,0 +1,63 @@
+###############################################################################
+# views.tcl  Abstract, netlist, parasitics and timing views
+###############################################################################
+
+source flow/common.tcl
+
+set views_dir build/views
+set view      $::env(VIEW)
+
+# -----------------------------------------------------------------------------
+# Abstract, netlist and parasitics
+# -----------------------------------------------------------------------------
+
+if {$view eq "abstract"} {
+    open_stage final
+
+    write_abstract_lef -bloat_occupied_layers $views_dir/yaqui_bpe.lef
+
+    write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/yaqui_bpe.v
+
+    # Nothing is saved after this extraction, so the router's patches stay.
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    write_spef $views_dir/yaqui_bpe.spef
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Libraries of one corner
+# -----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, the fast model took the slow
+# clock-to-output.
+set process [string toupper $view]
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list { read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef }
+foreach macro $macro_cells { read_lef $platform_dir/lef/$macro.lef }
+foreach vt $vt_list {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+}
+foreach macro $macro_cells { read_liberty $platform_dir/lib/NLDM/$macro.lib }
+
+read_db $build_dir/final.odb
+
+# -----------------------------------------------------------------------------
+# Constraints and parasitics
+# -----------------------------------------------------------------------------
+
+# Without the driving cell on the inputs: the model would carry it in every
+# arc, and the top counts its own driver again.
+set ::sdc_views        1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+read_spef $views_dir/yaqui_bpe.spef
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+
+write_timing_model -library_name yaqui_bpe_$view -cell_name yaqui_bpe $views_dir/yaqui_bpe_$view.lib
