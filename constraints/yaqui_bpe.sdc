@@ -127,13 +127,12 @@ set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0.0          [get_ports {scan_out[8]}]
 
 # Outside shift the chain inputs reach only scan inputs that scan_en = 0
-# shuts, and the scan gates hold the chain outputs at 0: the tester drives
-# and reads these ports in shift mode alone. The equivalence check of the
-# stitched netlist, with scan_en held at 0, proves that no function depends
-# on scan_in.
+# shuts: the tester drives these ports in shift mode alone. The equivalence
+# check of the stitched netlist, with scan_en held at 0, proves that no
+# function depends on scan_in. The chain outputs need no exception, since
+# the scan gates hold them at 0 outside shift.
 if {$sdc_mode ne "shift"} {
     set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to   [get_ports {scan_out[*]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -141,12 +140,14 @@ if {$sdc_mode ne "shift"} {
 # -----------------------------------------------------------------------------
 
 # pwr_req comes from the power manager on no clock and enters a two-flop
-# synchronizer; pwr_ack is a level that the manager synchronizes. Bound the
-# wire and cell delay only, and take hold off both.
+# synchronizer. Bound the wire and cell delay only, and take hold off.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports pwr_req]
-set_false_path -hold -from [get_ports pwr_req]
+set_false_path -hold -from [get_ports pwr_req]   ;# no edge relation to any clock
+
+# pwr_ack is a level that the power manager synchronizes on its own clock.
+# Bound the path from its flop to the pin, and take hold off.
 set_max_delay 1000.0 -ignore_clock_latency -to [get_ports pwr_ack]
-set_false_path -hold -to [get_ports pwr_ack]
+set_false_path -hold -to [get_ports pwr_ack]     ;# no edge relation to any clock
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and hclk
@@ -157,7 +158,7 @@ set_false_path -hold -to [get_ports pwr_ack]
 # samples only once a synchronized request or acknowledge says they are
 # stable. Bound the path so that the held words settle within one fabric
 # period, and take hold off since no edge relation exists.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]   ;# held words into the strip
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]   ;# held words into the engine
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]   ;# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]   ;# asynchronous clocks, no hold relation

@@ -526,6 +526,7 @@ module yaqui_bpe_tb;
   // ==========================================================================
 
   logic [64:0] expected_queue [$];
+  bit          outputs_armed       = 1'b0;
   int          output_received     = 0;
   int          output_stall_percent = 0;
   int          output_pause_at     = -1;
@@ -551,8 +552,9 @@ module yaqui_bpe_tb;
     end
   end
 
+  // judged only once the power-up reset has acted
   always @(posedge clk)
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    if (outputs_armed && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       if (expected_queue.size() == 0)
         fail($sformatf("output beat %0d not expected: data 0x%016h last %b",
                        output_received, m_axis_tdata, m_axis_tlast));
@@ -568,7 +570,6 @@ module yaqui_bpe_tb;
   // Monitors
   // ==========================================================================
 
-  bit outputs_armed = 1'b0;
   bit hold_check    = 1'b1;
   bit stream_quiet  = 1'b0;
 
