@@ -7,9 +7,11 @@ Layout Runs
 =============
 
 Each run below was made from the commit named in its record, with the
-flow's pinned thread counts. Slack is at SS for setup and at FF for hold,
-with 5% OCV and the specification's uncertainties. Area is the placed
-standard-cell area, taps included, fill and decap excluded.
+flow's pinned thread counts. The DRC column counts the router's markers on
+signal nets. Slack is at SS for setup and at FF for hold,
+with 5% OCV and the specification's uncertainties. Area is the
+standard-cell area as the sign-off command counts it (fill, decap and
+taps excluded).
 
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
 Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)   Record
@@ -17,4 +19,6 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 001a   2 lanes                     placed          -21.6      --         --          --        --     --           ``001_lane_count.rst``
 001b   3 lanes                     placed          -45.5      --         --          --        --     --           ``001_lane_count.rst``
 001c   3 lanes, lane loop fixed    placed          +3.4       0          --          --        --     --           ``001_lane_count.rst``
+002a   macros off track            global route    +16.9      0          +6.6        6         --     --           ``002_first_routed.rst``
+002b   macros on track             routed, GDS     +26.3      0          +7.0        0         0      7,059        ``002_first_routed.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
