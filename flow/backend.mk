@@ -45,3 +45,14 @@ views: gds | $(VIEWS_DIR)
 	@$(call run_if_changed,views_tt,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_tt.lib,$(call view,tt))
 	@$(call run_if_changed,views_gds,$(FLOW_DIR)/final.gds,$(VIEWS_DIR)/$(TOP).gds,cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds)
 	@python3 scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def
+
+# -----------------------------------------------------------------------------
+# Stage report
+# -----------------------------------------------------------------------------
+
+.PHONY: stage_paths
+
+# Worst routed path of the pipeline stages P, X, R, W and M2 at SS
+stage_paths: eco
+	$(LAYOUT_TOOL) -exit scripts/stage_paths.tcl > $(FLOW_DIR)/stage_paths.log 2>&1 || { tail -5 $(FLOW_DIR)/stage_paths.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/stage_paths.txt

@@ -21,4 +21,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 001c   3 lanes, lane loop fixed    placed          +3.4       0          --          --        --     --           ``001_lane_count.rst``
 002a   macros off track            global route    +16.9      0          +6.6        6         --     --           ``002_first_routed.rst``
 002b   macros on track             routed, GDS     +26.3      0          +7.0        0         0      7,059        ``002_first_routed.rst``
+003    stage paths of run 002      report          --         --         --          --        --     --           ``003_stages_and_lanes.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
