@@ -56,7 +56,7 @@ and coverage.
      - moderate
      - Control latency is fixed at two cycles with no spare register, and
        each profile macro stands beside its units.
-     - placed timing of stage X at SS
+     - routed timing of stage X at SS, +152.7 ps (runs 003)
    * - O4
      - With three lanes, 128-bit buses cannot feed six operands, and with
        one or three lanes a lone 32-bit result overwrites its neighbour in
@@ -65,7 +65,8 @@ and coverage.
      - Bus Y gives each lane its own slot, bus X broadcasts or feeds own
        slots. Banks are written in whole words packed by the write-back
        unit, and AHB halves are joined by the load port.
-     - ``matmul`` and ``workload`` at ``MAC_LANES`` 1 and 3, once
+     - ``matmul`` and ``workload`` at ``MAC_LANES`` 1 and 2 beside the
+       built 3, once (runs 003)
    * - E1
      - ``rst_n`` pulses for one core cycle during a pending AHB request. The
        engine forgets the request and the bus hangs.
@@ -90,7 +91,8 @@ and coverage.
      - Every cell on an always-on net is put in the strip's region after
        each step that inserts cells, and a check fails on a VDD_SW cell
        that drives always-on logic or a port.
-     - floorplan check in CI, gate-level power-down simulation
+     - floorplan check in CI, ``make powerdown`` on the final netlist with
+       each cell's supply from the layout
    * - E4
      - The clamps assert on an ``hclk`` edge while the output stream moves
        every cycle, and the neighbour takes a corrupt beat.
@@ -105,7 +107,7 @@ and coverage.
      - serious
      - The isolation enable, the engine reset request and ``pwr_ack`` stay
        out of the chains (extended by R5).
-     - scan shift simulation
+     - ``make scan_shift``
    * - E6
      - Two reciprocal instructions one cycle apart both pass the issue
        check.
@@ -119,33 +121,34 @@ and coverage.
      - VDD_SW and VSS straps cover at least 40% of M8 and M9, each bump
        feeds every strap crossing under its pad, and the drop is estimated
        at the floorplan.
-     - early drop estimate, sign-off IR check
+     - early drop estimate, sign-off IR check (open, ``signoff/pending``)
    * - B2
      - M3 writing straight into a bank at the die's edge takes 960 to
        1,070 ps.
      - moderate
      - A W stage registers results at the lane and writes at the
        destination. The matrix product takes 39 cycles.
-     - placed timing of stage W at SS, ``matmul``
+     - routed timing of stage W at SS, +102.4 ps (runs 003), ``matmul``
    * - B3
      - A stall decided in X needs about 850 ps of profile read, compare
        and fan-out.
      - moderate
      - The issue check moves to P and reads the firmware word.
-     - placed timing of stage P at SS
+     - routed timing of stage P at SS, +166.7 ps (runs 003)
    * - B4
      - The lane count chosen from a pre-repair cell estimate and fixed
        throughput goals disagree.
      - moderate
      - The count is taken after the first placement, and the goals are
        restated in proportion if it changes.
-     - cell count at the first placement, runs table
+     - cell counts at the first placements (runs 001): three lanes
    * - B5
      - The sign-off utilisation_pct counts macros and reads far above 56%
        on a core sized by the plan's definition.
      - moderate
      - The plan's definition stands, and both figures are reported.
-     - utilization script on the placed and routed design
+     - ``scripts/utilization.tcl``: 57.5% against the command's 69.1%
+       (runs 002)
    * - R1
      - A one-instruction loop pops, multiplies and writes with a
        write-back delay of 4. A one-cycle input gap makes X take an empty
@@ -186,4 +189,4 @@ and coverage.
      - All of the power-state controller, its ``pwr_req`` synchronizer and
        the reset flip-flops that feed it are kept out of the chains, and
        scan runs with the engine awake.
-     - scan shift simulation, chain check in CI
+     - ``make scan_shift``, chain check in CI
