@@ -74,10 +74,22 @@ add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 
 # The memories bring VDD and VSS on M4 stripes: M5 straps over each join them.
-define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains Core -halo {0.3 0.3 0.3 0.3}
+define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains Core -halo {0.3 0.3 0.3 0.3}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.50
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# A profile macro draws about 5 mA from under 90 um2, and one engine M6
+# strap a net crossing it left that current to spread sideways to a single
+# M7 strap. Its own M6 and M7 straps take it straight up to M8.
+define_pdn_grid -name profiles -macro -cells {fakeram7_.*} -voltage_domains Core -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid profiles -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 0.50
+add_pdn_stripe -grid profiles -layer M6 -width 0.288 -spacing 0.096 -pitch 1.152 -offset 0.20
+add_pdn_stripe -grid profiles -layer M7 -width 0.544 -spacing 0.416 -pitch 2.70  -offset 0.50
+add_pdn_connect -grid profiles -layers {M4 M5}
+add_pdn_connect -grid profiles -layers {M5 M6}
+add_pdn_connect -grid profiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid profiles -layers {M7 M8}
 
 pdngen
 
