@@ -244,6 +244,12 @@ sites. VDD_SW therefore has no bump below y = 60 um, so its M8 and M9
 straps cover at least 40% of each layer. Each bump feeds the IR analysis
 at every strap crossing under its 16 um pad.
 
+Each profile macro draws about 5 mA in the sign-off analysis from under
+90 um2, through M4 pins. A grid of its own carries that current up
+through M5, M6 and M7 straps over the macro to the M8 straps that cross
+it, because one M6 strap per net, which the engine grid gave each macro,
+dropped 19 to 21 mV there.
+
 8. Test
 =======
 
