@@ -123,6 +123,19 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The whole build to GDS and the views, the project's own checks on the
+# routed layout and the final netlist, then the sign-off command.
+signoff: gds views
+	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
+	signoff run signoff/$(TOP).toml
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
