@@ -22,4 +22,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 002a   macros off track            global route    +16.9      0          +6.6        6         --     --           ``002_first_routed.rst``
 002b   macros on track             routed, GDS     +26.3      0          +7.0        0         0      7,059        ``002_first_routed.rst``
 003    stage paths of run 002      report          --         --         --          --        --     --           ``003_stages_and_lanes.rst``
+004    profile macro grid          signed off      +26.2      0          +6.6        0         0      7,051        ``004_signoff.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
