@@ -20,7 +20,7 @@ profile-table expansion and the operator mix follow the engine's ancestor,
 described in "MEPHISTO: a low-power VLIW ASIP for complex signal
 processing" (sections III and IV).
 
-The operators are two complex MAC lanes, a 12-bit CORDIC, a 32-bit
+The operators are three complex MAC lanes, a 12-bit CORDIC, a 32-bit
 reciprocal unit, a compare-select unit, two register arrays and five
 modulo address generators. Samples enter and leave over 64-bit
 AXI4-Stream. Firmware, tables and data are loaded over 32-bit AHB-Lite on
@@ -32,8 +32,9 @@ The lane count is the parameter ``MAC_LANES`` (1 to 3). The datapath works
 for every count, and throughput scales with it. The count is chosen to
 bring the placed standard cells (taps, fill and decap aside) nearest
 50,000. The first placements gave about 36,700 cells with two lanes and
-about 42,000 with three, so the block is built with three lanes, and the
-throughput goals are restated in proportion (section 10).
+about 42,000 with three, so the block is built with three lanes. The
+specification's throughput limits were then set for three lanes (section
+10).
 
 2. Names, Clocks and Modes
 ==========================
@@ -301,10 +302,10 @@ most 28% of all cells, measured by the project's own script.
 
 The workload run of the testbench is channel estimation with every lane
 and both banks busy each cycle. It gives the activity for power and prints
-the throughput figures below. The specification's goals are stated for two
-lanes. With three lanes they are restated in proportion, as the table's
-last column shows, and the sign-off configuration holds the design to
-both.
+the throughput figures below. The goals were first stated for two lanes.
+At RTL freeze the specification's locked limits took the three-lane
+values of the table's last column, which the sign-off run holds the
+design to.
 
 =====================  ==========================================  ============  ============
 Figure                 Definition                                  Two lanes     Three lanes

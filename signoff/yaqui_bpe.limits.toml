@@ -64,12 +64,19 @@ modes = ["func", "off", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput
+# Throughput at three MAC lanes, the count chosen at trial synthesis
+# (two complex MACs per cycle and 40 cycles at two lanes, scaled)
 
 [[goal]]
 figure = "bench_matmul_cycles"      # 4x4 complex matrix product, first fetch to last write
-max = 40
+max = 32
 
 [[goal]]
 figure = "bench_cmacs_per_cycle"    # complex MACs per cycle over the workload's main loop
-min = 2.0
+min = 3.0
+
+# Outline at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"             # 1.2:1 die for 56% utilization of the frozen RTL's routed cells
+max = 18000

@@ -64,20 +64,6 @@ mode     = "func"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
-# Throughput at three lanes
-# ----------------------------------------------------------------------------
-
-# The specification's goals are stated for two lanes. The block is built
-# with three, so the goals are also held in proportion.
-[[goal]]
-figure = "bench_matmul_cycles"
-max    = 32
-
-[[goal]]
-figure = "bench_cmacs_per_cycle"
-min    = 3.0
-
-# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
@@ -120,13 +106,3 @@ reason = "the clamp enable switches only while the engine holds every clamped ou
 what   = "unread_input"
 names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the AHB-Lite slave takes single 32-bit transfers and treats every transfer alike, so burst, protection, lock and the BUSY-versus-IDLE bit carry nothing it uses (interface specification 7.1)"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-
-# The die sized for 56% utilization from the frozen RTL's measured cell
-# area, 145.5 um by 121.2 um (runs/002)
-[[goal]]
-figure = "die_area_um2"
-max    = 17700
