@@ -50,7 +50,9 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set row_height  0.270
 set site_width  0.054
-set core_height [expr {ceil(($die_height - 2.0 * $m) / $row_height) * $row_height}]
+# The core takes the nearest whole row: rounding up put the die over the
+# specification's die-area limit.
+set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $m}]
 set die_width   [expr {$die_aspect * $die_height}]
 set core_width  [expr {floor(($die_width - 2.0 * $m) / $site_width) * $site_width}]
@@ -153,6 +155,22 @@ set stacks {
     east {u_prof/u_agen/ u_prof/u_opnd/ u_prof/u_mac/}
     west {u_prof/u_spec/ u_prof/u_wback/ u_prof/u_strm/}
 }
+# A profile macro's grid climbs to the engine's M8 straps, which alternate
+# VSS and VDD_SW every half pitch. A 6 um macro fits between two of them, so
+# each macro moves down by rows until it is crossed by two.
+proc m8_straps_across {bottom top} {
+    global core_bottom m8_width m8_pitch m8_offset
+    set overlap 0.6
+    set count 0
+    set step [expr {$m8_pitch / 2.0}]
+    set first [expr {$core_bottom + $m8_offset - $m8_width / 2.0}]
+    for {set k [expr {int(floor(($bottom - $first) / $step)) - 1}]} {$first + $k * $step < $top} {incr k} {
+        set low  [expr {max($bottom, $first + $k * $step)}]
+        set high [expr {min($top, $first + $k * $step + $m8_width)}]
+        if {$high - $low >= $overlap} { incr count }
+    }
+    return $count
+}
 dict for {facing tables} $stacks {
     set y [expr {$firmware_bottom - 2.0 * $macro_halo_y}]
     foreach table $tables {
@@ -161,6 +179,9 @@ dict for {facing tables} $stacks {
         set x [expr {$facing eq "east" ? $center_x - $sequencer_channel / 2.0 - $width : $center_x + $sequencer_channel / 2.0}]
         set x [expr {round($x / $site_width) * $site_width}]
         set y [expr {floor(($y - $height) / $row_height) * $row_height}]
+        while {[m8_straps_across [expr {floor($y / 0.048 + 1e-6) * 0.048}] [expr {floor($y / 0.048 + 1e-6) * 0.048 + $height}]] < 2} {
+            set y [expr {$y - $row_height}]
+        }
         put_macro $inst $x $y $facing
     }
 }
