@@ -29,16 +29,18 @@ set_voltage_domain -name AON  -power VDD_AON -ground VSS -region strip_supply
 # -----------------------------------------------------------------------------
 
 # M8 straps of 1.8 um and M9 straps of 1.7 um at an 8 um pitch cover 45% and
-# 42.5% of each layer with VDD_SW and VSS, before the strip and macros cut them. The M9 offset leaves a 2.3 um gap centred on every 80 um,
-# at x = 20 + 80k, where the VDD_AON feeds climb from the strip to their bumps.
+# 42.5% of each layer with VDD_SW and VSS, before the strip and macros cut them.
+# Wires over 1 um wide need 1 um of space on M8 and M9, so each M9 pair is
+# drawn 1.2 um apart, which leaves a 3.4 um gap centred on every 80 um, at
+# x = 20 + 80k, where the VDD_AON feeds climb from the strip to their bumps.
 define_pdn_grid -name engine -voltage_domains Core -pins M9
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.50
 add_pdn_stripe -grid engine -layer M7 -width 0.544               -pitch 10.8 -offset 2.00
-add_pdn_stripe -grid engine -layer M8 -width 1.8                 -pitch 8.0  -offset 1.00
-add_pdn_stripe -grid engine -layer M9 -width 1.7                 -pitch 8.0  -offset 0.92
+add_pdn_stripe -grid engine -layer M8 -width $m8_width          -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid engine -layer M9 -width 1.7 -spacing 1.2    -pitch 8.0  -offset 5.47
 
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
@@ -52,15 +54,16 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 
 # VSS straps on M9 repeat the engine's columns, and are bridged into them
-# below, so that the ground is one piece of metal.
+# below, so that the ground is one piece of metal. The M8 straps stay under
+# 0.8 um, where 0.5 um of space between them is enough.
 define_pdn_grid -name strip -voltage_domains AON -pins M9
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid strip -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.50
 add_pdn_stripe -grid strip -layer M7 -width 0.544               -pitch 10.8 -offset 2.00
-add_pdn_stripe -grid strip -layer M8 -width 1.2                 -pitch 2.70 -offset 0.50
-add_pdn_stripe -grid strip -layer M9 -width 1.7 -nets VSS       -pitch 8.0  -offset 0.92
+add_pdn_stripe -grid strip -layer M8 -width 0.8                 -pitch 2.70 -offset 0.50
+add_pdn_stripe -grid strip -layer M9 -width 1.7 -nets VSS       -pitch 8.0  -offset 5.47
 
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
@@ -114,25 +117,36 @@ foreach lower $straps {
 }
 
 # Each VDD_AON bump sits 20 um up, above the strip. An M9 feed climbs to it
-# in the engine grid's gap at x = 20 + 80k and drops onto the strip's M8.
+# in the engine grid's gap at x = 20 + 80k and drops onto the strip's M8. Each
+# via array is centred in its crossing and kept inside the M8 strap, since a
+# cut's enclosure past the strap's edge leaves a step shorter than the rule.
 set die [$block getDieArea]
 set feeds [odb::dbSWire_create [$block findNet VDD_AON] ROUTED]
 set via [[ord::get_db_tech] findVia VIA89]
 set cut_pitch [expr {round(0.114 * $dbu)}]
+set cut_size  [expr {round(0.040 * $dbu)}]
+set wide_spacing [expr {round(1.0 * $dbu)}]
+proc cut_centres {from to pitch size} {
+    set count [expr {($to - $from - $size) / $pitch + 1}]
+    set first [expr {($from + $to) / 2 - ($count - 1) * $pitch / 2}]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} { lappend centres [expr {$first + $k * $pitch}] }
+    return $centres
+}
 for {set x $bump_origin} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + 2.0 * $bump_pitch}]} {
     set x0 [expr {round(($x - 0.5) * $dbu)}]
     set x1 [expr {round(($x + 0.5) * $dbu)}]
     foreach strap $straps {
-        if {[lindex $strap 1] + round(0.1 * $dbu) > $x0 && [lindex $strap 0] - round(0.1 * $dbu) < $x1} {
-            error "pdn: the VDD_AON feed at $x um meets a VSS strap on M9"
+        if {[lindex $strap 1] + $wide_spacing > $x0 && [lindex $strap 0] - $wide_spacing < $x1} {
+            error "pdn: the VDD_AON feed at $x um is closer than 1 um to a VSS strap on M9"
         }
     }
     odb::dbSBox_create $feeds $m9 $x0 [$strip yMin] $x1 [expr {round(($bump_origin + $bump_size / 2.0) * $dbu)}] STRIPE
     foreach wire [[$block findNet VDD_AON] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box xMin] > $x0 || [$box xMax] < $x1} continue
-            for {set cx [expr {$x0 + $cut_pitch / 2}]} {$cx < $x1} {incr cx $cut_pitch} {
-                for {set cy [expr {[$box yMin] + $cut_pitch / 2}]} {$cy < [$box yMax]} {incr cy $cut_pitch} {
+            foreach cx [cut_centres $x0 $x1 $cut_pitch $cut_size] {
+                foreach cy [cut_centres [$box yMin] [$box yMax] $cut_pitch $cut_size] {
                     odb::dbSBox_create $feeds $via $cx $cy STRIPE
                 }
             }
@@ -143,8 +157,8 @@ foreach wire [[$block findNet VDD_SW] getSWires] {
     foreach box [$wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $m9} continue
         for {set x $bump_origin} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + 2.0 * $bump_pitch}]} {
-            if {[$box xMax] + round(0.1 * $dbu) > round(($x - 0.5) * $dbu) && [$box xMin] - round(0.1 * $dbu) < round(($x + 0.5) * $dbu)} {
-                error "pdn: the VDD_AON feed at $x um meets a VDD_SW strap on M9"
+            if {[$box xMax] + $wide_spacing > round(($x - 0.5) * $dbu) && [$box xMin] - $wide_spacing < round(($x + 0.5) * $dbu)} {
+                error "pdn: the VDD_AON feed at $x um is closer than 1 um to a VDD_SW strap on M9"
             }
         }
     }
