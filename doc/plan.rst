@@ -192,6 +192,13 @@ serves, the buffers between clamps and pins, and the input buffers that
 carry ports across the strip into the engine. The flow adds each cell that
 a step inserts on such a net to the strip's region.
 
+The power intent gives the top scope, and so every cell that a step
+inserts at the top level, to the always-on domain. A cell inserted at the
+top level that stands in the engine's rows is powered by VDD_SW, so the
+flow names it into ``u_engine`` (for example ``u_engine/hold5103``), and
+it belongs to the engine's domain. Every cell's domain in the power intent
+then matches the supply of its row, which the floorplan check confirms.
+
 ASAP7 has no isolation cells, so the clamps are plain AND gates
 (``AND2x2_ASAP7_75t_R``) behind the wrapper ``yaqui_clamp``, placed in the
 strip. Every clamped value is 0, which is also each signal's reset value,
@@ -208,12 +215,19 @@ power-state sequence and the behaviour of each reset are given in sections
 The outline is a 1.2:1 rectangle with the long edge south. Utilization is
 the standard-cell area (taps, clock tree and repair buffers included, fill
 and decap excluded) over the core area outside the macros, and the target
-is 56% on the routed design. The sign-off command's utilisation_pct counts
-the macros as well, and is reported beside it. The die is sized from the
-measured cell area A and the macro area M = 4,662 um2 as
-W x H = (A / 0.56 + M) with W = 1.2 H. The plan's estimate of 7,300 um2
-of cells gives a core of about 145 um by 121 um. The measured figures are
-in the runs table.
+is 56% on the routed design, held within one point. The sign-off
+command's utilisation_pct counts the macros as well, and is reported
+beside it.
+
+The die is sized from the synthesized cell area S, with the scan flops'
+extra area, and the macro area M = 4,662 um2. Taps, port buffers, clock
+trees and repair grew the cells by 10.9% from S to the routed layout of
+run 004, so the routed area is taken as A = 1.109 S, and the core as
+W x H = A / 0.56 + M with W = 1.2 H, its height rounded to the nearest
+row. The frozen RTL gives S = 6,427 um2 and A = 7,128 um2, so the core
+is 144.6 um by 120.2 um and the die, with four rows of margin on each
+side, 146.8 um by 122.3 um (17,952 um2). The specification's die-area
+limit is 18,000 um2. The measured figures are in the runs table.
 
 7.2 Placement
 -------------
@@ -245,11 +259,22 @@ sites. VDD_SW therefore has no bump below y = 60 um, so its M8 and M9
 straps cover at least 40% of each layer. Each bump feeds the IR analysis
 at every strap crossing under its 16 um pad.
 
+The kit asks 1 um of space beside M8 and M9 wires wider than 1 um. The
+engine's M9 straps (1.7 um) stand in pairs 1.2 um apart at an 8 um pitch,
+which leaves a 3.4 um gap at x = 20 + 80k um. A 1 um VDD_AON feed climbs
+in each gap from the strip to its bump, with 1.2 um on each side. The
+strip's M8 straps are 0.8 um wide with 0.55 um between them, where the
+rule asks 0.5 um. The feed's via arrays stand inside the M8 straps that
+they land on, so that no cut enclosure makes a step in a strap's edge.
+
 Each profile macro draws about 5 mA in the sign-off analysis from under
 90 um2, through M4 pins. A grid of its own carries that current up
 through M5, M6 and M7 straps over the macro to the M8 straps that cross
 it, because one M6 strap per net, which the engine grid gave each macro,
-dropped 19 to 21 mV there.
+dropped 19 to 21 mV there. The engine's M8 straps (1.8 um, alternating
+every 4 um) leave 2.2 um between them, so a 6 um tall profile macro can
+fall between two straps of one net. The floorplan moves each profile
+macro down by whole rows until straps of both nets cross it.
 
 8. Test
 =======
@@ -291,7 +316,7 @@ R          bank read into the lanes' operand registers             about 500 ps
 The IR limit is 3% at 1.25 times peak power. Static drop scales with
 current, so the specification's limit is 2.4% at the peak workload's
 power, on each of VDD_SW, VDD_AON and VSS. Peak power comes from channel
-estimation, with both lanes and both banks busy every cycle. It is about
+estimation, with every lane and both banks busy every cycle. It is about
 37 mW at the typical corner: 22.8 mW of SRAM (3.0 mW for each 256x64 macro
 and 0.8 mW for each profile macro) and about 14 mW of logic. The grid is
 checked with an early drop estimate at the floorplan. SLVT cells are at

@@ -254,4 +254,28 @@ proc connect_supplies {} {
     }
     puts "supplies: [dict get $counts VDD_AON] cells on VDD_AON, [dict get $counts VDD_SW] on VDD_SW, [dict get $counts open] unconnected"
     if {[dict get $counts open]} { error "supplies: [dict get $counts open] cells have an unconnected supply pin" }
+    name_engine_cells
+}
+
+# The power intent gives every cell of the top scope to the always-on domain.
+# A cell that a step added at the top and that stands in the engine's rows
+# is powered by VDD_SW, so it is named into u_engine, whose domain it is.
+# Members of the strip's fence are left alone until they are legalized.
+proc name_engine_cells {} {
+    set block [ord::get_db_block]
+    set strip [lindex [[$block findRegion strip] getBoundaries] 0]
+    set named 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_physical_only $inst] || ![$inst isPlaced]} continue
+        if {[regexp {^u_(aon|engine)/} [plain_name $inst]]} continue
+        if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "strip"} continue
+        set box [$inst getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y > [$strip yMin] && $y < [$strip yMax]} continue
+        set name "u_engine\\/[$inst getName]"
+        if {[$block findInst $name] ne "NULL"} { error "supplies: $name exists already" }
+        $inst rename $name
+        incr named
+    }
+    puts "supplies: $named cells of the top level in the engine's rows named into u_engine"
 }

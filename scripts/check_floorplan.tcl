@@ -391,12 +391,61 @@ puts "M8 and M9: $routed routed signal nets, [dict size $high] of them on M8 or 
 # Power intent
 # -----------------------------------------------------------------------------
 
-set upf [read [open upf/yaqui_bpe.upf]]
+set upf_file [expr {[info exists ::env(CHECK_UPF)] ? $::env(CHECK_UPF) : "upf/yaqui_bpe.upf"}]
+if {[catch {set upf [read [open $upf_file]]}]} {
+    fault "no power intent at $upf_file"
+    set upf ""
+}
 foreach supply {VDD_AON VDD_SW VSS} {
     if {[$block findNet $supply] eq "NULL"} { fault "the layout has no supply net $supply" }
     if {![regexp "create_supply_net $supply" $upf]} { fault "the power intent has no supply net $supply" }
 }
 if {![regexp {create_power_domain\s+PD_ENGINE\s+-elements\s+\{u_engine\}} $upf]} { fault "the power intent does not put u_engine in its own domain" }
+
+# Each domain's primary power net, its elements, and the domain of the top scope
+set set_power {}
+foreach {_ name power} [regexp -all -inline {create_supply_set\s+(\S+)[^\n]*-function\s+\{power\s+(\S+)\}} $upf] {
+    dict set set_power $name $power
+}
+set domain_power {}
+set domain_of    {}
+set scope_domain ""
+foreach line [split $upf \n] {
+    if {![regexp {^\s*create_power_domain\s+(\S+)(.*)$} $line -> domain options]} continue
+    if {![regexp {\-supply\s+\{primary\s+(\S+)\}} $options -> supply_set] || ![dict exists $set_power $supply_set]} {
+        fault "power domain $domain has no primary supply set with a power net"
+        continue
+    }
+    dict set domain_power $domain [dict get $set_power $supply_set]
+    if {[regexp {\-include_scope} $options]} { set scope_domain $domain }
+    if {[regexp {\-elements\s+\{([^\}]*)\}} $options -> elements]} {
+        foreach element $elements { dict set domain_of $element $domain }
+    }
+}
+if {$scope_domain eq ""} { fault "no power domain takes the top scope" }
+
+# A cell of the netlist belongs to the domain of its instance path, and must
+# stand in rows of that domain's supply. Taps and fill are not in the netlist.
+set mismatched 0
+set counted {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[[$inst getMaster] isBlock] || $type in {CORE_WELLTAP CORE_SPACER} || [string match *ENDCAP* $type]} continue
+    set name [plain_name $inst]
+    set domain $scope_domain
+    dict for {element owner} $domain_of {
+        if {[string match $element/* $name]} { set domain $owner }
+    }
+    if {$domain eq ""} continue
+    dict incr counted $domain
+    set row [expr {[in_strip $inst] ? "VDD_AON" : "VDD_SW"}]
+    if {[dict get $domain_power $domain] ne $row} {
+        incr mismatched
+        if {$mismatched <= 20} { fault "$name is in $domain on [dict get $domain_power $domain] but stands in a $row row" }
+    }
+}
+if {$mismatched > 20} { fault "[expr {$mismatched - 20}] more cells stand in rows of another domain's supply" }
+puts "power intent: [join [lmap {domain count} $counted {format "%d cells in %s" $count $domain}] {, }], $mismatched in rows of another supply"
 
 if {$faults} {
     puts "check_floorplan: $faults faults"
