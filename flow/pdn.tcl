@@ -84,10 +84,12 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 # A profile macro draws about 5 mA from under 90 um2, and one engine M6
 # strap a net crossing it left that current to spread sideways to a single
-# M7 strap. Its own M6 and M7 straps take it straight up to M8.
+# M7 strap. Its own M6 and M7 straps take it straight up to M8. The macros
+# shut M2 and M4, so wires cross them on M6, and straps at half this M6
+# pitch took two thirds of its tracks and overflowed global routing there.
 define_pdn_grid -name profiles -macro -cells {fakeram7_.*} -voltage_domains Core -halo {0.3 0.3 0.3 0.3}
 add_pdn_stripe -grid profiles -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 0.50
-add_pdn_stripe -grid profiles -layer M6 -width 0.288 -spacing 0.096 -pitch 1.152 -offset 0.20
+add_pdn_stripe -grid profiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.304 -offset 0.20
 add_pdn_stripe -grid profiles -layer M7 -width 0.544 -spacing 0.416 -pitch 2.70  -offset 0.50
 add_pdn_connect -grid profiles -layers {M4 M5}
 add_pdn_connect -grid profiles -layers {M5 M6}
