@@ -126,14 +126,24 @@ bench:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff power_sources
+
+# A release runs the sign-off command with --release, which allows no open
+# item: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
+# The committed bump feed points must be those of the layout that the
+# committed sources build.
+power_sources: gds
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def signoff/power_sources.toml
+	git diff --exit-code --stat -- signoff/power_sources.toml
 
 # The whole build to GDS and the views, the project's own checks on the
 # routed layout and the final netlist, then the sign-off command.
-signoff: gds views
+signoff: gds views power_sources
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
