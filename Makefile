@@ -90,7 +90,7 @@ early: detail_place
 	[ $$status -eq 0 ] && tail -1 $(FLOW_DIR)/early.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(FLOW_DIR)/early.log
 
 check: detail_place
-	@$(call check,check_floorplan,utilization|pins|strip|chain|M8|M9|check_floorplan)
+	@$(call check,check_floorplan,utilization|pins|strip|chain|M8|M9|power intent|check_floorplan)
 	@$(call check,utilization,utilization)
 	@$(call check,slvt_share,slvt)
 

@@ -361,7 +361,7 @@ foreach layer {M8 M9} {
         }
     }
     set share [expr {$covered / ([$die dx] * double([$die dy]))}]
-    puts [format "%s: VDD_SW and VSS straps cover %.1f%% of the die" $layer [expr {100 * $share}]]
+    puts [format "%s: VDD_SW and VSS straps cover %.2f%% of the die" $layer [expr {100 * $share}]]
     if {$share < 0.40} { fault "$layer straps of VDD_SW and VSS cover under 40%" }
 }
 
