@@ -13,83 +13,202 @@ Yaqui-BPE is delivered as one hard block, ``yaqui_bpe``, for the baseband
 cluster, which carries eight copies. Each copy has a switched engine supply
 (VDD_SW), an always-on strip supply (VDD_AON) and a shared ground (VSS).
 Every port is on the long south edge. Ports, registers and the
-programming model are given in the Yaqui-BPE Interface Specification.
+programming model are given in the Yaqui-BPE Interface Specification. The
+die is 146.772 um by 122.310 um.
 
 2. Views
 ========
 
-The Makefile builds the views below from the committed sources. None of
+The Makefile builds the views below from the committed sources, under
+``build/views``. ``make views`` builds them all and ends with the view
+check, and ``make signoff`` builds them before the sign-off run. None of
 them is committed.
 
-==============  ================================  ===========================
-View            File                              Made by
-==============  ================================  ===========================
-GDS             ``build/views/yaqui_bpe.gds``     ``make views``
-LEF             ``build/views/yaqui_bpe.lef``     ``make views``
-Liberty         ``build/views/yaqui_bpe_ss.lib``  ``make views``, one corner
-                ``build/views/yaqui_bpe_ff.lib``  a session
-Netlist         ``build/views/yaqui_bpe.v``       ``make views``
-Parasitics      ``build/views/yaqui_bpe.spef``    ``make views``
-Constraints     ``constraints/*.sdc``             committed
-Power intent    ``upf/yaqui_bpe.upf``             committed
-==============  ================================  ===========================
+=============  ==============================================  ======================  ==============
+View           File under ``build/views``                      Contents                Target
+=============  ==============================================  ======================  ==============
+GDS            ``yaqui_bpe.gds``                               final layout, merged    ``make gds``,
+                                                               with the kit's cells    copied by
+                                                                                       ``make views``
+LEF            ``yaqui_bpe.lef``                               abstract with the       ``make views``
+                                                               three supply pins
+Netlist        ``yaqui_bpe.v``                                 final netlist,          ``make views``
+                                                               without taps or fill
+Parasitics     ``yaqui_bpe.spef``                              extracted final         ``make views``
+                                                               layout
+Liberty        ``yaqui_bpe_ss.lib``, ``_ff.lib``, ``_tt.lib``  functional mode, one    ``make views``
+                                                               corner a session
+Constraints    ``yaqui_bpe_MODE_CORNER.sdc``                   func, off and shift     ``make views``
+                                                               at ss, ff and tt
+Power intent   ``yaqui_bpe.upf``                               the committed UPF       ``make views``
+=============  ==============================================  ======================  ==============
 
-The timing views are written from constraints without the driving-cell
-lines, because a driving cell would be counted into every arc of the
-model. Each corner is written in a session of its own, so that the fast
-view never takes the slow clock-to-output.
+Each SDC holds one mode at one corner and sources no other file. Times are
+in ps and loads in fF. The port delays count from the clock pin of the
+register nearest the mean clock arrival at that corner
+(``-reference_pin``), so the port budgets follow this layout's clock tree.
+That register differs between corners, so the block is timed at each
+corner with that corner's file. The SDC keeps the driving cell and load on
+the ports, which stand for the block's neighbours when the block is timed
+flat on its own.
 
-3. Clocks and Resets
+The power intent names its cells by instance path, and the netlist is
+flat, with the hierarchy kept in its escaped names (``\u_engine/...``).
+Every cell under ``u_engine/`` belongs to PD_ENGINE and every other cell to
+PD_AON, and each stands in rows of its domain's supply.
+
+The view check fails when a view is missing or empty, when an SDC sources
+any file, and when the LEF's size or ports differ from the final layout.
+
+3. Timing Models
+================
+
+The Liberty models describe the functional mode with the engine powered.
+They are written without a driving cell on the inputs, because the top
+counts its own driver. The following are left out, and the integrator
+must constrain them at the top instead:
+
+- The off and shift modes. Scan is timed at the top from the shift-mode
+  SDC, and the off mode needs no model beyond the clamped outputs at 0.
+- The scan ports. ``scan_in[8:0]``, ``scan_out[8:0]`` and ``scan_en``
+  carry no arc, so the top must time the chains with the netlist or leave
+  them to its own test constraints.
+- The ``pwr_req`` bound. The model has only a setup check of the first
+  synchronizer flop against ``hclk``. The top must keep ``pwr_req``
+  asynchronous, with ``set_max_delay 1000`` ps from the power manager's
+  flop (no clock latency) and ``set_false_path -hold``.
+- The ``pwr_ack`` bound. The model gives a plain clock-to-output arc from
+  ``hclk``, and leaves out the block's ``set_max_delay -to`` and its hold
+  exception. The top must bound the path from the block's pin to the
+  power manager's synchronizer with ``set_max_delay 1000`` ps and
+  ``set_false_path -hold``, as the manager samples it on its own clock.
+- The crossings between ``clk`` and ``hclk``. They lie inside the block
+  and need nothing at the top.
+- The unread AHB inputs ``hburst``, ``hprot``, ``hmastlock`` and
+  ``htrans[0]``, which have no arc.
+
+The stream outputs (``m_axis_*`` and ``s_axis_tready``) also carry an arc
+from ``hclk`` through the clamp enable. The clamp enable switches only
+while the engine holds those outputs at 0, so the top may set that arc
+false.
+
+4. Clocks and Resets
 ====================
 
 ``clk`` (983.04 MHz) and ``hclk`` (400 MHz) are asynchronous. The
 neighbours of the stream ports run on ``clk`` with 410 ps of input and
-output budget each, and the fabric has 1250 ps on the AHB ports.
+output budget each, and the fabric has 1250 ps on the AHB ports. Both
+budgets are taken from the mean clock arrival of the block's registers,
+which the handed-off SDC resolves for this layout.
+
+The resets are synchronous, and each needs its clock running.
+
+=============  =====================================================================
+Reset          Length
+=============  =====================================================================
+``hresetn``    at least 16 ``hclk`` cycles low at power-up, with ``clk`` running, so
+               that the engine's outputs reach their reset value before the clamps
+               assert 8 ``hclk`` cycles into the reset
+``rst_n``      one ``clk`` cycle low is enough. It passes two flip-flops, and
+               resets the engine alone
+=============  =====================================================================
 
 ``clk`` must run whenever the engine is powered, and in particular during
-wake, because the engine's resets are synchronous. ``hresetn`` must be held
-low for at least 16 ``hclk`` cycles at power-up, with ``clk`` running, so
-that the engine's outputs reach their reset value before the clamps assert.
-``rst_n`` resets the engine alone and may be pulsed at any time. A fabric
-reset also resets and restarts a running engine.
+wake. A fabric reset also resets and restarts a running engine.
 
-4. Power Sequence
+5. Power Sequence
 =================
 
 The power manager drives ``pwr_req`` and watches ``pwr_ack`` in a
 four-phase handshake, and switches VDD_SW through the external PMIC.
+``pwr_req`` enters a two-flop synchronizer on ``hclk``, and ``pwr_ack``
+is a flip-flop output on ``hclk`` that the manager synchronizes on its own
+clock. The steps of each sequence are listed below in ``hclk`` cycles of
+the power-state controller.
 
-- Power-down: lower ``pwr_req`` once the engine's kernel has halted. The
-  block finishes any open AHB transfer, drains the output stream, stops
-  accepting input, clamps its outputs, resets the engine and lowers
-  ``pwr_ack``. VDD_SW may be dropped after ``pwr_ack`` falls.
-- Wake: restore VDD_SW, keep ``clk`` running, then raise ``pwr_req``. The
-  block holds the engine in reset for 16 ``hclk`` cycles, releases the
-  clamps, releases the reset and raises ``pwr_ack``. Firmware, tables and
-  data must be loaded again, because the engine's memories lose their
-  contents.
+=======================================  ===========================================
+Wake step                                Cycles
+=======================================  ===========================================
+``pwr_req`` rises, synchronized          2
+OFF to WAKE                              1
+WAKE: engine held in reset, clamps on    16 (at least 39 ``clk`` cycles); the clamps
+                                         release on the last
+RELEASE: engine reset request falls      1, then the engine's two-flop reset
+                                         synchronizer on ``clk``
+Engine ready, synchronized into strip    2, after the engine's ready flop sets
+``pwr_ack`` rises (ON)                   on the cycle the ready level arrives
+=======================================  ===========================================
 
-While the engine is off, every AHB access to the engine gets an ERROR
-response at once, the stream ports are idle (``s_axis_tready`` and
+VDD_SW must be stable before ``pwr_req`` rises. Firmware, tables and data
+must be loaded again after a wake, because the engine's memories lose their
+contents.
+
+=======================================  ===========================================
+Power-down step                          Cycles
+=======================================  ===========================================
+``pwr_req`` falls, synchronized          2
+DRAIN: engine accesses get ERROR         until the open crossing handshake ends and
+                                         the engine reports halted with its output
+                                         empty (each level through 2 cycles)
+QUIESCE: input stream stops              until the engine confirms (2 cycles of
+                                         synchronizer)
+Clamps assert                            on the cycle the confirmation arrives
+ISOLATE: engine reset, ``pwr_ack``       1
+falls (OFF)
+=======================================  ===========================================
+
+VDD_SW may be dropped once ``pwr_ack`` has fallen. If ``pwr_req`` rises
+again in DRAIN or QUIESCE, the block returns to ON and ``pwr_ack`` never
+falls. While the engine is off, every AHB access to the engine gets an
+ERROR response at once, the stream ports are idle (``s_axis_tready`` and
 ``m_axis_tvalid`` low), ``irq`` stays valid, and the strip's registers
 answer.
 
-5. Power Grid and Bumps
+6. Power Grid and Bumps
 =======================
 
-The block's grid reaches M9. M8 and M9 carry power only. Bumps lie on a
-40 um grid from (20, 20) um at the block's lower-left corner, with VDD_SW
-and VSS alternating and VDD_AON on the VDD_SW sites of the south row.
-The specification allows 3% of static drop at 1.25 times peak power, which
-is 2.4% at the peak workload's power. That limit covers the block alone.
-Where the block sits under a chip-level grid, the chip's own drop adds to
-it, so the two levels must share the 3% between them.
+The block's grid reaches M9, and M8 and M9 carry power only. The block
+expects bumps on a 40 um grid from (20, 20) um at its lower-left corner,
+with 16 um pads. VDD_SW and VSS alternate, and VDD_AON takes the VDD_SW
+sites of the south row. The table gives each site, its centre and its
+net. The east column's pads reach 1.2 um past the block's edge.
 
-6. Scan
+======  ================  ==========
+Site    Centre (um)       Net
+======  ================  ==========
+A1      (20, 20)          VDD_AON
+A2      (60, 20)          VSS
+A3      (100, 20)         VDD_AON
+A4      (140, 20)         VSS
+B1      (20, 60)          VSS
+B2      (60, 60)          VDD_SW
+B3      (100, 60)         VSS
+B4      (140, 60)         VDD_SW
+C1      (20, 100)         VDD_SW
+C2      (60, 100)         VSS
+C3      (100, 100)        VDD_SW
+C4      (140, 100)        VSS
+======  ================  ==========
+
+Row A is the south row, and column 1 the west column. Each VDD_AON bump
+feeds a 1 um M9 strap that drops onto the strip's M8 straps. Every other
+bump lands on the M9 straps of its net that cross its pad.
+
+The specification allows 3% of static drop at 1.25 times peak power,
+which is 2.4% at the workload's power. The block's own drop, measured from
+ideal supplies at its bumps, is the figure given in the README (at most
+2.08% on VSS, that is 2.6% at 1.25 times peak power), so the chip's grid
+and bumps may add at most 0.4% at 1.25 times peak power. The analysis adds
+the kit Liberty's own SRAM power to the specification's SRAM power, so the
+block's share is conservative.
+
+7. Scan
 =======
 
 Nine chains run between ``scan_in[8:0]`` and ``scan_out[8:0]`` with
 ``scan_en`` high and both clocks at 100 MHz. Chains 0 to 7 are the
-engine's, chain 8 the strip's AHB slave. Chains invert from input to
-output. Scan must be run with the engine awake, ``pwr_req`` and
-``hresetn`` high, so that the clamps stay released.
+engine's, on ``clk``, and chain 8 is the strip's AHB slave, on ``hclk``.
+Chains invert from input to output. The power-state controller is on no
+chain. Scan must be run with the engine awake (after a wake, ``pwr_ack``
+high) and with ``pwr_req`` and ``hresetn`` held high, so that the clamps
+stay released. Outside shift, ``scan_out`` is held at 0.
