@@ -147,8 +147,8 @@ and coverage.
        on a core sized by the plan's definition.
      - moderate
      - The plan's definition stands, and both figures are reported.
-     - ``scripts/utilization.tcl``: 57.5% against the command's 69.1%
-       (runs 002)
+     - ``scripts/utilization.tcl``: 55.9% against the command's 67.7%
+       (runs 005)
    * - R1
      - A one-instruction loop pops, multiplies and writes with a
        write-back delay of 4. A one-cycle input gap makes X take an empty

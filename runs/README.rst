@@ -7,11 +7,14 @@ Layout Runs
 =============
 
 Each run below was made from the commit named in its record, with the
-flow's pinned thread counts. The DRC column counts the router's markers on
-signal nets. Slack is at SS for setup and at FF for hold,
-with 5% OCV and the specification's uncertainties. Area is the
-standard-cell area as the sign-off command counts it (fill, decap and
-taps excluded).
+flow's pinned thread counts. From run 005 on, the DRC column counts the
+router's markers on every net, supplies included. Up to run 004 it
+counted signal nets only, and run 004 left 79 markers on the supplies.
+The overflow column counts global-route edges short of tracks after
+repair, and the records give the edges over their adjusted capacity.
+Slack is at SS for setup and at FF for hold, with 5% OCV and the
+specification's uncertainties. Area is the standard-cell area as the
+sign-off command counts it (fill, decap and taps excluded).
 
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
 Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)   Record
@@ -23,4 +26,6 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 002b   macros on track             routed, GDS     +26.3      0          +7.0        0         0      7,059        ``002_first_routed.rst``
 003    stage paths of run 002      report          --         --         --          --        --     --           ``003_stages_and_lanes.rst``
 004    profile macro grid          signed off      +26.2      0          +6.6        0         0      7,051        ``004_signoff.rst``
+005a   outline at 56%, clean grid  routed, GDS     +17.1      0          +5.5        0         0      7,055        ``005_closure.rst``
+005b   profile M6 at half density  signed off      +22.3      0          +5.9        0         0      7,028        ``005_closure.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================

@@ -1,16 +1,16 @@
 name,figure,value
 yaqui_bpe,bench_cmacs_per_cycle,3
 yaqui_bpe,bench_matmul_cycles,31
-yaqui_bpe,cell_area_um2,7051.49
-yaqui_bpe,core_area_um2,17064.6
-yaqui_bpe,die_area_um2,17636.1
+yaqui_bpe,cell_area_um2,7027.78
+yaqui_bpe,core_area_um2,17375.1
+yaqui_bpe,die_area_um2,17951.7
 yaqui_bpe,excepted_endpoints,1058
 yaqui_bpe,exceptions,13
-yaqui_bpe,hold_slack_ns,0.006592
+yaqui_bpe,hold_slack_ns,0.005926
 yaqui_bpe,max_delays_ns,1
 yaqui_bpe,period_ns,1.01725
-yaqui_bpe,power_mw,67.527
-yaqui_bpe,setup_slack_ns,0.026232
+yaqui_bpe,power_mw,67.3247
+yaqui_bpe,setup_slack_ns,0.022295
 yaqui_bpe,synth_cells,39633
 yaqui_bpe,timed_endpoints,50657
-yaqui_bpe,wire_length_um,331092
+yaqui_bpe,wire_length_um,312015
