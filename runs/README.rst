@@ -28,4 +28,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 004    profile macro grid          signed off      +26.2      0          +6.6        0         0      7,051        ``004_signoff.rst``
 005a   outline at 56%, clean grid  routed, GDS     +17.1      0          +5.5        0         0      7,055        ``005_closure.rst``
 005b   profile M6 at half density  signed off      +22.3      0          +5.9        0         0      7,028        ``005_closure.rst``
+006    release 1.0, clean clone    signed off      +22.3      0          +5.9        0         0      7,028        ``006_release_1_0.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
