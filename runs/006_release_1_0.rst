@@ -111,9 +111,14 @@ The FF and TT lines of each SDC read the same as the SS line above.
 ==============
 
 The sign-off DRC deck read 39 of the die's 195 windows. The router's
-report, which covers the whole die, holds no marker on any net. The
-handed-off SDC files were timed against the committed constraints only
-while they were developed, on the layout of run 004, where the worst
-slacks agreed. On this layout the view check reads their clocks, modes
-and reference registers, and no timing tool timed them. The known
-limitations in the README stay open.
+report, which covers the whole die, holds no marker on any net.
+
+The handed-off SDC files were read back after the run, each in a fresh
+layout-tool session of its corner on the handed-off netlist and SPEF, and
+compared with the committed constraints read the same way. All nine gave
+the committed constraints' worst setup and hold slack to 1 fs, for
+example +14.027 / +24.254 ps for func at SS and +350.692 / +5.981 ps at
+FF (the layout tool's figures, not the sign-off command's). The sign-off
+command did not time them, and a stand-alone timing tool picks other
+reference registers (README, known limitations). The known limitations
+in the README stay open.
