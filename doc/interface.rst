@@ -563,7 +563,8 @@ Address     Name        Bits
 0x0044      STATUS      R: [0] running, [1] halted, [2] quiesced, [3] input
                         FIFO empty, [4] output empty, [5] bank 0 dropped,
                         [6] bank 1 dropped, [7] reciprocal busy, [8]
-                        ``tlast`` of the last popped beat
+                        ``tlast`` of the last popped beat, [9] saturated
+                        (revision 1.1, section 11.1; reads 0 in 1.0)
 0x0048      START_PC    RW: [8:0], reset 0
 0x004C      PC          R: [8:0], PC of the micro-instruction in P
 0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1 dropped
@@ -663,3 +664,53 @@ Reset          Effect
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are low, and AHB accesses to the
 engine are refused.
+
+
+11. Revisions
+=============
+
+Each revision after 1.0 is made as an ECO on the layout of the one before
+it. The ports, the clocks and the power states do not change. The table
+below lists the revisions.
+
+========  ===================================================================
+Revision  Change
+========  ===================================================================
+1.0       first release
+1.1       ``STATUS.saturated`` (bit 9), a sticky flag of lane saturation
+========  ===================================================================
+
+11.1 Saturation flag
+--------------------
+
+``STATUS.saturated`` tells firmware that a lane result was clipped since
+the kernel started, so that a block floating-point kernel can rescale its
+input and run again.
+
+A lane clips when, in M3, the value v of section 4.3 for its I or its Q
+part lies outside -32768 to 32767 before saturation. The clip counts when
+the MAC word applied in that M3 has the lane's enable bit (bit [11+l]) set,
+whether or not the word accumulates and whether or not a write-back takes
+the result. A partial sum that clips therefore sets the flag too. A lane
+that the applied MAC word does not enable, a lane that the build does not
+have, and a slot with no MAC word (which applies a word of zero) never set
+it. One clip of I or Q on any lane sets the one flag.
+
+For the slot issued in cycle t (section 3.2), M3 is cycle t+4, whatever
+the MAC delay, and a clip there sets the flag at the end of cycle t+5. An
+engine register read returns the registers of the cycle after the engine
+takes the crossing request, so a read of ``STATUS`` in which that cycle
+is t+6 or later returns 1. A read that races the set returns 0 or 1, and
+every later read returns 1 until the flag is cleared.
+
+The flag is cleared when ``CTRL.start`` is taken, at the end of the cycle
+in which the counters are cleared, and by ``rst_n``. Writes to ``STATUS``
+do not change it. A start is taken only while halted, and the last M3 of
+a kernel is at most 7 cycles after the X of its HALT (with MAC delay 3,
+the HALT's own MAC word applies to the slot issued three cycles later),
+while halted rises 24 cycles after it (25 after ``CTRL.stop``). Slots issued
+before the HALT therefore set the flag during the drain, the flag is final
+once ``STATUS.halted`` reads 1, and a set and a clear never fall in the
+same cycle. The flag is part of the engine's state: it is lost while the
+engine is off, reads 0 after the wake, and is refused with the rest of
+``STATUS`` while the strip refuses engine accesses.
