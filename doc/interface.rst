@@ -337,21 +337,22 @@ Bits     Meaning
 [13:11]  lane enable, bit l for lane l
 =======  ================================================================
 
-A lane accumulates in M2 when bit [0] and its own lane enable bit are
-both set. For operands x and y (16-bit I and Q), the product is
+A lane is enabled by its own lane enable bit, and it accumulates in M2
+when bit [0] and that bit are both set. For operands x and y (16-bit I and Q), the product is
 p = x * y, or x * conj(y) with [4]. Its parts are
 p.I = x.I*y.I - x.Q*y.Q and p.Q = x.I*y.Q + x.Q*y.I
 (conjugate: x.I*y.I + x.Q*y.Q and x.Q*y.I - x.I*y.Q), each exact in 40 bits.
-In M2, an enabled lane sets acc[s] = (clear ? 0 : acc[s]) + (negate ? -p : p)
+In M2, an accumulating lane sets acc[s] = (clear ? 0 : acc[s]) + (negate ? -p : p)
 for I and Q separately, in 40-bit two's complement that wraps. A lane that
-is not enabled keeps its accumulators.
+does not accumulate keeps its accumulators.
 
 In M3 every lane, enabled or not, reads acc[r] (its value after the M2 of
 the same slot), and for I and Q computes v = (acc + (round and shift > 0 ?
 2^(shift-1) : 0)) >> shift (arithmetic, with the sum taken exactly in
 41 bits, so that it never wraps), saturated to [-32768, 32767]. The
-two values form the lane result register. An empty slot uses a MAC word of
-zero. Lanes that the build does not have give results of 0.
+two values form the lane result register. A slot that receives no valid
+MAC word from the delay line (section 3.5) uses a word of zero. Lanes that
+the build does not have give results of 0.
 
 4.4 Write-back table (21 bits)
 ------------------------------
@@ -507,6 +508,12 @@ power-state controller, as seen through a synchronizer). Memories, and
 every engine register write except ``CTRL`` and ``ERROR``, are refused
 while the engine runs.
 
+An engine register read returns the value that the register holds in the
+``clk`` cycle after the engine takes the crossing request. The request
+passes a two-flop synchronizer, so the engine takes it in the second or
+third ``clk`` cycle after the one in which the strip raises it, and the
+sampled cycle is not fixed relative to ``hclk``.
+
 7.2 Address map
 ---------------
 
@@ -570,7 +577,7 @@ Address     Name        Bits
 0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1 dropped
 0x0054      MODE        R: [2:0] write-back delay, [5:4] MAC delay
 0x0058      CYCLES      R: cycles since the first fetch
-0x005C      MACS        R: lane MACs performed (M2 of an enabled lane)
+0x005C      MACS        R: lane MACs performed (M2 of an accumulating lane)
 0x0060      FIRST_MAC   R: CYCLES value at the first MAC's M2
 0x0064      LAST_MAC    R: CYCLES value at the last MAC's M2
 0x0068      LAST_WRITE  R: CYCLES value at the W of the last bank or
@@ -585,11 +592,14 @@ A write of ``CTRL.start`` while halted clears the counters, loads the PC
 from ``START_PC`` and starts fetching, and that fetch is cycle 0 of
 ``CYCLES``. It is ignored while running or quiesced. ``CTRL.stop`` stops
 fetching as a HALT would. Engine registers all reset to 0 (halted set).
-``CYCLES`` counts while running and stops when halted rises. Other
+``CYCLES`` counts from cycle 0 until halted rises. ``STATUS.running``
+falls when the HALT issues or ``CTRL.stop`` is taken, and halted rises
+at the end of the drain (section 3.4). Other
 addresses from 0x0040 to 0x00FF are unmapped and get ERROR. A write to a
-read-only register is ignored with OKAY while halted. Memory accesses and
-register writes are refused from the start until halted rises again,
-the 24-cycle drain included. Clearing an ``ERROR`` bit also clears the
+read-only register is ignored with OKAY while halted. Memory accesses, and
+register writes other than ``CTRL`` and ``ERROR``, are refused from the
+start until halted rises again, the drain included. A ``CTRL`` write is
+taken with OKAY in every engine state in which accesses are not refused. Clearing an ``ERROR`` bit also clears the
 matching ``STATUS`` bit. The write
 that ends a 4x4 matrix product in cycle c of ``CYCLES`` gives the figure
 ``matmul_cycles`` = c + 1.
@@ -683,34 +693,44 @@ Revision  Change
 11.1 Saturation flag
 --------------------
 
-``STATUS.saturated`` tells firmware that a lane result was clipped since
-the kernel started, so that a block floating-point kernel can rescale its
-input and run again.
+``STATUS.saturated`` tells firmware that a lane clipped a value in M3
+since the kernel started, so that a block floating-point kernel can
+rescale its input and run again.
 
 A lane clips when, in M3, the value v of section 4.3 for its I or its Q
 part lies outside -32768 to 32767 before saturation. The clip counts when
-the MAC word applied in that M3 has the lane's enable bit (bit [11+l]) set,
-whether or not the word accumulates and whether or not a write-back takes
-the result. A partial sum that clips therefore sets the flag too. A lane
-that the applied MAC word does not enable, a lane that the build does not
-have, and a slot with no MAC word (which applies a word of zero) never set
-it. One clip of I or Q on any lane sets the one flag.
+the MAC word applied in that M3 enables the lane (bit [11+l]), whether or
+not the word accumulates and whether or not a write-back takes the
+result. A lane that the applied word does not enable, a lane that the
+build does not have, and a slot that receives no valid MAC word never set
+the flag. One clip of I or Q on any lane sets the one flag.
 
-For the slot issued in cycle t (section 3.2), M3 is cycle t+4, whatever
-the MAC delay, and a clip there sets the flag at the end of cycle t+5. An
-engine register read returns the registers of the cycle after the engine
-takes the crossing request, so a read of ``STATUS`` in which that cycle
-is t+6 or later returns 1. A read that races the set returns 0 or 1, and
-every later read returns 1 until the flag is cleared.
+Because every enabled M3 counts, a partial sum that clips sets the flag
+even when the final sum fits, and a result read out by a word that does
+not enable the lane is not tested. A shift or round in M3 changes only
+the lane result register, never the accumulator, so firmware that wants
+the flag to stand for its written results gives every MAC word of an
+accumulation the shift and round of its read-out, and enables the lane in
+the read-out word.
 
-The flag is cleared when ``CTRL.start`` is taken, at the end of the cycle
-in which the counters are cleared, and by ``rst_n``. Writes to ``STATUS``
-do not change it. A start is taken only while halted, and the last M3 of
-a kernel is at most 7 cycles after the X of its HALT (with MAC delay 3,
-the HALT's own MAC word applies to the slot issued three cycles later),
-while halted rises 24 cycles after it (25 after ``CTRL.stop``). Slots issued
-before the HALT therefore set the flag during the drain, the flag is final
-once ``STATUS.halted`` reads 1, and a set and a clear never fall in the
-same cycle. The flag is part of the engine's state: it is lost while the
-engine is off, reads 0 after the wake, and is refused with the rest of
-``STATUS`` while the strip refuses engine accesses.
+For the slot issued in cycle t (section 3.2), M3 is cycle t+4 whatever the
+MAC delay, and a clip there sets the flag at the end of cycle t+5. A read
+of ``STATUS`` whose sampled cycle (section 7.1) is t+6 or later returns 1,
+one sampled in t+5 or earlier returns the value before the clip, and every
+read after a 1 returns 1 until the flag is cleared. The flag never falls
+by itself.
+
+A taken ``CTRL.start`` clears the flag at the end of the cycle before
+cycle 0 of ``CYCLES``, together with the counters. Every engine reset
+(``rst_n``, or the reset that the power-state controller requests) clears
+it too, and a reset wins over a set in the same cycle. Writes to
+``STATUS`` do not change it. A start is taken only while halted, and the
+MAC words of the micro-instructions issued up to and including the HALT
+(or before a ``CTRL.stop``) reach M3 at most 7 cycles after the HALT's X,
+well inside the drain of section 3.4. A start and a set therefore never
+fall in the same cycle, and the flag is final once ``STATUS.halted``
+reads 1. Tests judge the flag in reads that start after that.
+
+The flag is part of the engine's state. It is lost while the engine is
+off, reads 0 after the wake, and is refused with the rest of ``STATUS``
+while the strip refuses engine accesses.
