@@ -155,8 +155,12 @@ added. Runs whose case is not named use their own test name as the case.
      - Case ``units``: the special units, CORDIC starts with gaps and with
        saturation, lane results at every shift with and without rounding,
        and the address generators' decrement, stride and base updates.
+       Between CORDIC starts, MAC traffic carries other words in slot 0
+       of buses X and Y for up to 23 cycles.
      - Every result of the CORDIC, reciprocal and compare-select units,
-       every lane result and every generator register.
+       every lane result and every generator register. A CORDIC result
+       written back 20 cycles after its first write-back cycle, behind
+       that traffic, still holds the result of its own start.
    * - ``loops``
      - Case ``loops``, including a loop that crosses firmware word 255 to
        256, a start at word 300 and a halt in word 511.
@@ -169,14 +173,18 @@ added. Runs whose case is not named use their own test name as the case.
        ``rst_n`` pulse lands while an engine read waits, with a second read
        queued behind it, then a third read follows. After a full run, an
        ``rst_n`` pulse of more than 60 ``clk`` cycles lands with the
-       source still offering beats.
+       source still offering beats. Last, case ``cordic_starts`` starts
+       the CORDIC in each of 4,096 cycles, and a one-cycle ``rst_n`` pulse
+       lands while a start is in every pipeline stage.
      - Every read ends in OKAY or ERROR. A ``START_PC`` read that ends in
        OKAY returns the loaded value or 0. The stream ports close after
        the short pulse. During the long pulse ``ID`` reads correctly,
        ``PWR`` shows the engine not ready, and engine accesses end in
        ERROR with no wait state. After each pulse ``STATUS``, ``CYCLES``
        and ``ERROR`` read their reset values, and a full run of the case
-       matches the model.
+       matches the model. The first write-back of ``cordic_starts`` reads
+       the CORDIC result before any start, and must give 0, so no start
+       may survive the pulse in the pipeline.
    * - ``reset_fabric``
      - Case ``stream_copy`` with the output streaming. ``hresetn`` falls
        for 16 cycles while an engine read of ``CYCLES`` waits, in the
@@ -202,9 +210,10 @@ added. Runs whose case is not named use their own test name as the case.
        once, the return goes to ON, and ``pwr_ack`` never falls. No output
        beat is lost, repeated or corrupted, and all have arrived when the
        clamps assert and when ``pwr_ack`` falls. While off, engine
-       accesses end in ERROR with no wait state, and the stream stays at
-       0. After wake the engine registers read their reset values and a
-       full run matches the model.
+       accesses end in ERROR with no wait state. From the fall of
+       ``pwr_ack`` until 16 ``hclk`` cycles into the wake, the clamped
+       outputs hold 0 (see Monitors). After wake the engine registers read
+       their reset values and a full run matches the model.
 
 3. Monitors
 ===========
@@ -232,8 +241,12 @@ Output hold                An offered beat withdrawn or changed before it is
 Core reset window          ``s_axis_tready`` or ``m_axis_tvalid`` high at a
                            ``clk`` edge when ``rst_n`` was low at the three
                            edges from the second to the fourth before it.
-Clamped stream             Any stream output not 0 while the power test
-                           holds the engine off.
+Clamped outputs            Any stream output or ``scan_out`` not 0, or
+                           ``pwr_ack`` high, in the power test from the fall
+                           of ``pwr_ack`` until 16 ``hclk`` cycles after
+                           ``pwr_req`` rises for the wake. The clamps cannot
+                           release earlier, because WAKE lasts 16 cycles and
+                           starts behind the ``pwr_req`` synchronizer.
 =========================  ==================================================
 
 4. Review coverage
@@ -317,6 +330,18 @@ The bench sees only the ports. It aims the resets at the crossing's
 acknowledge by counting wait states, and it cannot confirm that an issue
 stall met a delayed write-back in the ``stream`` run. It can confirm only
 that the case sets such a delay and that one-cycle gaps reached the port.
+
+The bench forces no net inside the design. The sign-off command refuses
+a bench that names anything below ``dut``, and its mutant and gate-level
+runs simulate a flattened design in which the engine's output nets do not
+keep their RTL names. In the ``power`` run the RTL engine therefore drives
+its reset values into the clamps while it is off. The strip samples the
+crossing's read data and error only with the acknowledge, so a clamp that
+stays open on one of those bits changes no port, and the run cannot see
+it. The gate-level power-down simulation covers the clamps. It forces
+every switched-supply cell unknown and checks every always-on input, and
+it takes the switched cells from the netlist (the cells under
+``u_engine``) or from the DEF (the cells whose supply pin is on VDD_SW).
 
 Under injected stalls the four cycle counters are checked as lower bounds,
 not exactly. The runs without stalls check them exactly.

@@ -571,7 +571,7 @@ module yaqui_bpe_tb;
   // ==========================================================================
 
   bit hold_check    = 1'b1;
-  bit stream_quiet  = 1'b0;
+  bit engine_off    = 1'b0;
 
   // unknown values after reset
   always @(posedge hclk)
@@ -635,12 +635,12 @@ module yaqui_bpe_tb;
                      s_axis_tready, m_axis_tvalid));
   end
 
-  // stream closed while the engine is off
+  // clamped outputs while the engine is off
   always @(posedge clk)
-    if (stream_quiet && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 ||
-                         m_axis_tdata !== '0 || m_axis_tlast !== 1'b0))
-      fail($sformatf("stream not clamped: s_axis_tready %b m_axis_tvalid %b data %h",
-                     s_axis_tready, m_axis_tvalid, m_axis_tdata));
+    if (engine_off && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axis_tdata !== '0 ||
+                       m_axis_tlast !== 1'b0 || scan_out !== '0 || pwr_ack !== 1'b0))
+      fail($sformatf("output not clamped with the engine off: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b data %h scan_out %h pwr_ack %b",
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, scan_out, pwr_ack));
 
   // power acknowledge edges
   int pwr_ack_falls = 0;
@@ -1307,6 +1307,22 @@ module yaqui_bpe_tb;
     expected_queue.delete();
     check_engine_reset("after the long core reset");
     full_run("after the long core reset");
+
+    // one-cycle pulse with a CORDIC start in every pipeline stage
+    // The kernel starts the CORDIC in each of 4,096 cycles, so the pulse,
+    // which follows the STATUS read within a hundred cycles, lands inside
+    // that loop.
+    case_load("cordic_starts");
+    start_disturbed_run(0, "before the core reset under CORDIC starts");
+    ahb_expect(ADDR_STATUS, 32'h1, 32'h3, "STATUS while the CORDIC starts run");
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_engine_ready("after the core reset under CORDIC starts");
+    wait_clk(4);
+    check_engine_reset("after the core reset under CORDIC starts");
+    full_run("after the core reset under CORDIC starts");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1465,12 +1481,12 @@ module yaqui_bpe_tb;
     end
     if (expected_queue.size() != 0)
       fail($sformatf("powered down with %0d output beats undelivered", expected_queue.size()));
+    engine_off = 1'b1;
     wait_power_state(STATE_OFF, 200, "power-down");
     ahb_expect(ADDR_PWR, 32'h0000_0018, 32'h0000_007F, "PWR in OFF after power-down");
     $display("power-down: all %0d output beats delivered before pwr_ack fell", output_received);
 
     // off
-    stream_quiet = 1'b1;
     ahb_refused(1'b0, ADDR_STATUS, SIZE_WORD, 1'b1);
     ahb_refused(1'b1, ADDR_CTRL, SIZE_WORD, 1'b1);
     ahb_refused(1'b0, ADDR_BANK0, SIZE_WORD, 1'b1);
@@ -1478,10 +1494,14 @@ module yaqui_bpe_tb;
     ahb_write(ADDR_IRQEN, 32'h7);
     wait_hclk(40);
     ahb_write(ADDR_IRQEN, 32'h0);
-    stream_quiet = 1'b0;
 
     // wake and run again
+    // The clamps release 16 hclk cycles after WAKE is entered, which is
+    // itself behind the pwr_req synchronizer, so the check holds that long.
     flush_streams();
+    pwr_req = 1'b1;
+    wait_hclk(16);
+    engine_off = 1'b0;
     wake("wake after power-down");
     full_run("after power-down");
   endtask

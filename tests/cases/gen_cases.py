@@ -942,8 +942,8 @@ def units():
     return case, result
 
 
-# CORDIC starts far apart and close together, MAC traffic on bus X in
-# between, and full-scale inputs that saturate I and Q both ways
+# CORDIC starts far apart and close together, MAC traffic on buses X and Y
+# in between, and full-scale inputs that saturate I and Q both ways
 def cordic_hold(case, rng):
     full = 2047 * 16
     vectors = [cplx(full, full), cplx(-full, full), cplx(full, -full), cplx(-full, -full),
@@ -955,15 +955,17 @@ def cordic_hold(case, rng):
         case.bank(1, 120 + n, pair(angles[n], rng.getrandbits(32)))
     for n in range(100):
         case.bank(0, 140 + n, rng.getrandbits(64))
-    case.generators(g0=dict(pointers=(120, 140)), g1=dict(pointers=(120,)), g2=dict(pointers=(200,)))
+        case.bank(1, 240 + n, rng.getrandbits(64))
+    case.generators(g0=dict(pointers=(120, 140)), g1=dict(pointers=(120, 240)), g2=dict(pointers=(200,)))
 
     rotate = dict(opnd=operand_word('bank0', 'bank1', bank0='single', bank1='single'),
                   spec=special_word(cordic='rotate'), agen=agen_word(g0=(0, '+1'), g1=(0, '+1')))
     vector = dict(opnd=operand_word('bank0', 'zero', bank0='single'),
                   spec=special_word(cordic='vector'), agen=agen_word(g0=(0, '+1'), g1=(0, '+1')))
     traffic = dict(mac=mac_word(0b111, clear=True, shift=14, round=True),
-                   opnd=operand_word('bank0', 'half', bank0='single'), agen=agen_word(g0=(1, '+1')))
-    keep = dict(wb=wb_word('bank1', 'cordic', 'lane0'), agen=agen_word(g0=(1, '+1'), g2=(0, '+1')))
+                   opnd=operand_word('bank0', 'bank1', bank0='single', bank1='single'),
+                   agen=agen_word(g0=(1, '+1'), g1=(1, '+1')))
+    keep = dict(wb=wb_word('bank1', 'cordic', 'lane0'), agen=agen_word(g0=(1, '+1'), g1=(1, '+1'), g2=(0, '+1')))
     keep['mac'], keep['opnd'] = traffic['mac'], traffic['opnd']
 
     p = Program()
@@ -989,6 +991,44 @@ def cordic_hold(case, rng):
     for part in (0, 1):
         assert {-32768, 32767} <= {value[part] for value in values}
     return result
+
+
+# ----------------------------------------------------------------------------
+# CORDIC started in every cycle
+# ----------------------------------------------------------------------------
+
+# The core reset test pulses rst_n for one cycle while this kernel keeps a
+# start in every CORDIC stage, and then runs the whole case again. The
+# first write-back reads the result before any start and expects 0, so the
+# case must follow an engine reset.
+def cordic_starts():
+    case = Case('cordic_starts')
+    rng = random.Random(0xC0DC)
+    for n in range(16):
+        case.bank(0, n, pair(random_complex(rng, 30000), rng.getrandbits(32)))
+        case.bank(1, n, pair(cplx(16 * rng.randint(-2048, 2047), rng.randint(-32768, 32767)),
+                             rng.getrandbits(32)))
+    case.generators(g0=dict(length=16), g1=dict(length=16), g2=dict(pointers=(32,)))
+
+    operands = dict(opnd=operand_word('bank0', 'bank1', bank0='single', bank1='single'),
+                    agen=agen_word(g0=(0, '+1'), g1=(0, '+1')))
+    write = dict(wb=wb_word('bank0', 'cordic', 'cordic'), agen=agen_word(g2=(0, '+1')))
+    p = Program()
+    p.mode(0, 0)
+    p.nop(**write)
+    p.loop(0, 2047, 'vector')
+    p.nop(spec=special_word(cordic='rotate'), **operands)
+    p.label('vector')
+    p.nop(spec=special_word(cordic='vector'), **operands)
+    p.nop()
+    p.nop()
+    p.halt(**write)
+
+    case.load(p)
+    result = case.run(p)
+    case.check(result)
+    assert case.engine.banks[0].word[32] == 0 and case.engine.banks[0].word[33] & MASK32
+    return case, result
 
 
 # ----------------------------------------------------------------------------
@@ -1233,7 +1273,7 @@ SCALE_TARGETS = scale_targets()
 
 def main():
     builders = [lambda: workload(3), lambda: matmul(3), ahb, stream_copy, stream,
-                bankconflict, units, loops, modes,
+                bankconflict, units, cordic_starts, loops, modes,
                 lambda: matmul(1), lambda: matmul(2), lambda: workload(1), lambda: workload(2)]
     for build in builders:
         case, result = build()
