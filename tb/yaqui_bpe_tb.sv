@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// A patched copy of the repository runs this bench from the root, with the
+// copy's own cases.
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module yaqui_bpe_tb;
 
   // ==========================================================================
@@ -672,7 +678,7 @@ module yaqui_bpe_tb;
   task automatic case_load(input string name);
     int    handle;
     string path;
-    path   = {"tests/cases/", name, ".hex"};
+    path   = {`CASE_DIR, name, ".hex"};
     handle = $fopen(path, "r");
     if (handle == 0) fail({"case file ", path, " missing"});
     $fclose(handle);
