@@ -44,3 +44,10 @@ check = $(LAYOUT_TOOL) -exit scripts/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1; \
 	status=$$?; grep -E '^(FAIL|$(2))' $(FLOW_DIR)/$(1).log | head -40; exit $$status
 
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init tools/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# ECO gate patches
+# -----------------------------------------------------------------------------
+
+# eco_synthesize TOP NETLIST LOG SOURCES: one patch module at the slow corner.
+eco_synthesize = $(SYNTH_TOOL) tools/eco_synth.tcl $(1) $(2) $(4) > $(3) 2>&1
