@@ -8,7 +8,7 @@ SIM_DIR      := build/sims
 KIT_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/models/fakeram*.v)
 
-.PHONY: scan_shift xcheck powerdown sim_checks
+.PHONY: scan_shift xcheck powerdown powerdown_rtl sim_checks
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -47,4 +47,7 @@ xcheck: $(SIM_DIR)/cells.v
 powerdown: $(SIM_DIR)/cells.v
 	@$(sim_env) scripts/powerdown.sh $(POWERDOWN_NETLIST) $(SIM_DIR)/powerdown $(POWERDOWN_DEF)
 
-sim_checks: scan_shift xcheck powerdown
+powerdown_rtl:
+	@$(sim_env) scripts/powerdown.sh rtl $(SIM_DIR)/powerdown_rtl
+
+sim_checks: scan_shift xcheck powerdown powerdown_rtl

@@ -1,5 +1,5 @@
 // ============================================================================
-// powerdown_tb.sv  Gate-level power-down and wake of the engine
+// powerdown_tb.sv  Power-down and wake of the engine, RTL or netlist
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -137,7 +137,7 @@ module powerdown_tb;
   endtask
 
   // ==========================================================================
-  // Switched nets and always-on inputs of this netlist
+  // Forced and watched nets of this design
   // ==========================================================================
 
   `include "watch.svh"
@@ -266,7 +266,8 @@ module powerdown_tb;
   // ==========================================================================
 
   // Every port from the first release of hresetn. While the engine is off,
-  // also every input of an always-on cell except the clamps' engine side.
+  // also every input of an always-on cell except the clamps' engine side,
+  // or in the RTL every signal of the strip except the clamps' engine side.
   bit armed      = 1'b0;
   bit off_window = 1'b0;
 
@@ -287,7 +288,7 @@ module powerdown_tb;
       int index;
       index = first_unknown_aon_input();
       if (index >= 0)
-        fail($sformatf("always-on input %s unknown with the engine off at %s", aon_input_name(index), edge_name));
+        fail($sformatf("%s %s unknown with the engine off at %s", WATCHED_KIND, aon_input_name(index), edge_name));
     end
   endtask
 
@@ -423,6 +424,7 @@ module powerdown_tb;
   initial begin
     string  path;
     int     known;
+    int     index;
     longint started;
 
     if (!$value$plusargs("case=%s", path)) fail("no case file given");
@@ -450,7 +452,7 @@ module powerdown_tb;
     wait_pwr_ack(1'b0);
     ahb_expect(ADDR_PWR, PWR_OFF, PWR_MASK);
 
-    // engine off: every switched net unknown
+    // engine off: switched nets forced unknown
     phase      = "engine off";
     off_window = 1'b1;
     engine_off();
@@ -475,12 +477,22 @@ module powerdown_tb;
     end
     input_queue.delete();
 
+`ifdef POWERDOWN_RTL
+    // Only the engine's output ports are forced in the RTL, and its state
+    // is left as it was.
+    index = first_known_engine_output();
+    if (index >= 0) fail($sformatf("%s known with the engine off, the force did not reach it",
+                                   engine_output_name(index)));
+    $display("engine off for %0d hclk cycles: %0d engine output ports unknown at the strip, engine state not forced (RTL)",
+             OFF_CYCLES, ENGINE_OUTPUTS);
+`else
     // The forced nets reach every flop's data input, so each state element
     // has loaded an unknown value by now.
     known = known_state_count();
     $display("engine off for %0d hclk cycles: %0d engine state elements unknown, %0d more on a live input",
              OFF_CYCLES, STATE_BITS - known, LIVE_STATE_BITS);
     if (known != 0) fail($sformatf("%0d of %0d engine state elements still known", known, STATE_BITS));
+`endif
 
     // Supply back, then wake. The engine's unknown state stays behind the
     // clamps until the controller releases them, so the off checks end here.
@@ -495,8 +507,8 @@ module powerdown_tb;
     $display("second run: %0d output beats in all match the model", beats_received);
 
     repeat (10) @(negedge hclk);
-    $display("POWERDOWN PASS off %0d hclk cycles, %0d always-on inputs and every port known, reloaded kernel matches",
-             OFF_CYCLES, AON_INPUTS);
+    $display("POWERDOWN PASS off %0d hclk cycles, %0d %ss and every port known, reloaded kernel matches",
+             OFF_CYCLES, AON_INPUTS, WATCHED_KIND);
     $finish;
   end
 
