@@ -139,11 +139,13 @@ power_sources: gds
 	git diff --exit-code --stat -- signoff/power_sources.toml
 
 # The whole build to GDS and the views, the project's own checks on the
-# routed layout and the final netlist, then the sign-off command.
+# routed layout and the final netlist, then the sign-off command, for
+# release 1.0 and then for ECO 1 on its layout.
 signoff: gds views power_sources
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco1_signoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -151,7 +153,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks; do \
+	for step in model cases bench ci-flow sim_checks eco1_function; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \

@@ -11,7 +11,7 @@ ECO1_FLOW    := $(ECO1_DIR)/build/flow
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := eco/eco1/lane_patch.sv eco/eco1/load_patch.sv
 
-.PHONY: eco1_source eco1_synth eco1_patch eco1_layout eco1_gds eco1_views eco1_check eco1_sims eco1_power_sources eco1 eco1_signoff
+.PHONY: eco1_source eco1_synth eco1_patch eco1_layout eco1_gds eco1_views eco1_check eco1_sims eco1_power_sources eco1 eco1_signoff eco1_function
 
 # Same rule as the release stages, with the stamps in the ECO's build folder
 eco1_if_changed = new=$$($(call hash,$(2))); \
@@ -38,6 +38,14 @@ eco1_source:
 	done
 	@python3 scripts/eco_design.py $(ECO1_DIR)/design.json $(ECO1_DIR) $(ECO1_DIR)/design_root.json
 	@echo "eco1: copy with $(words $(ECO1_PATCHES)) patches in $(ECO1_DIR)"
+
+# The patched model's checks, the patched cases against their generator, and
+# the sign-off command's function checks on the patched RTL and testbench
+eco1_function: eco1_source
+	cd $(ECO1_DIR) && python3 model/test_model.py
+	cd $(ECO1_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
+	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_ci
 
 # The patched RTL, synthesized as the release was: the reference of the
 # equivalence check

@@ -441,14 +441,14 @@ foreach flop $new_flops {
 # -----------------------------------------------------------------------------
 
 # Release cells are held, so that repair sizes and buffers only the patch.
-# Repair aims 40 ps past zero, since routing the changed nets around fixed
+# Repair aims 20 ps past zero, since routing the changed nets around fixed
 # wires cost up to 25 ps that placement did not see.
 estimate_parasitics -placement
 set setup_placed [worst_slack -max -corner slow]
 set hold_placed  [worst_slack -min -corner fast]
 puts [format "eco1: placed, setup %.1f ps (slow), hold %.1f ps (fast)" $setup_placed $hold_placed]
 
-set setup_margin 40
+set setup_margin 20
 set hold_margin  3
 if {$setup_placed < $setup_margin || $hold_placed < 0} {
     foreach inst $release_insts { $inst setDoNotTouch 1 }

@@ -115,3 +115,26 @@ reason = "the clamp enable switches only while the engine holds every clamped ou
 what   = "unread_input"
 names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the AHB-Lite slave takes single 32-bit transfers and treats every transfer alike, so burst, protection, lock and the BUSY-versus-IDLE bit carry nothing it uses (interface specification 7.1)"
+
+# ----------------------------------------------------------------------------
+# ECO targets, from the planned gate count (ECO run record, runs 007)
+# ----------------------------------------------------------------------------
+
+# 979 patch cells, and a quarter more for the repair of the new logic
+[[goal]]
+figure = "cells_added"
+max = 1225
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# 979 new nets and 533 release nets that gain or lose a pin, doubled for the
+# nets that the router wires again around them
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
