@@ -14,3 +14,18 @@ yaqui_bpe,setup_slack_ns,0.022295
 yaqui_bpe,synth_cells,39633
 yaqui_bpe,timed_endpoints,50657
 yaqui_bpe,wire_length_um,312015
+yaqui_bpe_eco1,bench_cmacs_per_cycle,3
+yaqui_bpe_eco1,bench_matmul_cycles,31
+yaqui_bpe_eco1,cell_area_um2,7153.84
+yaqui_bpe_eco1,core_area_um2,17375.1
+yaqui_bpe_eco1,die_area_um2,17951.7
+yaqui_bpe_eco1,excepted_endpoints,1058
+yaqui_bpe_eco1,exceptions,13
+yaqui_bpe_eco1,hold_slack_ns,0.005926
+yaqui_bpe_eco1,max_delays_ns,1
+yaqui_bpe_eco1,period_ns,1.01725
+yaqui_bpe_eco1,power_mw,67.365
+yaqui_bpe_eco1,setup_slack_ns,0.033973
+yaqui_bpe_eco1,synth_cells,40486
+yaqui_bpe_eco1,timed_endpoints,50705
+yaqui_bpe_eco1,wire_length_um,326136
