@@ -11,7 +11,10 @@ Yaqui-BPE Plan Review Results
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading later added cases R1 to R5. Every finding below was fixed in
+second reading later added cases R1 to R5. Revision 1.1 was reviewed the
+same way, from the requirements, the plan and the changed specification,
+and gave cases V1 to V7, which were settled in the specification and the
+plan. Every finding below was fixed in
 the plan or the specification before the affected RTL was written. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
@@ -190,3 +193,67 @@ and coverage.
        the reset flip-flops that feed it are kept out of the chains, and
        scan runs with the engine awake.
      - ``make scan_shift``, chain check in CI
+   * - V1
+     - Revision 1.1. Accumulating at shift 0 and reading out at shift 15
+       in a word that enables no lane clips a written result with the
+       flag at 0, while partial sums at shift 0 clip and set it although
+       the written result fits.
+     - serious
+     - The flag keeps the M3 definition that the change asks for.
+       Interface specification 11.1 states that every enabled M3 counts
+       and gives the firmware rule that makes the flag stand for written
+       results: the read-out word enables the lane, and every word of the
+       accumulation carries the read-out's shift and round.
+     - ``saturation``: clips of lanes whose enable bit is clear leave the
+       flag at 0; model checks of read-out words that do not accumulate
+   * - V2
+     - "Enabled lane" meant the enable bit in one place and the enable
+       bit with bit [0] in another, so a clearing word without bit [0]
+       both does and does not write the accumulator.
+     - moderate
+     - The MAC table defines an enabled lane (its enable bit) and an
+       accumulating lane (bit [0] as well). ``MACS`` counts accumulating
+       lanes.
+     - ``saturation``: a HALT word that enables lane 1 without
+       accumulating clips in the drain
+   * - V3
+     - With MAC delay 3 the HALT's MAC word applies to an empty slot,
+       which the MAC table said takes a word of zero, so the flag's value
+       after the drain was ambiguous.
+     - moderate
+     - A slot takes a word of zero only when no valid entry leaves the
+       delay line. Section 11.1 names the MAC words of the
+       micro-instructions issued up to the HALT.
+     - ``saturation``: the HALT word at MAC delay 3
+   * - V4
+     - A read racing the set was defined in ``clk`` cycles that no port
+       shows, so a test cannot tell a racing read from a late one.
+     - moderate
+     - Section 7.1 states the sampled cycle of every engine register read
+       and the synchronizer's latency. Tests judge the flag only in reads
+       that start after ``STATUS.halted`` reads 1.
+     - every case reads ``STATUS`` after each kernel; the race itself is
+       not tested
+   * - V5
+     - ``rst_n`` reaching the engine in the cycle of a set, and the
+       controller's engine reset, were not listed among the clears.
+     - minor
+     - Every engine reset clears the flag and wins over a set. The start
+       clear is placed before cycle 0 of ``CYCLES``.
+     - ``saturation`` ends with the flag set and an ``rst_n`` pulse;
+       ``power`` reads 0 after the wake
+   * - V6
+     - The response to ``CTRL`` during the drain, and to a start just
+       after a return from QUIESCE to ON, was not stated.
+     - minor
+     - Section 7.4 takes ``CTRL`` writes with OKAY wherever accesses are
+       not refused, and 9.1 states that a start taken before the engine
+       sees the quiesce request fall is ignored.
+     - not tested; the testbench starts kernels only while halted and on
+   * - V7
+     - The plan said nothing of revision 1.1: its registers, their scan
+       chains, the saturation test's timing or the ECO's sign-off.
+     - minor
+     - Plan section 11 gives the registers, the planned cells, the layout
+       steps and the choice to keep the new registers off the chains.
+     - ECO run record (runs 007)

@@ -639,7 +639,9 @@ the controller raises the quiesce request (QUIESCE). The engine drops
 empty. The clamps then assert (ISOLATE), the engine reset request rises,
 ``pwr_ack`` falls and the controller enters OFF. If ``pwr_req`` rises
 again in DRAIN or QUIESCE, the controller returns to ON and drops the
-quiesce request.
+quiesce request. The engine sees the drop through its synchronizer two to
+three ``clk`` cycles later, and ignores a ``CTRL.start`` taken before
+then.
 
 9.2 Clamps
 ----------

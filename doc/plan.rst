@@ -340,3 +340,56 @@ Figure                 Definition                                  Two lanes    
 ``cmacs_per_cycle``    complex MACs divided by the cycles from     at least 2.0  at least 3.0
                        the first to the last MAC of the main loop
 =====================  ==========================================  ============  ============
+
+11. Revision 1.1
+================
+
+Revision 1.1 adds ``STATUS.saturated`` (interface specification 11.1) as
+an ECO on the release 1.0 layout. The ports, clocks, modes, floorplan and
+power grid are those of release 1.0, and release 1.0 stays buildable from
+the same scripts.
+
+11.1 Logic
+----------
+
+Each lane gets four registers that carry its enable bit from R to M3 and a
+register that takes the saturation test of M3, so a clip sets the flag one
+cycle after M3. The flag itself sits in the engine's register block and is
+read through the existing crossing. The table below lists the planned
+cells, from synthesis of the gate patch alone.
+
+=================  ====================  ========  =========
+Part               Function              Cells     Registers
+=================  ====================  ========  =========
+each lane (x3)     enable pipeline,      322       5
+                   saturation test
+register block     flag, read path       13        1
+total                                    979       16
+=================  ====================  ========  =========
+
+The release netlist keeps no net of the saturation test, so each lane's
+patch computes it again from the accumulator registers. That test is a
+whole M3 cycle of logic, like the result register's own path.
+
+11.2 Layout
+-----------
+
+The ECO is a scripted stage on the release's final database. The patch is
+synthesized apart from the block, for 850 ps, and its cells are created in
+the database beside the registers that they read, in free sites, while
+every release cell is locked. Fill cells make way and are placed again.
+Each new register takes a nearby leaf of the ``clk`` tree, the saturation
+test's register the latest leaf within 30 um. Only the new cells and the
+nets that gained or lost a pin are routed again, and timing repair may
+size and buffer the new logic alone.
+
+11.3 Test
+---------
+
+The 16 new registers stay off the scan chains, so that the release's
+chains, their order and lengths, and the patterns built for them stay
+valid. The cost is that scan neither loads nor observes those registers,
+so the faults of the patch's logic, about 2% of the block's cells, are
+not covered by scan. The flag is covered by the testbench's saturation
+run, and the gate-level power-down run checks that it is unknown while
+the engine is off and 0 after the wake.

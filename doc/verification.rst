@@ -89,6 +89,11 @@ injects input gaps or output stalls, a read of ``CYCLES``, ``FIRST_MAC``,
 ``LAST_MAC`` or ``LAST_WRITE`` must give at least the model's value, since
 stalls can only delay issue. Every other read must match exactly.
 
+From revision 1.1 on, every case reads ``STATUS`` after each kernel with
+``STATUS.saturated`` (bit 9) included, and compares it with the model.
+Release 1.0's cases leave the bit out. The ``stream`` and ``units`` cases
+hold kernels whose lanes clip, so they expect the flag set.
+
 1.3 Power-up
 ------------
 
@@ -104,8 +109,9 @@ other bit 0.
 2. Runs
 =======
 
-The sign-off list holds the eleven runs below, each with ``+period_ns``
-added. Runs whose case is not named use their own test name as the case.
+The sign-off list holds the runs below, each with ``+period_ns`` added:
+eleven in release 1.0, and ``saturation`` as the twelfth from revision
+1.1 on. Runs whose case is not named use their own test name as the case.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +174,20 @@ added. Runs whose case is not named use their own test name as the case.
    * - ``modes``
      - Case ``modes``.
      - Every result word against the model.
+   * - ``saturation`` (1.1)
+     - Case ``saturation``: seven kernels that set ``STATUS.saturated``
+       and leave it clear in turn, then an ``rst_n`` pulse. A kernel that
+       sets the flag clips one part of one lane by one step. A kernel that
+       leaves it clear holds every lane and part at exactly 32767 or
+       -32768, at shift 0, 1 and 15 with and without rounding, or clips
+       lanes whose enable bit is clear.
+     - ``STATUS`` after every kernel and every lane result written. The
+       setting kernels cover I and Q, both signs and every lane, a later
+       in-range slot of the clipped lane, and a ``HALT`` word that clips in
+       the drain at MAC delay 3. The clearing kernels cover every ordered
+       pair of clipped and enabled lanes, on I and on Q. Each follows a
+       setting kernel, so every start must clear the flag. The last kernel
+       leaves it set, and it must read 0 after the pulse.
    * - ``reset_core``
      - Case ``stream_copy`` with 10% gaps and stalls. A one-cycle
        ``rst_n`` pulse lands while an engine read waits, with a second read
@@ -294,31 +314,36 @@ R5         none                Scan shifting and the clamps are checked by a
 5. Gate-Level Simulations
 =========================
 
-Three simulations of the project's own run on netlists of the flow, each
-from ``make``. They end on one result line and fail on any miss, on a
-missing netlist or report, and on a line that they cannot parse.
+Four simulations of the project's own run on the RTL or on netlists of the
+flow, each from ``make``. They end on one result line and fail on any miss,
+on a missing netlist or report, and on a line that they cannot parse.
 
-====================  =========================  ==============================================
-Target                Netlist                    Check
-====================  =========================  ==============================================
-``make scan_shift``   stitched, ``stitch.v``     with the engine awake and scan_en high at 100
-                                                 MHz, a 0011 pattern and a random pattern pass
-                                                 each of the nine chains after exactly its length
-                                                 and with its inversion, while ``pwr_ack`` stays
-                                                 high and no clamp asserts
-``make xcheck``       RTL and ``synth.v``        from an all-unknown start, every output port is
-                                                 known from the twelfth ``hclk`` cycle of reset on,
-                                                 through idle and register traffic
-``make powerdown``    ``synth.v``, or the final  a copy kernel runs, the engine powers down, every
-                      netlist with its DEF       switched-supply cell's output is forced unknown,
-                                                 every port and strip input stays known and engine
-                                                 accesses get ERROR, then the engine wakes, the
-                                                 kernel is reloaded and its output matches again
-====================  =========================  ==============================================
+======================  =========================  ==============================================
+Target                  Netlist                    Check
+======================  =========================  ==============================================
+``make scan_shift``     stitched, ``stitch.v``     with the engine awake and scan_en high at 100
+                                                   MHz, a 0011 pattern and a random pattern pass
+                                                   each of the nine chains after exactly its length
+                                                   and with its inversion, while ``pwr_ack`` stays
+                                                   high and no clamp asserts
+``make xcheck``         RTL and ``synth.v``        from an all-unknown start, every output port is
+                                                   known from the twelfth ``hclk`` cycle of reset on,
+                                                   through idle and register traffic
+``make powerdown``      ``synth.v``, or the final  a copy kernel runs, the engine powers down, every
+                        netlist with its DEF       switched-supply cell's output is forced unknown,
+                                                   every port and strip input stays known and engine
+                                                   accesses get ERROR, then the engine wakes, the
+                                                   kernel is reloaded and its output matches again
+``make powerdown_rtl``  RTL                        the same sequence, with every output port of
+                                                   ``u_engine`` forced unknown while the engine is
+                                                   off, and every signal of ``u_aon`` except the
+                                                   clamps' engine side checked as well as the ports
+======================  =========================  ==============================================
 
 Each was seen to fail on a spoiled input: a bypassed scan flop, an output
-cut from its flop, a clamp replaced by a buffer, and a strip buffer moved
-into VDD_SW rows in the DEF.
+cut from its flop, a clamp replaced by a buffer, a strip buffer moved into
+VDD_SW rows in the DEF, and, in the RTL power-down run, one bit of the
+crossing clamp held open (read data bit 30).
 
 6. Limits
 =========
@@ -337,14 +362,34 @@ runs simulate a flattened design in which the engine's output nets do not
 keep their RTL names. In the ``power`` run the RTL engine therefore drives
 its reset values into the clamps while it is off. The strip samples the
 crossing's read data and error only with the acknowledge, so a clamp that
-stays open on one of those bits changes no port, and the run cannot see
-it. The gate-level power-down simulation covers the clamps. It forces
-every switched-supply cell unknown and checks every always-on input, and
-it takes the switched cells from the netlist (the cells under
-``u_engine``) or from the DEF (the cells whose supply pin is on VDD_SW).
+stays open on one of those bits changes no port. The sign-off command's
+mutant check cannot see such a clamp, and the mutant that holds the enable
+of the crossing clamp's bit 30 at 1 survives it.
+
+The power-down simulation covers the clamps instead. Its RTL run forces
+every output port of ``u_engine`` unknown by its hierarchical name while
+the engine is off, and fails when any signal of ``u_aon`` other than the
+clamps' engine side goes unknown. The engine's own state is not forced in
+that run, so the check that every engine flop has lost its value applies
+to the netlist runs only. The forced and watched names are read from the
+RTL port lists and instance connections, and the run fails when an engine
+output does not enter the strip. A netlist is flattened and its port nets
+are renamed, so the netlist run forces the output of every switched-supply
+cell instead and checks every input of an always-on cell. It takes the
+switched cells from the netlist (the cells under ``u_engine``) or from the
+DEF (the cells whose supply pin is on VDD_SW).
 
 Under injected stalls the four cycle counters are checked as lower bounds,
 not exactly. The runs without stalls check them exactly.
+
+At one and two lanes, ``+lanes=N`` selects the case ``saturation_lN``, in
+which the clips of lanes that the build does not have must leave the flag
+clear. Like the other cases for fewer lanes, it needs its own build.
+
+The flag reads 0 after every wake, but no run sets it before a power-down,
+so its loss while the engine is off is not checked. The flag is the OR of
+both parts of every enabled lane, so a swap of I and Q within a lane cannot
+change it.
 
 The random gaps and stalls come from a fixed seed, which ``+seed=N``
 changes. The sign-off list runs one seed.
