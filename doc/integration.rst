@@ -212,3 +212,35 @@ Chains invert from input to output. The power-state controller is on no
 chain. Scan must be run with the engine awake (after a wake, ``pwr_ack``
 high) and with ``pwr_req`` and ``hresetn`` held high, so that the clamps
 stay released. Outside shift, ``scan_out`` is held at 0.
+
+8. Revision 1.1
+===============
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``STATUS.saturated``
+(bit 9 of ``STATUS``, interface specification 11.1). ``make eco1`` builds
+it on release 1.0's final database, and its views lie under
+``build/eco1/build/views`` with the same file names as release 1.0's. The
+table below lists what changed for the chip.
+
+=====================  =====================================================
+Item                   Release 1.1 against release 1.0
+=====================  =====================================================
+Ports                  unchanged: names, directions, pin shapes, edge and
+                       order (the sign-off frozen check, 0 changes)
+Outline, supplies      unchanged: die, core, M8 and M9 straps, bump map
+Registers              ``STATUS`` bit 9 added, reset 0; bit 9 read 0 in 1.0
+Scan                   chains, their order and lengths unchanged; the 16 new
+                       registers are on no chain
+Power sequence         unchanged
+GDS, LEF               new layout, same outline and pins; the LEF passes
+                       the view check against the ECO layout
+Netlist, SPEF          1,185 cells added, none removed or moved
+Liberty                the same 597 arcs, with the ECO layout's delays
+SDC                    the same constraints, written on the ECO netlist
+UPF                    unchanged
+=====================  =====================================================
+
+The ECO's sign-off run gave +34.0 ps of setup at SS and +5.9 ps of hold at
+FF, a port register skew of 6.0 ps on ``clk``, 67.4 mW on the workload,
+and an IR drop of 2.08% on VSS (runs 007e). The block's IR share of
+section 6 holds for both releases.

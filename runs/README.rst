@@ -14,7 +14,9 @@ The overflow column counts global-route edges short of tracks after
 repair, and the records give the edges over their adjusted capacity.
 Slack is at SS for setup and at FF for hold, with 5% OCV and the
 specification's uncertainties. Area is the standard-cell area as the
-sign-off command counts it (fill, decap and taps excluded).
+sign-off command counts it (fill, decap and taps excluded). LT marks the
+layout tool's own slack where the sign-off command was not run. The ECO
+runs route only the changed nets, and their overflow was not recorded.
 
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
 Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)   Record
@@ -29,4 +31,9 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 005a   outline at 56%, clean grid  routed, GDS     +17.1      0          +5.5        0         0      7,055        ``005_closure.rst``
 005b   profile M6 at half density  signed off      +22.3      0          +5.9        0         0      7,028        ``005_closure.rst``
 006    release 1.0, clean clone    signed off      +22.3      0          +5.9        0         0      7,028        ``006_release_1_0.rst``
+007a   ECO 1, first script         routed          -20.7 LT   -20.7 LT   +2.3 LT     --        0      --           ``007_eco1.rst``
+007b   ECO 1, release cells held   routed          -5.8 LT    -5.8 LT    +6.1 LT     --        0      --           ``007_eco1.rst``
+007c   ECO 1, margin 40            sign-off run    +32.6      0          +5.9        --        0      7,176        ``007_eco1.rst``
+007d   ECO 1, select mended        sign-off run    +36.1      0          +5.9        --        0      7,178        ``007_eco1.rst``
+007e   ECO 1, margin 20            signed off      +34.0      0          +5.9        --        0      7,154        ``007_eco1.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
