@@ -118,12 +118,16 @@ Run 007e (commit ``dad5d47``) ended::
 
     SIGNOFF PASS yaqui_bpe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The table compares it with release 1.0 (run 006).
+The table compares it with release 1.0 (run 006). Slack is that of the
+functional mode; the off mode reads the same, and the shift mode has
++115.8 ps of setup at SS (release +117.2) and +5.9 ps of hold at FF.
 
 ===============================  ===============  ===============
 Figure                           Release 1.0      ECO 1 (007e)
 ===============================  ===============  ===============
 Setup at SS                      +22.3 ps         +34.0 ps
+Setup at FF                      +352.9 ps        +353.3 ps
+Hold at SS                       +23.0 ps         +23.1 ps
 Hold at FF                       +5.9 ps          +5.9 ps
 Port register skew, ``clk``      6.1 ps           6.0 ps
 Placed standard cells            45,842           47,027
@@ -137,10 +141,10 @@ Workload power                   67.3 mW          67.4 mW
 ===============================  ===============  ===============
 
 The release's worst setup path, from the address-generator table to
-``agen[3]``'s pointer registers, gained 11.7 ps: its capture leaf,
-``clknet_leaf_176_clk``, took lane 2's clip register and was routed again
-with a later arrival. The new worst path ends at another register of the
-same generator, at +34.0 ps.
+``agen[3]``'s pointer registers, gained more than 11.7 ps: its capture
+leaf, ``clknet_leaf_176_clk``, took lane 2's clip register and was routed
+again with a later arrival. The ECO's worst path is lane 0's multiplier,
+from ``m1_y_i_qi[1]`` to ``m2_prod_qi[30]``, at +34.0 ps.
 
 The frozen check read::
 

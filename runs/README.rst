@@ -36,4 +36,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 007c   ECO 1, margin 40            sign-off run    +32.6      0          +5.9        --        0      7,176        ``007_eco1.rst``
 007d   ECO 1, select mended        sign-off run    +36.1      0          +5.9        --        0      7,178        ``007_eco1.rst``
 007e   ECO 1, margin 20            signed off      +34.0      0          +5.9        --        0      7,154        ``007_eco1.rst``
+008    release 1.1, clean clone    signed off      +34.0      0          +5.9        --        0      7,154        ``008_release_1_1.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
