@@ -345,6 +345,15 @@ cut from its flop, a clamp replaced by a buffer, a strip buffer moved into
 VDD_SW rows in the DEF, and, in the RTL power-down run, one bit of the
 crossing clamp held open (read data bit 30).
 
+For release 1.1, ``make eco1_sims`` runs the same four in the patched copy
+on the ECO's final netlist and DEF, with the release's chain report, since
+the new registers are on no chain. Its power-down run also checks
+``STATUS.saturated`` by name: unknown while the engine is off, and 0 in
+the ``STATUS`` read after the wake. ``make eco1_function``, part of
+``make ci``, runs the patched model's checks, compares the patched cases
+with their generator, and runs the sign-off command's function checks on
+the patched RTL and testbench.
+
 6. Limits
 =========
 
