@@ -82,8 +82,11 @@ eco1_gds: eco1_layout
 eco1_views: eco1_gds
 	@$(MAKE) --no-print-directory -C $(ECO1_DIR) -o gds views
 
+# The ECO's 16 new registers stay off the chains (plan section 11.3).
+ECO1_UNSCANNED := ^u_engine/(lane\[[0-2]\]\.built\.u_lane/(clipped|r_enable|m[1-3]_enable)|u_load/saturated)\$$
+
 eco1_check: eco1_layout
-	@$(MAKE) --no-print-directory -C $(ECO1_DIR) -o detail_place check CHECK_DEF=build/flow/final.def PLACED=build/flow/final.def
+	@$(MAKE) --no-print-directory -C $(ECO1_DIR) -o detail_place check CHECK_DEF=build/flow/final.def PLACED=build/flow/final.def SCAN_EXEMPT='$(ECO1_UNSCANNED)'
 
 # The new registers stay off the chains, so the release's chain report
 # still describes every chain of the ECO netlist.

@@ -344,6 +344,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every other register is on a chain too, but the controller's and those
+# that an ECO keeps off the chains on purpose (SCAN_EXEMPT, a pattern).
+set exempt [expr {[info exists ::env(SCAN_EXEMPT)] ? $::env(SCAN_EXEMPT) : ""}]
+set unscanned 0
+set exempted 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set name [plain_name $inst]
+    if {[dict exists $chained $name] || [regexp $scan_excluded $name]} continue
+    if {$exempt ne "" && [regexp $exempt $name]} {
+        incr exempted
+        continue
+    }
+    fault "register $name is on no chain"
+    incr unscanned
+}
+puts "chains: $unscanned registers off the chains, $exempted exempted by SCAN_EXEMPT"
+
 # -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # check_views.py  Hand-off views against the final layout
 # ----------------------------------------------------------------------------
 
+import json
 import os
 import re
 import struct
@@ -14,10 +15,13 @@ SUPPLIES = {'VDD_SW': 'POWER', 'VDD_AON': 'POWER', 'VSS': 'GROUND'}
 # Nominal voltage and temperature of the kit's libraries at each corner
 CORNERS = {'ss': (0.63, 100.0), 'ff': (0.77, 0.0), 'tt': (0.70, 25.0)}
 
-# Clock periods in ps, scan_en and the clamps' pass inputs in each mode
+# Clock periods in ps, scan_en and the clamps' pass inputs in each mode. The
+# mission periods are the design description's, which a speed grade sets.
+PERIODS = {clock['port']: round(1000.0 * clock['period_ns'], 2)
+           for clock in json.load(open('design.json'))['clocks']}
 MODES = {
-    'func':  {'clk': 1017.25, 'hclk': 2500.0, 'scan_en': '0', 'clamps': None},
-    'off':   {'clk': 1017.25, 'hclk': 2500.0, 'scan_en': '0', 'clamps': '0'},
+    'func':  {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': None},
+    'off':   {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': '0'},
     'shift': {'clk': 10000.0, 'hclk': 10000.0, 'scan_en': '1', 'clamps': '1'},
 }
 
