@@ -14,7 +14,8 @@ requirements and the plan, and who worked concrete cases through it. A
 second reading later added cases R1 to R5. Revision 1.1 was reviewed the
 same way, from the requirements, the plan and the changed specification,
 and gave cases V1 to V7, which were settled in the specification and the
-plan. Every finding below was fixed in
+plan. The 1,105.92 MHz grade of release 1.2 (plan section 12) was reviewed
+from the requirements and the plan, and gave cases G1 to G6. Every finding below was fixed in
 the plan or the specification before the affected RTL was written. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
@@ -257,3 +258,54 @@ and coverage.
      - Plan section 11 gives the registers, the planned cells, the layout
        steps and the choice to keep the new registers off the chains.
      - ECO run record (runs 007)
+   * - G1
+     - The X stage (profile read, select, 10-bit pointer add) needs 90.7 ps
+       at the new period, all from the logic after the SRAM. The planned
+       fallback, clocking the profile macros earlier, had only 8 ps: their
+       address paths keep 121 - 113 ps at the new period.
+     - serious
+     - Plan section 12.1 gives the X budget term by term and drops the
+       fallback. Synthesis at the new period and SLVT repair are the
+       means; a next-pointer register is the RTL change if the layout
+       leaves X short.
+     - grade run record (runs 009): X group slack at SS on the signed-off
+       layout
+   * - G2
+     - A trial synthesis at the new period was already 19 ps short on the
+       lane products with both planned means applied, and the lanes could
+       use most of the SLVT share.
+     - moderate
+     - The lane groups are judged on the placed and routed layout, with
+       the SLVT share counted there.
+     - grade run record (runs 009): lane groups' slack and the SLVT check
+   * - G3
+     - Release 1.1 left 16.5 um2 to the top of the utilization band, not
+       1% of the core, and the grade's faster mapping and extra hold
+       repair would leave the band.
+     - serious
+     - Plan section 12.7 states the room and the synthesized area that
+       the band allows. A layout over the band was taken back: hold
+       buffers at scan inputs were its largest growth, and the chains are
+       now ordered by clock arrival after the tree.
+     - utilization check on the grade's final layout (runs 009)
+   * - G4
+     - The IR estimate scaled the worst drop by the total current, while
+       the macros' charge rises by 6 to 9% and the logic's by 25%, so the
+       worst node lies between 2.27% and 2.60%.
+     - moderate
+     - Plan section 12.6 gives the range, and only the macros' own grids
+       may change. The sign-off analysis of the grade's layout decides.
+     - sign-off ``ir`` on the grade's layout (runs 009)
+   * - G5
+     - Section 12.2 counted the SLVT share over logic cells, where section
+       9.2 and the requirements count all cells.
+     - minor
+     - Section 12.2 counts as section 9.2 and the SLVT check do, every
+       standard cell with taps and fill aside.
+     - ``scripts/slvt_share.tcl`` on the grade's final layout
+   * - G6
+     - A 904.24 ps period is a 1,105.90 MHz clock; 1,105.92 MHz is
+       904.2245 ps.
+     - minor
+     - The grade's constraints set 904.22 ps.
+     - the grade's SDC views, read by the view check (runs 009)

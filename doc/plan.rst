@@ -393,3 +393,177 @@ so the faults of the patch's logic, about 2% of the block's cells, are
 not covered by scan. The flag is covered by the testbench's saturation
 run, and the gate-level power-down run checks that it is unknown while
 the engine is off and 0 after the wake.
+
+12. Release 1.2: 1,105.92 MHz Grade
+===================================
+
+Release 1.2 is a faster grade of revision 1.1 for the modem's
+high-bandwidth configuration. ``clk`` runs at 1,105.92 MHz, 36 times the
+30.72 MHz sample rate, a period of 904.2245 ps, which the constraints
+round down to 904.22 ps. The RTL is that of revision
+1.1, release 1.0's RTL with ECO 1's patch, and it is laid out afresh from
+synthesis on release 1.0's die. The outline (146.772 x 122.310 um), the
+ports, pins and pin order, the bump map and feed points, the macros, the
+strip and the power grid are those of release 1.0, so a cluster can take
+either part without a change to its floorplan. Everything else in the
+specification stands: ``hclk`` at 400 MHz, scan shift at 100 MHz, 30 ps of
+setup and 10 ps of hold uncertainty, 5% OCV, and the port budgets in
+picoseconds (410 ps at the stream ports, 1,250 ps at the AHB-Lite ports).
+Throughput in cycles does not change (at most 32 cycles for a matrix
+product, 3.0 complex MACs per cycle), so samples per second rise by 12.5%.
+The control latency stays at two cycles and the accumulator loop in one.
+
+12.1 Period budget
+------------------
+
+The period is 113 ps shorter than release 1.0's. The table below groups
+the endpoints of release 1.0's final layout (run 008, slow corner, ``func``
+mode) that have less than 113 ps of setup slack there, and so would fail
+at the new period with the same cells. There are 799 such endpoints.
+
+=================================  =========  ==========  ======================================
+Path group                         Slack at   Endpoints   Content of the path
+                                   1017 ps    < 113 ps
+=================================  =========  ==========  ======================================
+profile read to pointer update     +22.3 ps   180         SRAM clock-to-output (240 ps with its
+(stage X, address generators)                             derate), select, 10-bit add
+lane result (M3)                   +22.8 ps   90          shift, round, saturate
+lane products (M1 to M2)           +23.9 ps   185         16x16 multiplier array
+CORDIC result and stages           +24.3 ps   96          add and shift per stage
+accumulator loop (M2)              +26.2 ps   159         40-bit add and feedback select
+reciprocal remainder               +40.4 ps   32          subtract and select
+compare-select                     +47.7 ps   48          compare and index select
+sequencer cycle count, others      +69.0 ps   9           count, bank selects, operand reads
+=================================  =========  ==========  ======================================
+
+None of these paths gets shorter by placement alone. Every one is logic
+that release 1.0's synthesis mapped for 1017 ps, mostly in LVT and RVT,
+with repair barred from SLVT. The grade therefore synthesizes the RTL
+again with the 904.22 ps clock, so that the adders, the multiplier
+arrays and the selects are built for the shorter period, and lets repair
+use SLVT logic. At SS a SLVT cell of the kit is about 15% faster than the
+LVT cell of the same size and 30% faster than the RVT one, so SLVT on the
+critical cells of a 700 ps logic path and a mapping made for the shorter
+period together can win the 113 ps.
+
+The X stage has the least room, because the SRAM's arc does not change
+with Vt. On release 1.0's worst X path the macro's own clock buffer
+launched the SRAM 40 ps after the capturing flop's leaf, and the SRAM
+took 240 ps (clock to output with its 10% derate). At 904.22 ps, less
+30 ps of uncertainty and 17 ps of setup, with 25 ps of common clock path
+credited, about 600 ps remain for the select, the 10-bit add and the
+wires. Release 1.0 spent 693 ps there, so the logic must get 13% faster,
+close to what SLVT alone gives, and the new mapping has to supply the
+rest. Clocking the profile macros
+earlier is no help: their address paths, with 121 ps or more of slack in
+release 1.0, keep only 8 ps at the new period. If the layout leaves X
+short, the RTL change is to keep each pointer's next value (pointer plus
+stride, wrapped) in a register, so that the profile word only selects.
+That keeps the cycle count and the control latency.
+
+12.2 Vt plan
+------------
+
+Flip-flops, clock buffers, taps and scan cells stay LVT, as in release
+1.0, so that the scan swap and the clock tree are unchanged. Synthesis
+maps logic from LVT, RVT and SLVT at the new period, and repair may
+choose SLVT logic cells too. SLVT cells must stay at most 28% of all
+standard cells, taps and fill aside, as section 9.2 counts them and as
+the project's SLVT check does on the placed and routed design. Flops and
+clock buffers are in that count, although they stay LVT.
+
+A first trial synthesis at 904.24 ps gave an estimate 19 ps short
+on the lane products and mapped mostly LVT and SLVT there.
+
+12.3 Clock tree and useful skew
+-------------------------------
+
+The ``clk`` tree is built as in release 1.0: M5 wires, buffers from
+BUFx4 to BUFx12f, a 20 ps skew target and each macro's clock pin on a
+buffer of its own fed from the nearest register leaf. Release 1.0's tree
+had 186 ps of insertion delay and 21 ps of skew at SS. Useful skew is
+not planned. A register can take at most the slack of the paths that
+leave it, and at the new period the paths that would lend time (the
+profile address paths, the operand reads) keep under 30 ps. The port
+skew bar of the sign-off command is 5% of the period, 45.2 ps at
+``clk`` (release 1.0 had 6.1 ps).
+
+12.4 Ports
+----------
+
+The stream and core reset ports keep their 410 ps budgets, so 494 ps of
+the period remains inside the block instead of 607 ps. Every stream input
+is captured by a flop beside its port, and every stream output leaves
+one, so the inside path is a port buffer and a wire. In release 1.0 the
+worst stream input path had 186 ps of slack (``m_axis_tready`` into the
+output stage) and the worst stream output 304 ps, which leaves 73 ps and
+191 ps at the new period. The AHB-Lite ports, the crossings (1 ns maximum
+delay) and the power handshake are on ``hclk`` or on no clock and do not
+change.
+
+12.5 Hold at FF
+---------------
+
+Hold is checked at FF with 10 ps of uncertainty. SLVT cells are faster at
+FF too, so short paths through them need more delay. Release 1.0 needed
+2,855 hold buffers, and 1,969 of their 2,436 chains ended at a scan input.
+A scan input takes the previous flop's output with no logic between, so
+it misses hold wherever the next flop of its chain is clocked a few
+picoseconds later. Chains are stitched by location before the tree, when
+no clock arrival is known. Once the tree is built, the grade walks each
+chain again from its first flop to the nearest next one, where each
+picosecond of later clock at FF counts as 10 um of distance. A chain
+keeps its flops, its first and its last, so its length, its domain and
+the scan ports' timing do not change. The grade keeps release 1.0's
+repair (delay cells for hold only, a 5 ps margin at the tree and at
+global route, 3 ps on the routed block).
+
+12.6 Power and IR drop
+----------------------
+
+Release 1.0's workload power was 67.3 mW at the typical corner, of which
+56.1 mW was in the macros and 1.6 mW was leakage. The IR analysis counts
+each macro twice: the kit's Liberty gives 2.78 mW per macro (2.65 mW of
+it internal power that follows the clock), and the specification's 3.0
+or 0.8 mW is added on top as a constant. At 1,105.92 MHz the dynamic power
+rises by 12.5%, the constants stay, and SLVT adds leakage. The estimate
+is 60 mW in the macros and 14 mW in the logic, about 74 mW in all, 10%
+more current than release 1.0, whose worst drop was 2.08% on VSS. The
+static drop should then be about 2.3%, within the 2.4% limit at the
+workload's power, with little left. Scaling by the total current is only
+an estimate, since each node's drop follows its own mix of currents: the
+256x64 macros' charge rises by 5.7%, the profile macros' by 9.2% and the
+logic's by about 25%, so the worst node lies between 2.27% and 2.60%. The
+sign-off analysis of the grade's layout decides. If it is over, only the
+macros' own M5 to M7 grids may change. The M8 and M9 straps, the bumps
+and the feed points stay those of release 1.0.
+
+The specification's SRAM power at the new rate is 3.375 mW for each
+256x64 macro and 0.9 mW for each profile macro, 25.65 mW for the twelve.
+The analysis gives each macro the kit's own power, about 3.1 mW at the new
+clock, plus the constant, so each macro is charged more than the scaled
+specification. The run record gives the measured macro power.
+
+12.7 Area
+---------
+
+The utilization band of 55% to 57% (section 7.1) allows 6,993 to 7,246 um2
+of cells and taps in the 12,713 um2 of core outside the macros. Release
+1.0 used 7,104 um2 (55.9%) and release 1.1, with the ECO's 979 planned
+cells and its repair, 7,230 um2 (56.9%), which leaves 16.5 um2 to the top
+of the band. The grade is synthesized afresh, so the ECO's logic is
+mapped with the rest and its repair cells go. With release 1.0's growth
+of 10.9% from the synthesized cells (scan flops included) to the routed
+layout, the band holds a synthesized area of at most 6,534 um2. SLVT
+swaps cost no area, which is why the Vt plan comes before sizing. Hold
+repair uses the smallest delay cells. A grade that leaves the band is
+over the plan, and the record says by how much.
+
+12.8 Test
+---------
+
+Every flip-flop but the power-state controller's is on a scan chain of
+its own domain, the saturation flag's and the ECO's other registers
+included, since the grade's scan insertion runs on the whole netlist. The
+scan shift simulation runs through every chain of the grade's final
+netlist.
