@@ -140,12 +140,14 @@ power_sources: gds
 
 # The whole build to GDS and the views, the project's own checks on the
 # routed layout and the final netlist, then the sign-off command, for
-# release 1.0 and then for ECO 1 on its layout.
+# release 1.0, for ECO 1 on its layout (release 1.1) and for the speed
+# grade (release 1.2).
 signoff: gds views power_sources
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco1_signoff
+	$(MAKE) --no-print-directory fast_signoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -153,7 +155,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function; do \
+	for step in model cases bench ci-flow sim_checks eco1_function fast_ci; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
@@ -177,3 +179,9 @@ include scripts/checks.mk
 # -----------------------------------------------------------------------------
 
 include flow/eco1.mk
+
+# -----------------------------------------------------------------------------
+# Speed grade: 1,105.92 MHz, release 1.2
+# -----------------------------------------------------------------------------
+
+include flow/fast.mk
