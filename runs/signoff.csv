@@ -29,3 +29,18 @@ yaqui_bpe_eco1,setup_slack_ns,0.033973
 yaqui_bpe_eco1,synth_cells,40486
 yaqui_bpe_eco1,timed_endpoints,50705
 yaqui_bpe_eco1,wire_length_um,326136
+yaqui_bpe_fast,bench_cmacs_per_cycle,3
+yaqui_bpe_fast,bench_matmul_cycles,31
+yaqui_bpe_fast,cell_area_um2,7109.14
+yaqui_bpe_fast,core_area_um2,17375.1
+yaqui_bpe_fast,die_area_um2,17951.7
+yaqui_bpe_fast,excepted_endpoints,1058
+yaqui_bpe_fast,exceptions,13
+yaqui_bpe_fast,hold_slack_ns,0.007188
+yaqui_bpe_fast,max_delays_ns,1
+yaqui_bpe_fast,period_ns,0.90422
+yaqui_bpe_fast,power_mw,73.2294
+yaqui_bpe_fast,setup_slack_ns,0.021205
+yaqui_bpe_fast,synth_cells,41698
+yaqui_bpe_fast,timed_endpoints,50753
+yaqui_bpe_fast,wire_length_um,312845
