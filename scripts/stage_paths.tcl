@@ -42,5 +42,11 @@ if {[llength $path] == 0} { error "stage_paths: no accumulator path" }
 puts $out [format "%-3s %8.1f ps  %s -> %s" M2 [get_property [lindex $path 0] slack] \
     [get_full_name [get_property [lindex $path 0] startpoint]] [get_full_name [get_property [lindex $path 0] endpoint]]]
 
+# The loop alone: accumulator register, 40-bit add, feedback select, back
+set path [find_timing_paths -from [get_pins -hierarchical */acc_*/CLK] -to [get_pins -hierarchical */acc_*/D] -path_delay max -group_path_count 1]
+if {[llength $path] == 0} { error "stage_paths: no accumulator loop path" }
+puts $out [format "%-3s %8.1f ps  %s -> %s (loop)" M2 [get_property [lindex $path 0] slack] \
+    [get_full_name [get_property [lindex $path 0] startpoint]] [get_full_name [get_property [lindex $path 0] endpoint]]]
+
 close $out
 puts [exec cat $report]
