@@ -37,4 +37,9 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 007d   ECO 1, select mended        sign-off run    +36.1      0          +5.9        --        0      7,178        ``007_eco1.rst``
 007e   ECO 1, margin 20            signed off      +34.0      0          +5.9        --        0      7,154        ``007_eco1.rst``
 008    release 1.1, clean clone    signed off      +34.0      0          +5.9        --        0      7,154        ``008_release_1_1.rst``
+009a   grade at 904.24 ps          sign-off run    +24.9 LT   0 LT       +6.1 LT     --        0      7,112        ``009_fast_grade.rst``
+009b   grade at 904.22 ps          routed, GDS     +17.1 LT   0 LT       +6.4 LT     --        --     7,207        ``009_fast_grade.rst``
+009c   chains by clock arrival     sign-off run    +25.3      0          +5.9        --        0      7,113        ``009_fast_grade.rst``
+009d   strip nets free             routed, GDS     +27.6 LT   0 LT       +6.5 LT     --        --     7,074        ``009_fast_grade.rst``
+009e   strip nets repaired alone   signed off      +21.2      0          +7.2        0         0      7,109        ``009_fast_grade.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
