@@ -244,3 +244,50 @@ The ECO's sign-off run gave +34.0 ps of setup at SS and +5.9 ps of hold at
 FF, a port register skew of 6.0 ps on ``clk``, 67.4 mW on the workload,
 and an IR drop of 2.08% on VSS (runs 007e). The block's IR share of
 section 6 holds for both releases.
+
+9. Release 1.2
+==============
+
+Release 1.2 is the 1,105.92 MHz grade of revision 1.1, with the same
+function, registers and power sequence as release 1.1. It is laid out
+afresh on release 1.0's die, so it has the same outline, ports, pin
+shapes and pin order (the sign-off frozen check, 0 changes against
+release 1.0), the same supplies, bump map and feed points, and its LEF
+can replace release 1.0's or 1.1's in the cluster's floorplan. ``make
+fast`` builds it in a patched copy of the repository, and its views lie
+under ``build/fast/build/views`` with the same file names as release
+1.0's. The table below lists what differs between the grades.
+
+=====================  =====================================================
+Item                   Release 1.2 against releases 1.0 and 1.1
+=====================  =====================================================
+``clk``                1,105.92 MHz; the constraints and timing views use
+                       904.22 ps; ``hclk`` and scan shift are unchanged
+Stream and reset       the same 410 ps input and output budgets, now of a
+ports                  904.22 ps period; the port registers lie within
+                       9.0 ps of the mean clock arrival
+AHB-Lite ports         unchanged (1,250 ps of a 2,500 ps ``hclk``)
+Clock latency          200 ps at SS to the mean register (186 ps in 1.1),
+                       which the views' SDC resolves
+Timing models          the same 597 arcs, functional mode, with the new
+                       layout's delays; setup and hold arcs of the stream
+                       ports are checked against the new period at the top
+Netlist, SPEF, GDS     new layout: 47,061 cells, 13.2% of them SLVT
+SDC                    the same constraints but the ``clk`` period, written
+                       on the grade's netlist for each mode and corner
+Scan                   all 8,059 scan flops on the nine chains, the ECO's
+                       16 registers included; chains 0 to 6 hold 994 flops,
+                       chain 7 988 and chain 8 113; the chain order differs
+                       from release 1.0's, so patterns are the grade's own
+Power                  73.2 mW on the workload at TT (67.4 mW in 1.1), of
+                       which 60.1 mW in the macros and 1.66 mW leakage
+IR drop                2.28% on VSS, 2.22% on VDD_SW, 0.41% on VDD_AON at
+                       the workload's power
+UPF                    unchanged
+=====================  =====================================================
+
+The block's own drop at 1.25 times peak power is 2.85% on VSS for
+release 1.2, against 2.6% for releases 1.0 and 1.1. Of the
+specification's 3%, the chip's grid and bumps may therefore add at most
+0.15% over a release 1.2 block, and a cluster that may take either grade
+must be built to that share. The figures come from run 009e.

@@ -354,6 +354,15 @@ the ``STATUS`` read after the wake. ``make eco1_function``, part of
 with their generator, and runs the sign-off command's function checks on
 the patched RTL and testbench.
 
+Release 1.2 has revision 1.1's function, so its testbench, cases and
+patched model are release 1.1's, and its sign-off run repeats the
+function checks under the grade's configuration. ``make fast_sims`` runs
+the four simulations in the grade's copy on its final netlist and DEF,
+with the grade's own chain report, in which every scan flop is on a
+chain. ``make fast_ci``, part of ``make ci``, synthesizes the grade and
+places it through stitching, with the copy's equivalence check, early
+sign-off run, mode checks and floorplan, utilization and SLVT checks.
+
 6. Limits
 =========
 
