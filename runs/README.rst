@@ -42,4 +42,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 009c   chains by clock arrival     sign-off run    +25.3      0          +5.9        --        0      7,113        ``009_fast_grade.rst``
 009d   strip nets free             routed, GDS     +27.6 LT   0 LT       +6.5 LT     --        --     7,074        ``009_fast_grade.rst``
 009e   strip nets repaired alone   signed off      +21.2      0          +7.2        0         0      7,109        ``009_fast_grade.rst``
+010    release 1.2, clean clone    signed off      +21.2      0          +7.2        0         0      7,109        ``010_release_1_2.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
