@@ -8,7 +8,7 @@ SIM_DIR      := build/sims
 KIT_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/models/fakeram*.v)
 
-.PHONY: scan_shift xcheck powerdown powerdown_rtl sim_checks
+.PHONY: scan_shift xcheck powerdown powerdown_rtl sim_checks gating
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -51,3 +51,8 @@ powerdown_rtl:
 	@$(sim_env) scripts/powerdown.sh rtl $(SIM_DIR)/powerdown_rtl
 
 sim_checks: scan_shift xcheck powerdown powerdown_rtl
+
+# Each memory's clock edges against its accesses, on a design whose memory
+# clocks are gated (the low-power part)
+gating:
+	@$(sim_env) scripts/gating.sh $(SIM_DIR)/gating
