@@ -364,6 +364,56 @@ foreach inst [$block getInsts] {
 puts "chains: $unscanned registers off the chains, $exempted exempted by SCAN_EXEMPT"
 
 # -----------------------------------------------------------------------------
+# Memory clocks
+# -----------------------------------------------------------------------------
+
+# Once the tree is built, each memory's clock pin is driven by a buffer or a
+# clock gate of its own, placed beside the pin.
+set memory_clock_reach 15.0
+set tree_built 0
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf_* [$inst getName]]} {
+        set tree_built 1
+        break
+    }
+}
+if {$tree_built} {
+    set farthest 0.0
+    set memories 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        incr memories
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            fault "[plain_name $inst]: clock pin unconnected"
+            continue
+        }
+        set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+        set driver [$net getFirstOutput]
+        if {[llength $sinks] != 1 || $driver eq "NULL"} {
+            fault "[plain_name $inst]: clock net [$net getName] has [llength $sinks] sinks"
+            continue
+        }
+        set cell [$driver getInst]
+        if {![regexp {^(BUF|ICG)} [[$cell getMaster] getName]]} {
+            fault "[plain_name $inst]: clock pin driven by [plain_name $cell], neither a buffer nor a clock gate"
+            continue
+        }
+        set box [$pin getBBox]
+        set cell_box [$cell getBBox]
+        set distance [expr {(abs([$cell_box xCenter] - ([$box xMin] + [$box xMax]) / 2) + abs([$cell_box yCenter] - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+        if {$distance > $memory_clock_reach} {
+            fault [format "%s: clock driver %s %.1f um from the pin, over %.1f um" [plain_name $inst] [plain_name $cell] $distance $memory_clock_reach]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    puts [format "memory clocks: %d pins, each on a buffer or clock gate of its own, the farthest %.1f um away" $memories $farthest]
+} else {
+    puts "memory clocks: no clock tree yet, not checked"
+}
+
+# -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
 
