@@ -15,8 +15,11 @@ second reading later added cases R1 to R5. Revision 1.1 was reviewed the
 same way, from the requirements, the plan and the changed specification,
 and gave cases V1 to V7, which were settled in the specification and the
 plan. The 1,105.92 MHz grade of release 1.2 (plan section 12) was reviewed
-from the requirements and the plan, and gave cases G1 to G6. Every finding below was fixed in
-the plan or the specification before the affected RTL was written. The
+from the requirements and the plan, and gave cases G1 to G6. The
+low-power part of release 1.3 (plan section 13) was reviewed from the
+requirements and the plan, and gave cases L1 to L10. Every finding below
+was fixed in the plan or the specification before the affected RTL was
+written, or, for L1 to L10, before the part's release run. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
 
@@ -309,3 +312,86 @@ and coverage.
      - minor
      - The grade's constraints set 904.22 ps.
      - the grade's SDC views, read by the view check (runs 009)
+   * - L1
+     - The ``workload`` run whose power the target is set on is mostly
+       loading over AHB-Lite with the engine idle, so the gating saves on
+       idle cycles. Inside the kernel, with every lane and both banks busy,
+       it saves only on the memories idle in the loop.
+     - serious
+     - The plan states where the saving comes from, keeps the target on
+       the specification's run, and has the kernel window of the run
+       analysed for both parts.
+     - ``make lp_windows``: the kernel's power for releases 1.1 and 1.3
+       (runs 011)
+   * - L2
+     - A lower figure of the whole run could be read as a lower peak, and
+       the drop is checked only at the whole run's power.
+     - serious
+     - The drop of the kernel window and of the whole matrix-product run
+       is analysed for both parts on the same grid. The gating never adds
+       an edge.
+     - ``make lp_windows`` and ``make lp_kernels`` (runs 011)
+   * - L3
+     - The gate's place in the tree was stated loosely, and the 130 ps
+       estimate of the enables' slack could not be derived.
+     - moderate
+     - The plan names where the gate takes the clock. Each enable's slack
+       is measured at SS and FF, and the floorplan check holds each
+       memory clock pin to a driver of its own within 15 um.
+     - the enables' slack in the run record; the floorplan check's
+       ``memory clocks`` line
+   * - L4
+     - A gate slower than the buffer it replaces clocks the memories
+       later, which costs stage X its margin and moves hold at the memory
+       inputs. Run 011a's figures did not add up.
+     - moderate
+     - Run 011b measured the macros 39 to 51 ps later than release 1.1,
+       so the part feeds each gate one buffer ahead of the leaf (011c).
+       The record gives each macro's clock arrival, slew and input hold at
+       FF against release 1.1's.
+     - sign-off timing at SS and FF; the macro table of the run record
+   * - L5
+     - Each gate holds a latch, so "no new state" was wrong, and no
+       power-down run on the part's netlist was planned.
+     - moderate
+     - The plan says what the latch holds. The gate-level power-down and
+       wake run uses the part's final netlist.
+     - ``make lp_sims`` (power-down on the final netlist)
+   * - L6
+     - The ungated memory model drove its output unknown after a cycle
+       without access, which caught a reader of a stale word. With the
+       gate the output holds, and the gating check compares the clock
+       with the gate's own enable.
+     - moderate
+     - The gating check forces each memory's output unknown on every
+       cycle that does not follow an access.
+     - ``make lp_gating``; it failed on an operand-table reader kept one
+       cycle late, which the testbench alone passed
+   * - L7
+     - The saving exists only in the kit's macro model, which charges the
+       clock pin on every edge.
+     - moderate
+     - The plan gives the break-even share (32% of the idle-edge charge)
+       and marks the power figures as estimates.
+     - the sign-off power check's note; plan section 13.4
+   * - L8
+     - The draft cited a one-instruction loop and called the issue path
+       the latest in the block, against sections 4.3, 9.1 and 12.1.
+     - minor
+     - Both statements were removed. The kernel window's figures replace
+       the first.
+     - plan section 13
+   * - L9
+     - The run has 23,853 cycles, not 23,860, and 2.08% on VSS was
+       release 1.0's figure too.
+     - minor
+     - Corrected in the plan.
+     - plan section 13
+   * - L10
+     - Section 8 names ``ICGx1`` for clock gates, while the memory gates
+       are sized up, and nothing kept the gate beside the pin.
+     - minor
+     - The plan says the memory gates are sized in the clock tree step,
+       and the floorplan check holds the driver of each memory clock pin.
+     - the floorplan check's ``memory clocks`` line; it failed on a
+       memory buffer moved 38.5 um from its pin

@@ -567,3 +567,220 @@ its own domain, the saturation flag's and the ECO's other registers
 included, since the grade's scan insertion runs on the whole netlist. The
 scan shift simulation runs through every chain of the grade's final
 netlist.
+
+13. Release 1.3: Low-Power Part
+===============================
+
+Release 1.3 is a low-power part of revision 1.1 at the specification's
+983.04 MHz. It has the same function, the same cycle counts, the same die
+and the same pins as release 1.1, so a cluster can take either part
+without a change to its firmware or floorplan. Its target is the
+workload's power at TT, as the sign-off power analysis measures it on the
+testbench's ``workload`` run, at most 57.3 mW, 15% below release 1.1's
+67.4 mW. The RTL is revision 1.1's with a power patch, and it is laid out
+afresh from synthesis on release 1.0's die, as the speed grade is
+(section 12). The outline, the ports, pins and pin order, the bump map
+and feed points, the macros, the strip and the power grid are release
+1.0's.
+
+13.1 Power of Release 1.1
+-------------------------
+
+The table below splits release 1.1's workload power (run 010, sign-off
+analysis at TT on the final netlist over the whole ``workload`` run of
+24,265 ns) into the groups of the analysis. ``scripts/power_breakdown.py``
+reads the groups from the report and each macro's figures from its
+instance table and the simulated activity.
+
+=============================================  =========  =====================================
+Group                                          Power      Basis
+=============================================  =========  =====================================
+Macros, kit model: clock pin and other pins    31.75 mW   kit Liberty, typical view only
+Macros, kit model: leakage                     1.55 mW    kit Liberty, typical view only
+Macros, specification's SRAM power             22.80 mW   constant of the locked limits
+Clock tree                                     3.48 mW    simulated activity
+Registers and latches                          7.46 mW    simulated activity
+Combinational logic                            0.33 mW    simulated activity
+Total                                          67.37 mW
+=============================================  =========  =====================================
+
+Standard-cell leakage is 0.05 mW of the total. Each macro draws 2.645
+mW of internal power from its kit model whether it is accessed or not,
+because the model charges its clock pin on every edge and the macros are
+clocked on every cycle. The other pins add under 4 uW a macro. The run
+loads firmware, tables and samples over AHB-Lite, runs the kernel and
+reads the results back, and the engine's clock runs throughout. The
+kernel itself, from the engine's start to its stop, takes 248 ns of the
+run (23,028 to 23,277 ns, 244 of 23,853 cycles). The table below gives,
+for each macro, the share of the run's ``clk`` cycles on which it is
+accessed (its ``ce`` high).
+
+======================  ===============  ===========  =============
+Macro                   Accessed cycles  Kit power    Constant
+======================  ===============  ===========  =============
+``bank[0]/u_ram0``      2.01%            2.78 mW      3.0 mW
+``bank[0]/u_ram1``      2.11%            2.78 mW      3.0 mW
+``bank[1]/u_ram0``      1.14%            2.78 mW      3.0 mW
+``bank[1]/u_ram1``      1.14%            2.78 mW      3.0 mW
+``u_fw0``               1.05%            2.77 mW      3.0 mW
+``u_fw1``               0.00%            2.77 mW      3.0 mW
+six profile tables      1.02% to 1.04%   2.77 mW      0.8 mW
+======================  ===============  ===========  =============
+
+So 31.4 mW of the 67.4 mW goes to clock edges of macros that are not
+accessed on that cycle, nearly all of them outside the kernel. The target
+is set on the whole run, as the specification's power check is. Inside
+the kernel both banks and every lane are busy on every cycle, and a
+measure that acts on idle cycles saves little there. The record
+therefore also gives the kernel's own power for both parts, from the
+same analysis over the kernel's window.
+
+13.2 Candidate Measures
+-----------------------
+
+Each measure below is estimated on the whole ``workload`` run from the
+breakdown above. Savings on the macros rest on the kit's macro power
+model, which has a typical view only, and are estimates.
+
+=================================  ===========  ===============================  ==================================
+Measure                            Saving on    Cost                             Risk
+                                   the run
+=================================  ===========  ===============================  ==================================
+Memory clock gating: each macro    31.4 mW      12 clock gates, a latch each,    a gate held off loses reads or
+clocked only on cycles with                     no state that the function       writes, one held on wastes power;
+``ce`` high                                     reads; the enable is the         a stale held output could be read;
+                                                macro's own ``ce``, 175 ps or    the gate adds a stage to the
+                                                more of slack in release 1.1     memory clock
+Read suppression where the         0.2 mW       last address and valid bit a     stale firmware or table word after
+address repeats (firmware and                   macro; a compare on the issue    an AHB-Lite write, a wake or scan
+four undelayed profile tables)                  path into the firmware address   shift; hazards at stalls
+Register clock gating while the    about 5 mW   gates from synthesis, gated      tree balance between gated and
+engine is idle                                  and free branches, new scan and  free branches; equivalence with
+                                                equivalence handling             gated clocks
+Operand isolation of the lanes     0.3 mW at    an AND gate a multiplier input   little gain
+                                   most
+Leakage and sizing recovery        0.05 mW at   swaps off the critical paths     little gain; macro leakage is the
+                                   most                                          kit's
+=================================  ===========  ===============================  ==================================
+
+Memory clock gating is chosen. It meets the target alone, adds no state
+that the function reads, and leaves the RTL's logic unchanged. Read
+suppression saves little on the run, because the engine accesses each
+macro on about 1% of its cycles. Inside a kernel it would save up to 2.1
+mW for each macro read at one address on four cycles of five, so it is
+the next measure if a cluster's power is set by long kernels. It is not
+taken now, since it adds state with hazards that the gating does not
+have. The specification's SRAM power (22.8 mW) is a constant of the
+analysis that no block measure changes.
+
+13.3 Memory Clock Gating
+------------------------
+
+Each macro wrapper holds a clock gate (``yaqui_clock_gate``, the kit's
+integrated clock gate) between ``clk`` and the macro's clock pin. Its
+enable is the wrapper's ``ce``, the signal that also drives the macro's
+``ce_in``, and its test enable is ``scan_en``, so scan shift clocks the
+macros as release 1.1 does. A macro is clocked exactly on the cycles on
+which it is read or written. The gate's latch is transparent while
+``clk`` is low and takes ``ce`` again in every low phase, so it holds no
+state from one cycle to the next that the function reads. Between
+accesses the macro's output holds its last word instead of going
+undefined. Every reader masks it there (the banks' registered output
+selects, ``x_valid`` and the delay lines' valid bits in the profile
+tables, ``fw_high_q`` and ``p_valid`` in the sequencer), and the project's
+gating check forces each held output unknown to show it. Function, cycle
+counts, the control latency and the accumulator loop do not change.
+
+The clock tree is built as in release 1.0. Each macro's clock pin, here
+the gate's clock pin, is taken off the tree builder and hung after it
+beside the macro's pin, fed from the tree. Release 1.0 puts the macro's
+own buffer on the net that feeds the nearest register leaf buffer, level
+with that leaf. The gate takes the buffer's place beside the pin, and it
+is sized in the clock tree step to drive the macro's 25 fF clock pin
+(the RTL's gate cell is ``ICGx1``, as in section 8). Three placements
+were tried:
+
+=====  ===========================================  ============================================
+Run    Gate                                         Result at SS
+=====  ===========================================  ============================================
+011a   ``ICGx1`` level with the leaf                288 ps of slew at the macros' clock pins,
+                                                    profile tables clocked 186 ps later than in
+                                                    release 1.1, worst path the address table's
+                                                    read into the pointers at -21.0 ps
+011b   ``ICGx5`` level with the leaf                macros clocked 39 to 51 ps later than in
+                                                    release 1.1, address table read +22.8 ps
+011c   ``ICGx5`` fed one buffer ahead of the leaf   see the run record
+=====  ===========================================  ============================================
+
+The gate's clock to output is about 45 ps longer than the buffer's, so
+the part feeds the gate from the net one buffer ahead of the leaf. The
+project's floorplan check holds each memory's clock pin to a driver of
+its own within 15 um.
+
+13.4 Budget
+-----------
+
+With every macro clocked only when accessed, each draws its kit
+internal power in proportion to its accessed cycles. The table below
+gives the plan for the whole run.
+
+=============================================  ============  ============
+Group                                          Release 1.1   Release 1.3
+=============================================  ============  ============
+Macros, kit model: clock pin and other pins    31.75 mW      0.4 mW
+Macros, kit model: leakage                     1.55 mW       1.55 mW
+Macros, specification's SRAM power             22.80 mW      22.80 mW
+Clock tree, with the 12 gates                  3.48 mW       3.5 mW
+Registers and latches                          7.46 mW       7.5 mW
+Combinational logic                            0.33 mW       0.3 mW
+Total                                          67.37 mW      36.1 mW
+=============================================  ============  ============
+
+The planned 36.1 mW is 21 mW under the 57.3 mW target. The target needs
+10.1 mW of saving, 32% of the 31.4 mW that the kit model charges to idle
+edges. The saving exists in the kit's model, which charges the clock pin
+on every edge. A macro that gates its own internal clock on ``ce_in``
+would save less, and the part's figure is an estimate for that reason.
+
+13.5 Timing of the Gates
+------------------------
+
+A gate's enable must be stable before the rising edge at the gate's own
+clock pin, which sees the clock one gate delay ahead of the macro. In
+release 1.1 every ``ce`` had 175 ps or more of setup slack at SS at the
+macro's pin, the least at the firmware macros, where ``issue`` selects
+the next fetch. The gate's clock pin is fed earlier than the macro's, so
+the enable loses that difference and the gate's own setup. Hold at the
+enable is that of a flop, since the latch closes at the rising edge. The
+macros' input and output paths keep release 1.1's timing if the macro
+is clocked when it was. The run record gives each enable's slack at SS
+and FF, and each macro's clock arrival, slew and worst input hold at FF
+against release 1.1's.
+
+13.6 IR Drop and Peak Power
+---------------------------
+
+The static drop is checked at the workload run's power, which the gating
+lowers. The gating never adds an edge, so a kernel in which every macro
+is accessed on every cycle draws at most release 1.1's macro power plus
+that of the 12 gates. The lower figure of the whole run is therefore no
+lower peak. To show it, the record gives the power and drop of the
+workload's kernel window (every lane and both banks busy) and of the
+whole matrix-product run for both parts, from the sign-off analysis, on
+the same grid. Release 1.1's drop on the whole workload run was 2.08% on
+VSS (run 010).
+
+13.7 Area and Test
+------------------
+
+The 12 gates replace the 12 memory clock buffers, and the part's
+utilization must stay within 55% to 57% (section 7.1). Every register is
+on a scan chain of its domain, the saturation flag's included. The
+project's gating check runs six testbench runs on the part's RTL with a
+monitor that counts each macro's clock edges against its accesses, fails
+on a missed or an extra edge, and forces each macro's output unknown on
+every cycle that does not follow an access. The scan shift simulation
+runs through every chain of the part's final netlist and checks that
+every clock gate passes the clock while ``scan_en`` is high. The
+gate-level power-down and wake simulation runs on the part's final
+netlist, with the gates' latches in the switched domain.
