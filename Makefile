@@ -90,7 +90,7 @@ early: detail_place
 	[ $$status -eq 0 ] && tail -1 $(FLOW_DIR)/early.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(FLOW_DIR)/early.log
 
 check: detail_place
-	@$(call check,check_floorplan,utilization|pins|strip|chain|M8|M9|power intent|check_floorplan)
+	@$(call check,check_floorplan,utilization|pins|strip|chain|memory clocks|M8|M9|power intent|check_floorplan)
 	@$(call check,utilization,utilization)
 	@$(call check,slvt_share,slvt)
 
@@ -140,14 +140,15 @@ power_sources: gds
 
 # The whole build to GDS and the views, the project's own checks on the
 # routed layout and the final netlist, then the sign-off command, for
-# release 1.0, for ECO 1 on its layout (release 1.1) and for the speed
-# grade (release 1.2).
+# release 1.0, for ECO 1 on its layout (release 1.1), for the speed grade
+# (release 1.2) and for the low-power part (release 1.3).
 signoff: gds views power_sources
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco1_signoff
 	$(MAKE) --no-print-directory fast_signoff
+	$(MAKE) --no-print-directory lp_signoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -155,7 +156,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function fast_ci; do \
+	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
@@ -185,3 +186,9 @@ include flow/eco1.mk
 # -----------------------------------------------------------------------------
 
 include flow/fast.mk
+
+# -----------------------------------------------------------------------------
+# Low-power part: gated memory clocks, release 1.3
+# -----------------------------------------------------------------------------
+
+include flow/lp.mk

@@ -5,6 +5,10 @@
 include = ["signoff/yaqui_bpe.limits.toml", "signoff/power_sources.toml"]
 design  = "build/eco1/design_root.json"
 
+# Kernel whose activity gives power (-D kernel=matmul for the matrix product)
+[vars]
+kernel = "workload"
+
 [files]
 synth = "build/eco1/build/flow/synth.v"
 def   = "build/eco1/build/flow/final.def"
@@ -70,7 +74,7 @@ reason = "chains are stitched after global placement, and the RTL ties scan_out 
 
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=$kernel"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings, as in the release
