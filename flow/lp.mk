@@ -94,15 +94,15 @@ lp_kernels: lp_layout
 	signoff run signoff/$(TOP)_lp.toml --only power,ir -D kernel=$(LP_KERNEL) --out build/signoff_lp_$(LP_KERNEL)
 
 # The workload's kernel alone, from the engine's start to its stop, on
-# release 1.1 and on the part. The whole run is mostly loading over AHB-Lite
+# releases 1.1, 1.2 and 1.3. The whole run is mostly loading over AHB-Lite
 # with the engine idle, so this window gives the sustained kernel's power,
 # every lane and both banks busy, and its drop. Each copy's own RTL and bench
 # give the window, as a time in the power analysis's run.
 LP_WINDOWS := build/windows
 
-lp_windows: lp_layout eco1_source
+lp_windows: lp_layout eco1_source fast_source
 	@mkdir -p $(LP_WINDOWS)
-	@for part in eco1 lp; do \
+	@for part in eco1 fast lp; do \
 	    window=$$(cd build/$$part && $(sim_env) scripts/kernel_window.sh workload $(CURDIR)/$(LP_WINDOWS)/$$part) || exit 1; \
 	    set -- $$window; \
 	    echo "$$part: kernel from $$1 ns to $$2 ns"; \
