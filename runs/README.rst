@@ -43,4 +43,7 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 009d   strip nets free             routed, GDS     +27.6 LT   0 LT       +6.5 LT     --        --     7,074        ``009_fast_grade.rst``
 009e   strip nets repaired alone   signed off      +21.2      0          +7.2        0         0      7,109        ``009_fast_grade.rst``
 010    release 1.2, clean clone    signed off      +21.2      0          +7.2        0         0      7,109        ``010_release_1_2.rst``
+011a   low-power, ICGx1 gates      routed, GDS     -21.0 LT   -618.5 LT  +5.4 LT     --        --     --           ``011_low_power.rst``
+011b   ICGx5 gates at the leaf     sign-off run    +21.8      0          +6.4        --        0      7,063        ``011_low_power.rst``
+011c   ICGx5 gates a buffer ahead  signed off      +18.7      0          +4.7        --        0      6,960        ``011_low_power.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================

@@ -44,3 +44,18 @@ yaqui_bpe_fast,setup_slack_ns,0.021205
 yaqui_bpe_fast,synth_cells,41698
 yaqui_bpe_fast,timed_endpoints,50753
 yaqui_bpe_fast,wire_length_um,312845
+yaqui_bpe_lp,bench_cmacs_per_cycle,3
+yaqui_bpe_lp,bench_matmul_cycles,31
+yaqui_bpe_lp,cell_area_um2,6960.11
+yaqui_bpe_lp,core_area_um2,17375.1
+yaqui_bpe_lp,die_area_um2,17951.7
+yaqui_bpe_lp,excepted_endpoints,1058
+yaqui_bpe_lp,exceptions,13
+yaqui_bpe_lp,hold_slack_ns,0.00469
+yaqui_bpe_lp,max_delays_ns,1
+yaqui_bpe_lp,period_ns,1.01725
+yaqui_bpe_lp,power_mw,35.9024
+yaqui_bpe_lp,setup_slack_ns,0.018695
+yaqui_bpe_lp,synth_cells,40150
+yaqui_bpe_lp,timed_endpoints,50789
+yaqui_bpe_lp,wire_length_um,314672
