@@ -290,4 +290,74 @@ The block's own drop at 1.25 times peak power is 2.85% on VSS for
 release 1.2, against 2.6% for releases 1.0 and 1.1. Of the
 specification's 3%, the chip's grid and bumps may therefore add at most
 0.15% over a release 1.2 block, and a cluster that may take either grade
-must be built to that share. The figures come from run 009e.
+must be built to that share. The figures come from run 009e. The
+analysis of the kernel alone (section 10) later gave a smaller share.
+
+10. Release 1.3
+===============
+
+Release 1.3 is a low-power part of revision 1.1 at 983.04 MHz, with the
+same function, registers, cycle counts and power sequence as release 1.1.
+Each memory's clock is gated by its access enable, so a memory is clocked
+only on the cycles on which it is read or written. The part is laid out
+afresh on release 1.0's die, so it has the same outline, ports, pin
+shapes and pin order (the sign-off frozen check, 0 changes against
+release 1.0), the same supplies, bump map and feed points, and its LEF
+can replace that of any earlier release in the cluster's floorplan.
+``make lp`` builds it in a patched copy of the repository, and its views
+lie under ``build/lp/build/views`` with the same file names as release
+1.0's. The table below lists what differs from release 1.1.
+
+=====================  =====================================================
+Item                   Release 1.3 against release 1.1
+=====================  =====================================================
+``clk``, ``hclk``,     unchanged: 983.04 MHz (1,017.25 ps), 400 MHz,
+scan shift             100 MHz
+Ports and budgets      unchanged; the port registers lie within 6.8 ps of
+                       the mean clock arrival at SS (6.0 ps in 1.1)
+Clock latency          218 ps at SS to the mean register (about 186 ps in
+                       1.1), which the views' SDC resolves
+Timing models          the same 597 arcs, functional mode, with the new
+                       layout's delays
+Netlist, SPEF, GDS     new layout: 44,837 cells, 12 memory clock gates
+                       (``ICGx5``) beside the memories' clock pins
+SDC                    the same constraints, written on the part's netlist
+                       for each mode and corner
+Scan                   all 8,059 scan flops on the nine chains, the ECO's
+                       16 registers included, in the part's own order;
+                       the memory clock gates pass the clock while
+                       ``scan_en`` is high
+Power                  35.9 mW on the workload at TT (67.4 mW in 1.1),
+                       of which 24.7 mW in the macros
+IR drop                1.30% on VDD_SW, 0.70% on VSS, 0.36% on VDD_AON at
+                       the workload's power
+UPF                    unchanged
+=====================  =====================================================
+
+The saving comes from the cycles on which a memory is idle, which are
+nearly all of the ``workload`` run, since the run loads firmware, tables
+and data over AHB-Lite before its kernel. Inside the kernel, where every
+lane and both banks are busy, the part saves only the firmware memory
+that the kernel does not read, and the peak is not lower. The table
+below gives the kernel window's power and drop for the three parts at
+983.04 and 1,105.92 MHz (run 011, sign-off analysis over the kernel of
+the ``workload`` run).
+
+===========  ============  ================  ===============  ===============
+Release      Kernel power  Drop VDD_SW       Drop VSS         At 1.25 times
+                                                              the power
+===========  ============  ================  ===============  ===============
+1.1          74.7 mW       2.23%             2.17%            2.79%
+1.2          81.7 mW       2.35%             2.36%            2.95%
+1.3          71.5 mW       2.27%             2.14%            2.84%
+===========  ============  ================  ===============  ===============
+
+The kernel's power is higher than the whole run's, so the block's own
+drop at 1.25 times peak power is larger than sections 6, 8 and 9 give
+from the whole run. Of the specification's 3%, the chip's grid and bumps
+may add at most 0.21% over a release 1.1 block, 0.16% over release 1.3
+and 0.05% over release 1.2. The part's other figures come from run 011c.
+A cluster that runs at 983.04 MHz should take release 1.3, whose timing
+views, abstract and pins are interchangeable with release 1.1's, and
+whose average power on the ``workload`` run is 47% lower. Release 1.2
+stays the part for the 1,105.92 MHz configuration.

@@ -709,7 +709,8 @@ Run    Gate                                         Result at SS
                                                     read into the pointers at -21.0 ps
 011b   ``ICGx5`` level with the leaf                macros clocked 39 to 51 ps later than in
                                                     release 1.1, address table read +22.8 ps
-011c   ``ICGx5`` fed one buffer ahead of the leaf   see the run record
+011c   ``ICGx5`` fed one buffer ahead of the leaf   macros clocked 0 to 21 ps later than in
+                                                    release 1.1, enables +141.9 ps or more
 =====  ===========================================  ============================================
 
 The gate's clock to output is about 45 ps longer than the buffer's, so

@@ -325,7 +325,8 @@ Target                  Netlist                    Check
                                                    MHz, a 0011 pattern and a random pattern pass
                                                    each of the nine chains after exactly its length
                                                    and with its inversion, while ``pwr_ack`` stays
-                                                   high and no clamp asserts
+                                                   high and no clamp asserts, and every clock gate
+                                                   of the netlist passes every clock edge
 ``make xcheck``         RTL and ``synth.v``        from an all-unknown start, every output port is
                                                    known from the twelfth ``hclk`` cycle of reset on,
                                                    through idle and register traffic
@@ -343,7 +344,12 @@ Target                  Netlist                    Check
 Each was seen to fail on a spoiled input: a bypassed scan flop, an output
 cut from its flop, a clamp replaced by a buffer, a strip buffer moved into
 VDD_SW rows in the DEF, and, in the RTL power-down run, one bit of the
-crossing clamp held open (read data bit 30).
+crossing clamp held open (read data bit 30). The scan shift run lists the
+clock gates from the netlist and fails when a gate's clock output misses
+an edge or goes unknown while ``scan_en`` is high. It failed on a copy of
+release 1.0's netlist with one register-file gate's SE tied low, and on
+a copy of the low-power part's placed netlist with one memory gate's SE
+tied low, where every chain still passed.
 
 For release 1.1, ``make eco1_sims`` runs the same four in the patched copy
 on the ECO's final netlist and DEF, with the release's chain report, since
@@ -362,6 +368,26 @@ with the grade's own chain report, in which every scan flop is on a
 chain. ``make fast_ci``, part of ``make ci``, synthesizes the grade and
 places it through stitching, with the copy's equivalence check, early
 sign-off run, mode checks and floorplan, utilization and SLVT checks.
+
+Release 1.3 has revision 1.1's function, so its testbench, cases and
+model are release 1.1's, and its sign-off run repeats the function checks
+under the part's configuration. Its memories' clocks are gated, which
+``make lp_gating`` checks on the part's RTL. It runs the testbench's
+``workload``, ``matmul``, ``ahb``, ``bankconflict``, ``loops`` and
+``power`` runs with a monitor beside the testbench, which counts each
+memory's clock edges against the cycles on which its ``ce`` is high and
+fails on a missed or an extra edge. The monitor also forces each memory's
+read data unknown on every cycle that does not follow an access, as the
+ungated memory model did, so a reader that uses a held word fails the
+testbench. A run passes only on both ``BENCH PASS`` and ``GATING PASS``.
+The check failed on gates held on (every run, extra edges), on the
+64x21 gates held off (every run, missed edges and testbench failures), and
+on a copy whose operand-table reader used the table word one cycle late,
+which the testbench alone passed (three runs, unknown read data).
+``make lp_sims`` runs the four simulations in the part's copy on its final
+netlist and DEF. ``make lp_function`` and ``make lp_ci``, part of ``make
+ci``, run the gating check, the model and cases, the sign-off command's
+function checks on the part's RTL, and the part's flow through stitching.
 
 6. Limits
 =========
@@ -411,3 +437,12 @@ change it.
 
 The random gaps and stalls come from a fixed seed, which ``+seed=N``
 changes. The sign-off list runs one seed.
+
+The gating check judges each memory's clock against the wrapper's own
+``ce``, the signal that is also the gate's enable, so it checks the gate
+and not the choice of ``ce``. A wrong ``ce`` shows in the testbench, and a
+reader of a held output shows through the forced unknowns. The testbench
+holds ``scan_en`` low, so the gates' test enables are exercised only by
+the gate-level scan shift run. The memories see unknown clock edges for
+the three cycles before the engine's reset takes hold, as the ungated
+memories did, and the check does not judge those cycles.
