@@ -251,6 +251,16 @@ held outputs forced unknown (six runs, ``GATING PASS``).
 7. Not Checked
 ==============
 
+The sign-off mutant check drew 30 and 20 mutants from the part's RTL and
+caught 29 and 19. Survivor 9 (the crossing clamp's bit 30 held open) is
+the releases' known survivor. Mutant 94 (``u_recip.iterating`` stuck at 1
+as the condition of the quotient's update) survived in runs 011b and
+011c because its proof was not decided within the command's minute. In
+releases 1.1 and 1.2 the same mutant, in the same reciprocal unit, was
+proved to change no output, and the power patch does not touch that unit
+or its inputs, so no test can catch it. That conclusion is reasoned, not
+proved on the part.
+
 The kit's macro model has typical views only, so every memory figure
 above is an estimate, and the saving exists only as far as the real
 memories' clock pins draw their energy on every edge. The target needs

@@ -46,4 +46,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 011a   low-power, ICGx1 gates      routed, GDS     -21.0 LT   -618.5 LT  +5.4 LT     --        --     --           ``011_low_power.rst``
 011b   ICGx5 gates at the leaf     sign-off run    +21.8      0          +6.4        --        0      7,063        ``011_low_power.rst``
 011c   ICGx5 gates a buffer ahead  signed off      +18.7      0          +4.7        --        0      6,960        ``011_low_power.rst``
+012    release 1.3, clean clone    signed off      +18.7      0          +4.7        --        0      6,960        ``012_release_1_3.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
