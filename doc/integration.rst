@@ -315,8 +315,8 @@ Item                   Release 1.3 against release 1.1
 scan shift             100 MHz
 Ports and budgets      unchanged; the port registers lie within 6.8 ps of
                        the mean clock arrival at SS (6.0 ps in 1.1)
-Clock latency          218 ps at SS to the mean register (about 186 ps in
-                       1.1), which the views' SDC resolves
+Clock latency          218 ps at SS to the mean register (186 ps in 1.1),
+                       which the views' SDC resolves
 Timing models          the same 597 arcs, functional mode, with the new
                        layout's delays
 Netlist, SPEF, GDS     new layout: 44,837 cells, 12 memory clock gates

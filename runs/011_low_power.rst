@@ -221,7 +221,7 @@ The figures come from OpenSTA on the sign-off command's database and
 parasitics of run 011c, with the part's ``func`` constraints.
 
 The ``clk`` tree has 218 ps of mean insertion delay at SS to the
-registers and 19.0 ps of skew (release 1.1: about 186 ps and 20 ps), and
+registers and 19.0 ps of skew (release 1.1: 186.2 ps and 26.2 ps), and
 the port registers lie within 6.8 ps of the mean arrival (bar 50.9 ps).
 
 6. Layout
