@@ -2,11 +2,18 @@
 # -----------------------------------------------------------------------------
 # kernel_window.sh  Start and stop time of a bench run's kernel
 # -----------------------------------------------------------------------------
+#
+# kernel_window.sh TEST WORK        the run's one kernel: "FROM TO" in ns
+# kernel_window.sh TEST WORK all    every kernel of the run, a line each
+#
+# A kernel runs from the rise of the sequencer's running flag to its fall,
+# as the testbench's run gives them at the design's clk period.
 
 set -u
 
 test=$1
 work=$2
+every=${3:-}
 
 fail() {
     echo "KERNEL WINDOW FAIL $*" >&2
@@ -33,9 +40,19 @@ timeout 300 $SIMULATE -f "$work/files.f" --top yaqui_bpe_tb --top kernel_window_
     +test="$test" +period_ns="$period" > "$work/$test.log" 2>&1 || fail "run $test ended with status $?, see $work/$test.log"
 [ "$(grep -E '^BENCH (PASS|FAIL)' "$work/$test.log" | tail -1)" = "BENCH PASS" ] || fail "run $test did not pass, see $work/$test.log"
 
-# Exactly one kernel: one start and one stop after it
 starts=$(grep -c '^KERNEL START ' "$work/$test.log")
 stops=$(grep -c '^KERNEL STOP ' "$work/$test.log")
+
+# Every kernel: starts and stops alternate, each stop after its start
+if [ "$every" = all ]; then
+    [ "$starts" -ge 1 ] && [ "$starts" = "$stops" ] || fail "run $test has $starts starts and $stops stops"
+    awk '/^KERNEL START /{ if (open) bad = 1; from = $3; open = 1 }
+         /^KERNEL STOP /{ if (!open || $3 <= from) bad = 1; print from, $3; open = 0 }
+         END { exit bad }' "$work/$test.log" || fail "run $test has a stop before its start"
+    exit 0
+fi
+
+# Exactly one kernel: one start and one stop after it
 [ "$starts" = 1 ] && [ "$stops" = 1 ] || fail "run $test has $starts starts and $stops stops"
 from=$(awk '/^KERNEL START /{ print $3 }' "$work/$test.log")
 to=$(awk '/^KERNEL STOP /{ print $3 }' "$work/$test.log")
