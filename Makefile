@@ -141,8 +141,10 @@ power_sources: gds
 # The whole build to GDS and the views, the project's own checks on the
 # routed layout and the final netlist, then the sign-off command, for
 # release 1.0, for ECO 1 on its layout (release 1.1), for the speed grade
-# (release 1.2) and for the low-power part (release 1.3).
+# (release 1.2) and for the low-power part (release 1.3). Each configuration's
+# power window is first checked against its release's own kernel.
 signoff: gds views power_sources
+	$(MAKE) --no-print-directory windows
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
@@ -156,7 +158,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci; do \
+	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci windows; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
@@ -192,3 +194,9 @@ include flow/fast.mk
 # -----------------------------------------------------------------------------
 
 include flow/lp.mk
+
+# -----------------------------------------------------------------------------
+# Power windows: every release's peak window, and the survey of all kernels
+# -----------------------------------------------------------------------------
+
+include flow/windows.mk

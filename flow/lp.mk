@@ -18,7 +18,7 @@ LP_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard lp/*.patch)
 # once for the whole flow.
 LP_PINS := $(CURDIR)/$(FLOW_DIR)/floorplan.def
 
-.PHONY: lp_source lp_function lp_gating lp_ci lp_layout lp_views lp_check lp_sims lp_power_sources lp lp_kernels lp_windows lp_signoff
+.PHONY: lp_source lp_function lp_gating lp_ci lp_layout lp_views lp_check lp_sims lp_power_sources lp lp_signoff
 
 # -----------------------------------------------------------------------------
 # Patched copy
@@ -85,34 +85,11 @@ lp_power_sources: lp_layout
 
 lp: lp_views
 
-# The sign-off power analysis on a second kernel, the matrix product, for
-# release 1.1 and for this part: the configuration's kernel is a variable.
-LP_KERNEL ?= matmul
-
-lp_kernels: lp_layout
-	signoff run signoff/$(TOP)_eco1.toml --only power,ir -D kernel=$(LP_KERNEL) --out build/signoff_eco1_$(LP_KERNEL)
-	signoff run signoff/$(TOP)_lp.toml --only power,ir -D kernel=$(LP_KERNEL) --out build/signoff_lp_$(LP_KERNEL)
-
-# The workload's kernel alone, from the engine's start to its stop, on
-# releases 1.1, 1.2 and 1.3. The whole run is mostly loading over AHB-Lite
-# with the engine idle, so this window gives the sustained kernel's power,
-# every lane and both banks busy, and its drop. Each copy's own RTL and bench
-# give the window, as a time in the power analysis's run.
-LP_WINDOWS := build/windows
-
-lp_windows: lp_layout eco1_source fast_source
-	@mkdir -p $(LP_WINDOWS)
-	@for part in eco1 fast lp; do \
-	    window=$$(cd build/$$part && $(sim_env) scripts/kernel_window.sh workload $(CURDIR)/$(LP_WINDOWS)/$$part) || exit 1; \
-	    set -- $$window; \
-	    echo "$$part: kernel from $$1 ns to $$2 ns"; \
-	    sed -e "/^\[power\]/a from_ns = $$1\nto_ns   = $$2" signoff/$(TOP)_$$part.toml > $(LP_WINDOWS)/$(TOP)_$${part}_kernel.toml; \
-	    grep -q "^to_ns" $(LP_WINDOWS)/$(TOP)_$${part}_kernel.toml || { echo "no window in $(LP_WINDOWS)/$(TOP)_$${part}_kernel.toml"; exit 1; }; \
-	    signoff run $(LP_WINDOWS)/$(TOP)_$${part}_kernel.toml --only power,ir --out build/signoff_$${part}_kernel || exit 1; \
-	done
-
+# The part has two configurations of one layout: the kernel window judges
+# power and drop at the peak, the whole workload run the power goal.
 lp_signoff: lp lp_power_sources
 	$(MAKE) --no-print-directory lp_check
 	$(MAKE) --no-print-directory lp_sims
 	$(MAKE) --no-print-directory lp_gating
 	signoff run signoff/$(TOP)_lp.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_lp_workload.toml $(SIGNOFF_FLAGS)

@@ -5,10 +5,6 @@
 include = ["signoff/yaqui_bpe.limits.toml", "signoff/power_sources.toml"]
 design  = "build/eco1/design_root.json"
 
-# Kernel whose activity gives power (-D kernel=matmul for the matrix product)
-[vars]
-kernel = "workload"
-
 [files]
 synth = "build/eco1/build/flow/synth.v"
 def   = "build/eco1/build/flow/final.def"
@@ -72,9 +68,16 @@ reason = "chains are stitched after global placement, and the RTL ties scan_out 
 # Power
 # ----------------------------------------------------------------------------
 
+# Power and drop are taken over the workload run's kernel, from the engine's
+# start to its stop: the peak window of the plan, section 9.2, where both
+# lanes and both banks are busy on every cycle. The times are this
+# release's, from its own RTL and bench at its clk period; make windows
+# recomputes them and fails on a difference.
 [power]
 mode     = "func"
-workload = "test=$kernel"
+workload = "test=workload"
+from_ns  = 23028.439
+to_ns    = 23276.587
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings, as in the release

@@ -75,9 +75,16 @@ reason = "chains are stitched after global placement, and the RTL ties scan_out 
 # Power
 # ----------------------------------------------------------------------------
 
+# Power and drop are taken over the workload run's kernel, from the engine's
+# start to its stop: the peak window of the plan, section 9.2, where both
+# lanes and both banks are busy on every cycle. The times are this
+# release's, from its own RTL and bench at its clk period; make windows
+# recomputes them and fails on a difference.
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = 23008.156
+to_ns    = 23228.732
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings, as in the release

@@ -1,0 +1,29 @@
+###############################################################################
+# windows.mk  The peak window of every release's power and drop analysis
+###############################################################################
+
+# Each sign-off configuration analyses power and static drop over the
+# workload run's kernel, from the engine's start to its stop (plan, section
+# 9.2), stated as times in its [power] table. The check runs each release's
+# own RTL and bench in the copy that builds it and fails on any difference.
+WINDOW_CONFIGS := signoff/$(TOP).toml:. \
+                  signoff/$(TOP)_eco1.toml:build/eco1 \
+                  signoff/$(TOP)_fast.toml:build/fast \
+                  signoff/$(TOP)_lp.toml:build/lp
+
+.PHONY: windows peak_survey
+
+windows: eco1_source fast_source lp_source
+	@$(sim_env) python3 scripts/check_windows.py build/windows $(WINDOW_CONFIGS)
+
+# Power and drop over every kernel of every bench run, for the plan's
+# showing that the workload's kernel is the peak (section 9.2). It runs the
+# sign-off command's power and drop analysis once a window, PEAK_JOBS at a
+# time, on the releases named in PEAK_RELEASES (each RELEASE:CONFIG:COPY).
+PEAK_JOBS     ?= 6
+PEAK_MIN_NS   ?= 20
+PEAK_RELEASES ?= 1.1:signoff/$(TOP)_eco1.toml:build/eco1 \
+                 1.3:signoff/$(TOP)_lp.toml:build/lp
+
+peak_survey: windows
+	@$(sim_env) python3 scripts/peak_survey.py build/peak $(PEAK_JOBS) $(PEAK_MIN_NS) $(PEAK_RELEASES)
