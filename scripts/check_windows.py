@@ -7,19 +7,19 @@
 #
 # Each sign-off configuration states the window of its power and drop
 # analysis as times ([power] from_ns and to_ns), since the testbench prints
-# none. For each configuration this runs the testbench's workload run in
-# the copy that builds the release (its own RTL, bench and clk period),
-# takes the kernel's start and stop from scripts/kernel_window.sh, and
-# compares them with the stated times. Any difference, a configuration
-# without a window or with a run other than the workload's, or a run that
+# none. For each configuration this runs the configuration's bench run
+# ([power] workload, test=NAME) in the copy that builds the release (its
+# own RTL, bench and clk period), lists the run's kernels with
+# scripts/kernel_window.sh, and requires the stated window to be one of
+# them to the bench's 1 ps. A window that is no kernel of the run, a
+# configuration without a window or without a named run, or a run that
 # cannot be made, fails.
 
 import os
+import re
 import subprocess
 import sys
 import tomllib
-
-WORKLOAD = "test=workload"
 
 
 def fail(message):
@@ -61,36 +61,45 @@ def main():
         if not copy:
             fail(f"{pair}: no copy given")
         power = power_table(config)
-        if power.get("workload") != WORKLOAD:
-            print(f"WINDOWS FAIL {config}: the run is {power.get('workload')!r}, not {WORKLOAD!r}")
+        run = re.fullmatch(r"test=(\w+)", str(power.get("workload", "")))
+        if not run:
+            print(f"WINDOWS FAIL {config}: [power] workload {power.get('workload')!r} names no bench run")
             failed += 1
             continue
+        run = run.group(1)
         if "from_ns" not in power or "to_ns" not in power:
             print(f"WINDOWS FAIL {config}: no from_ns and to_ns in [power]")
             failed += 1
             continue
         name = os.path.splitext(os.path.basename(config))[0]
-        result = subprocess.run([script, "workload", os.path.join(work, name)],
+        result = subprocess.run([script, run, os.path.join(work, name), "all"],
                                 cwd=copy, capture_output=True, text=True)
         if result.returncode != 0:
             print(f"WINDOWS FAIL {config}: {result.stderr.strip() or 'kernel_window.sh failed'}")
             failed += 1
             continue
-        fields = result.stdout.split()
-        if len(fields) != 2:
-            print(f"WINDOWS FAIL {config}: unparsed kernel window {result.stdout.strip()!r}")
+        kernels = []
+        for line in result.stdout.splitlines():
+            fields = line.split()
+            if len(fields) != 2:
+                kernels = None
+                break
+            kernels.append((round(float(fields[0]), 3), round(float(fields[1]), 3)))
+        if not kernels:
+            print(f"WINDOWS FAIL {config}: unparsed kernel list {result.stdout.strip()!r}")
             failed += 1
             continue
-        kernel = [float(field) for field in fields]
-        stated = [float(power["from_ns"]), float(power["to_ns"])]
         # The bench's times carry three decimals, and so do the stated ones.
-        if [round(value, 3) for value in kernel] != [round(value, 3) for value in stated]:
+        stated = (round(float(power["from_ns"]), 3), round(float(power["to_ns"]), 3))
+        if stated not in kernels:
+            listed = ", ".join(f"{start:.3f} to {stop:.3f}" for start, stop in kernels)
             print(f"WINDOWS FAIL {config}: states {stated[0]:.3f} to {stated[1]:.3f} ns, "
-                  f"but the kernel of {copy} runs from {kernel[0]:.3f} to {kernel[1]:.3f} ns")
+                  f"but the kernels of run {run} in {copy} run {listed} ns")
             failed += 1
             continue
-        print(f"window {config}: {kernel[0]:.3f} to {kernel[1]:.3f} ns "
-              f"({kernel[1] - kernel[0]:.3f} ns), as {copy} runs it")
+        index = kernels.index(stated) + 1
+        print(f"window {config}: run {run}, kernel {index} of {len(kernels)}, "
+              f"{stated[0]:.3f} to {stated[1]:.3f} ns ({stated[1] - stated[0]:.3f} ns), as {copy} runs it")
     if failed:
         fail(f"{failed} of {len(sys.argv) - 2} configurations")
     print(f"WINDOWS PASS {len(sys.argv) - 2} configurations")

@@ -3,7 +3,7 @@
 # peak_survey.py  Power and drop over every kernel of every bench run
 # -----------------------------------------------------------------------------
 #
-# peak_survey.py OUT JOBS MIN_NS RELEASE:CONFIG:COPY [...]
+# peak_survey.py [--runs=A,B] [--below=NS] OUT JOBS MIN_NS RELEASE:CONFIG:COPY [...]
 #
 # For each release, each run of its testbench is simulated in the release's
 # copy with scripts/kernel_window.sh, which lists every kernel (the engine's
@@ -13,8 +13,9 @@
 # release's configuration with that run and window in [power] is written,
 # and the sign-off command's power and drop analysis is run on it, JOBS at a
 # time. OUT/survey.tsv holds one row a window; OUT/kernels.tsv every kernel
-# seen, with the reason any was not analysed. Any run that fails, or a
-# report without the figures, fails the survey.
+# seen, with the reason any was not analysed. --runs keeps the named bench
+# runs only, and --below the kernels shorter than NS only. Any run that fails, or a report without the figures, fails the
+# survey.
 
 import json
 import os
@@ -108,6 +109,16 @@ def analyse(job):
 
 
 def main():
+    only = None
+    below = None
+    while len(sys.argv) > 1 and sys.argv[1].startswith("--"):
+        option = sys.argv.pop(1)
+        if option.startswith("--runs="):
+            only = option[len("--runs="):].split(",")
+        elif option.startswith("--below="):
+            below = float(option[len("--below="):])
+        else:
+            fail(f"unknown option {option}")
     if len(sys.argv) < 5:
         fail("usage: peak_survey.py OUT JOBS MIN_NS RELEASE:CONFIG:COPY ...")
     out = os.path.abspath(sys.argv[1])
@@ -122,12 +133,20 @@ def main():
         if len(parts) != 3:
             fail(f"{spec}: not RELEASE:CONFIG:COPY")
         release, config, copy = parts
-        for run in bench_runs(copy):
+        runs = bench_runs(copy)
+        if only:
+            unknown = [run for run in only if run not in runs]
+            if unknown:
+                fail(f"{copy}: no bench run {', '.join(unknown)}")
+            runs = [run for run in runs if run in only]
+        for run in runs:
             lengths = []
             for index, (start, stop) in enumerate(kernels(copy, run, os.path.join(out, "sim", release)), 1):
                 length = stop - start
                 if length < min_ns:
                     reason = f"shorter than {min_ns:g} ns"
+                elif below is not None and length >= below:
+                    reason = f"not shorter than {below:g} ns"
                 elif any(abs(length - other) < 0.01 for other in lengths):
                     reason = "repeats an earlier kernel of the run"
                 else:
