@@ -9,7 +9,7 @@ yaqui_bpe,exceptions,13
 yaqui_bpe,hold_slack_ns,0.005926
 yaqui_bpe,max_delays_ns,1
 yaqui_bpe,period_ns,1.01725
-yaqui_bpe,power_mw,67.3247
+yaqui_bpe,power_mw,75.2455
 yaqui_bpe,setup_slack_ns,0.022295
 yaqui_bpe,synth_cells,39633
 yaqui_bpe,timed_endpoints,50657
@@ -24,7 +24,7 @@ yaqui_bpe_eco1,exceptions,13
 yaqui_bpe_eco1,hold_slack_ns,0.005926
 yaqui_bpe_eco1,max_delays_ns,1
 yaqui_bpe_eco1,period_ns,1.01725
-yaqui_bpe_eco1,power_mw,67.365
+yaqui_bpe_eco1,power_mw,75.548
 yaqui_bpe_eco1,setup_slack_ns,0.033973
 yaqui_bpe_eco1,synth_cells,40486
 yaqui_bpe_eco1,timed_endpoints,50705
@@ -39,7 +39,7 @@ yaqui_bpe_fast,exceptions,13
 yaqui_bpe_fast,hold_slack_ns,0.007188
 yaqui_bpe_fast,max_delays_ns,1
 yaqui_bpe_fast,period_ns,0.90422
-yaqui_bpe_fast,power_mw,73.2294
+yaqui_bpe_fast,power_mw,82.5835
 yaqui_bpe_fast,setup_slack_ns,0.021205
 yaqui_bpe_fast,synth_cells,41698
 yaqui_bpe_fast,timed_endpoints,50753
@@ -54,8 +54,23 @@ yaqui_bpe_lp,exceptions,13
 yaqui_bpe_lp,hold_slack_ns,0.00469
 yaqui_bpe_lp,max_delays_ns,1
 yaqui_bpe_lp,period_ns,1.01725
-yaqui_bpe_lp,power_mw,35.9024
+yaqui_bpe_lp,power_mw,71.5032
 yaqui_bpe_lp,setup_slack_ns,0.018695
 yaqui_bpe_lp,synth_cells,40150
 yaqui_bpe_lp,timed_endpoints,50789
 yaqui_bpe_lp,wire_length_um,314672
+yaqui_bpe_lp_workload,bench_cmacs_per_cycle,3
+yaqui_bpe_lp_workload,bench_matmul_cycles,31
+yaqui_bpe_lp_workload,cell_area_um2,6960.11
+yaqui_bpe_lp_workload,core_area_um2,17375.1
+yaqui_bpe_lp_workload,die_area_um2,17951.7
+yaqui_bpe_lp_workload,excepted_endpoints,1058
+yaqui_bpe_lp_workload,exceptions,13
+yaqui_bpe_lp_workload,hold_slack_ns,0.00469
+yaqui_bpe_lp_workload,max_delays_ns,1
+yaqui_bpe_lp_workload,period_ns,1.01725
+yaqui_bpe_lp_workload,power_mw,35.9024
+yaqui_bpe_lp_workload,setup_slack_ns,0.018695
+yaqui_bpe_lp_workload,synth_cells,40150
+yaqui_bpe_lp_workload,timed_endpoints,50789
+yaqui_bpe_lp_workload,wire_length_um,314672

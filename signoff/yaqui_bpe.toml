@@ -59,15 +59,17 @@ reason = "chains are stitched after global placement, and the RTL ties scan_out 
 
 # Feed points at every strap crossing under each bump's pad, generated
 # from the layout in signoff/power_sources.toml. Power and drop are taken
-# over the workload run's kernel, from the engine's start to its stop: the
-# peak window of the plan, section 9.2, where both lanes and both banks are
-# busy on every cycle. The times are this release's, from its RTL and bench
-# at its clk period; make windows recomputes them and fails on a difference.
+# over this release's peak window (plan, section 9.2): of every kernel of
+# every bench run, from the engine's start to its stop, the matrix
+# product's draws the most, 75.2 mW against 74.5 mW for the workload's
+# channel-estimation kernel (run 013). The times are this release's, from
+# its RTL and bench at its clk period; make windows recomputes them and
+# fails when they are not a kernel of the run.
 [power]
 mode     = "func"
-workload = "test=workload"
-from_ns  = 23028.439
-to_ns    = 23276.587
+workload = "test=matmul"
+from_ns  = 3850.870
+to_ns    = 3876.295
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -75,16 +75,17 @@ reason = "chains are stitched after global placement, and the RTL ties scan_out 
 # Power
 # ----------------------------------------------------------------------------
 
-# Power and drop are taken over the workload run's kernel, from the engine's
-# start to its stop: the peak window of the plan, section 9.2, where both
-# lanes and both banks are busy on every cycle. The times are this
+# Power and drop are taken over this release's peak window (plan, section
+# 9.2): of every kernel of every bench run, from the engine's start to its
+# stop, the matrix product's draws the most, 82.6 mW against 81.7 mW for
+# the workload's channel-estimation kernel (run 013). The times are this
 # release's, from its own RTL and bench at its clk period; make windows
-# recomputes them and fails on a difference.
+# recomputes them and fails when they are not a kernel of the run.
 [power]
 mode     = "func"
-workload = "test=workload"
-from_ns  = 23008.156
-to_ns    = 23228.732
+workload = "test=matmul"
+from_ns  = 3847.876
+to_ns    = 3870.476
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings, as in the release

@@ -12,11 +12,12 @@ include = ["signoff/yaqui_bpe.limits.toml", "signoff/power_sources.toml", "signo
 # Power
 # ----------------------------------------------------------------------------
 
-# Power and drop are taken over the workload run's kernel, from the engine's
-# start to its stop: the peak window of the plan, section 9.2, where both
-# lanes and both banks are busy on every cycle. The times are this
-# release's, from its own RTL and bench at its clk period; make windows
-# recomputes them and fails on a difference.
+# Power and drop are taken over this release's peak window (plan, section
+# 9.2): of every kernel of every bench run, from the engine's start to its
+# stop, the workload's channel-estimation kernel draws the most, 71.5 mW,
+# with both lanes and both banks busy on every cycle (run 013). The times
+# are this release's, from its own RTL and bench at its clk period; make
+# windows recomputes them and fails when they are not a kernel of the run.
 [power]
 mode     = "func"
 workload = "test=workload"
