@@ -17,9 +17,12 @@ and gave cases V1 to V7, which were settled in the specification and the
 plan. The 1,105.92 MHz grade of release 1.2 (plan section 12) was reviewed
 from the requirements and the plan, and gave cases G1 to G6. The
 low-power part of release 1.3 (plan section 13) was reviewed from the
-requirements and the plan, and gave cases L1 to L10. Every finding below
-was fixed in the plan or the specification before the affected RTL was
-written, or, for L1 to L10, before the part's release run. The
+requirements and the plan, and gave cases L1 to L10. A reading of the
+signed-off release 1.3 against the requirements gave case P1, which
+applies to every release. Every finding below was fixed in the plan or
+the specification before the affected RTL was written, or, for L1 to
+L10, before the part's release run, or, for P1, in the sign-off
+configurations of run 013. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
 
@@ -321,8 +324,9 @@ and coverage.
      - The plan states where the saving comes from, keeps the target on
        the specification's run, and has the kernel window of the run
        analysed for both parts.
-     - ``make lp_windows``: the kernel's power for releases 1.1 and 1.3
-       (runs 011)
+     - the kernel's power for releases 1.1 and 1.3 (runs 011, by a make
+       target that ``make peak_survey`` replaced); since run 013 the
+       sign-off power check over the peak window (P1)
    * - L2
      - A lower figure of the whole run could be read as a lower peak, and
        the drop is checked only at the whole run's power.
@@ -330,7 +334,9 @@ and coverage.
      - The drop of the kernel window and of the whole matrix-product run
        is analysed for both parts on the same grid. The gating never adds
        an edge.
-     - ``make lp_windows`` and ``make lp_kernels`` (runs 011)
+     - the kernel window's and the matrix-product run's drop (runs 011, by
+       make targets that ``make peak_survey`` replaced); since run 013 the
+       sign-off ``ir`` check over the peak window (P1)
    * - L3
      - The gate's place in the tree was stated loosely, and the 130 ps
        estimate of the enables' slack could not be derived.
@@ -395,3 +401,23 @@ and coverage.
        and the floorplan check holds the driver of each memory clock pin.
      - the floorplan check's ``memory clocks`` line; it failed on a
        memory buffer moved 38.5 um from its pin
+   * - P1
+     - The drop limit (3% at 1.25 times peak power, 2.4% at the peak) was
+       judged at the whole ``workload`` run's power, which is mostly
+       loading over AHB-Lite: its kernel is 244 of 23,853 cycles. The
+       plan called the whole run channel estimation with every lane busy.
+       Release 1.3 signed off at 1.30% on VDD_SW at 35.9 mW, while its
+       kernel draws 71.5 mW at 2.27%; a change that raised the drop at
+       the peak would still have signed off.
+     - serious
+     - Plan section 9.2 surveys every kernel of every run and names each
+       release's peak window: the matrix product's kernel for releases
+       1.0 to 1.2 (1.1% above the workload's), the workload's kernel for
+       release 1.3. Every configuration analyses power and drop over its
+       release's window, which ``make windows`` checks against the
+       release's RTL and bench in ``make ci`` and ``make signoff``.
+       Release 1.3's power goal is judged on the whole run by a second
+       configuration of its layout.
+     - sign-off ``power`` and ``ir`` over the peak window of each
+       release (run 013); ``make windows``, which failed on a window
+       moved by one cycle; ``make peak_survey`` (runs 013a to 013c)

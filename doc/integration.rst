@@ -195,10 +195,14 @@ feeds a 1 um M9 strap that drops onto the strip's M8 straps. Every other
 bump lands on the M9 straps of its net that cross its pad.
 
 The specification allows 3% of static drop at 1.25 times peak power,
-which is 2.4% at the workload's power. The block's own drop, measured from
-ideal supplies at its bumps, is the figure given in the README (at most
-2.08% on VSS, that is 2.6% at 1.25 times peak power), so the chip's grid
-and bumps may add at most 0.4% at 1.25 times peak power. The analysis adds
+which is 2.4% at the peak power, that of the peak window (section 10).
+The block's own drop, measured from ideal supplies at its bumps, is the
+figure given in the README. Release 1.0 was first analysed over the whole
+workload run (at most 2.08% on VSS, that is 2.6% at 1.25 times that
+power), which left the chip's grid 0.4%. Over the peak window, the
+matrix product's kernel, it is 2.23% on VDD_SW, 2.79% at 1.25 times peak
+power, so the chip's grid and bumps may add at most 0.21% (section 10,
+run 013). The analysis adds
 the kit Liberty's own SRAM power to the specification's SRAM power, so the
 block's share is conservative.
 
@@ -291,7 +295,8 @@ release 1.2, against 2.6% for releases 1.0 and 1.1. Of the
 specification's 3%, the chip's grid and bumps may therefore add at most
 0.15% over a release 1.2 block, and a cluster that may take either grade
 must be built to that share. The figures come from run 009e. The
-analysis of the kernel alone (section 10) later gave a smaller share.
+sign-off analysis at the peak window (section 10) gives the shares that
+stand.
 
 10. Release 1.3
 ===============
@@ -338,26 +343,45 @@ The saving comes from the cycles on which a memory is idle, which are
 nearly all of the ``workload`` run, since the run loads firmware, tables
 and data over AHB-Lite before its kernel. Inside the kernel, where every
 lane and both banks are busy, the part saves only the firmware memory
-that the kernel does not read, and the peak is not lower. The table
-below gives the kernel window's power and drop for the three parts at
-983.04 and 1,105.92 MHz (run 011, sign-off analysis over the kernel of
-the ``workload`` run).
+that the kernel does not read, and the peak is not lower.
 
-===========  ============  ================  ===============  ===============
-Release      Kernel power  Drop VDD_SW       Drop VSS         At 1.25 times
-                                                              the power
-===========  ============  ================  ===============  ===============
-1.1          74.7 mW       2.23%             2.17%            2.79%
-1.2          81.7 mW       2.35%             2.36%            2.95%
-1.3          71.5 mW       2.27%             2.14%            2.84%
-===========  ============  ================  ===============  ===============
+Every release's power and static drop are signed off over its peak
+window, the kernel of highest power among all kernels of all testbench
+runs (plan, section 9.2): the matrix product's for releases 1.0 to 1.2,
+whose memories are clocked on every cycle, and the channel-estimation
+kernel of the ``workload`` run for release 1.3. The table below gives the
+sign-off figures of run 013 at TT. The VDD_AON column is the highest
+figure found for the strip, with its window: the peak window's, the whole
+``workload`` run's (run 012 for releases 1.0 to 1.2) or, for releases 1.1
+and 1.3, the 1,044.5 ns kernel of the ``reset_core`` run that the survey
+of every kernel found highest (run 013a).
 
-The kernel's power is higher than the whole run's, so the block's own
-drop at 1.25 times peak power is larger than sections 6, 8 and 9 give
-from the whole run. Of the specification's 3%, the chip's grid and bumps
-may add at most 0.21% over a release 1.1 block, 0.16% over release 1.3
-and 0.05% over release 1.2. The part's other figures come from run 011c.
-A cluster that runs at 983.04 MHz should take release 1.3, whose timing
+=======  ======================  =======  =======  =======  ================  ===========  ===========
+Release  Peak window             Power    VDD_SW   VSS      VDD_AON           Own drop at  Left to the
+                                                                              1.25 x peak  chip's grid
+=======  ======================  =======  =======  =======  ================  ===========  ===========
+1.0      ``matmul``,             75.2 mW  2.23%    2.18%    0.41%, whole run  2.79%        0.21%
+         3,850.9-3,876.3 ns
+1.1      ``matmul``,             75.5 mW  2.24%    2.18%    0.52%,            2.80%        0.20%
+         3,850.9-3,876.3 ns                                 ``reset_core``
+1.2      ``matmul``,             82.6 mW  2.34%    2.37%    0.41%, peak       2.96%        0.04%
+         3,847.9-3,870.5 ns                                 window
+1.3      ``workload``,           71.5 mW  2.27%    2.14%    0.48%,            2.84%        0.16%
+         23,028.4-23,276.6 ns                               ``reset_core``
+=======  ======================  =======  =======  =======  ================  ===========  ===========
+
+Static drop scales with current, so the block's own drop at 1.25 times
+peak power is 1.25 times the worst supply's figure at the peak window.
+Of the specification's 3%, the chip's grid and bumps may add at most the
+last column over a block of that release, and a cluster that may take
+several releases must be built to the smallest share, 0.04% with release
+1.2. These shares replace those given from the whole run's power in
+sections 6, 8 and 9 (2.6% and 2.85% own drop) and from the kernel of the
+``workload`` run in run 011 (0.21%, 0.05% and 0.16% for releases 1.1 to
+1.3). The strip's figures for releases 1.0 and 1.2 come from the peak
+window and the whole run only; on release 1.1 the survey of every kernel
+found 0.11% more than the whole run. The part's other figures come from
+run 011c. A cluster that runs at 983.04 MHz should take release 1.3, whose timing
 views, abstract and pins are interchangeable with release 1.1's, and
 whose average power on the ``workload`` run is 47% lower. Release 1.2
 stays the part for the 1,105.92 MHz configuration.

@@ -314,20 +314,116 @@ R          bank read into the lanes' operand registers             about 500 ps
 ---------------------
 
 The IR limit is 3% at 1.25 times peak power. Static drop scales with
-current, so the specification's limit is 2.4% at the peak workload's
-power, on each of VDD_SW, VDD_AON and VSS. Peak power comes from channel
-estimation, with every lane and both banks busy every cycle. It is about
-37 mW at the typical corner: 22.8 mW of SRAM (3.0 mW for each 256x64 macro
-and 0.8 mW for each profile macro) and about 14 mW of logic. The grid is
-checked with an early drop estimate at the floorplan. SLVT cells are at
-most 28% of all cells, measured by the project's own script.
+current, so the specification's limit is 2.4% at the peak power, on each
+of VDD_SW, VDD_AON and VSS. The specification puts the peak in channel
+estimation, with every lane and both banks busy every cycle, at about
+37 mW at the typical corner: 22.8 mW of SRAM (3.0 mW for each 256x64
+macro and 0.8 mW for each profile macro) and about 14 mW of logic. The
+grid is checked with an early drop estimate at the floorplan. SLVT cells
+are at most 28% of all cells, measured by the project's own script.
+
+**Peak window.** Each testbench run starts the engine once or more, and a
+kernel runs from the rise of the sequencer's ``running`` flag to its fall.
+The ``workload`` run loads firmware, tables and samples over AHB-Lite,
+runs the channel-estimation kernel and reads the results back. Its kernel
+is 244 of its 23,853 cycles, so the whole run's power is an average over
+mostly idle engine cycles, and a drop judged at it is not judged at the
+peak (review finding P1). Each release's power and drop are therefore
+signed off over its peak window: the kernel, of all kernels of all bench
+runs, with the highest power in the sign-off analysis.
+
+``make peak_survey`` ran the sign-off command's power and drop analysis,
+at TT on the final netlist and layout, over every kernel of every bench
+run of releases 1.1 and 1.3 (runs 013a and 013b, ``runs/013_peak_power.rst``,
+which lists every kernel). Of the 47 kernels of each release, 35 were
+analysed; the other 12 have the length of an earlier kernel of the same
+run and repeat its program. The highest six of each release, with the
+drop on each supply in the same window:
+
+Release 1.1:
+
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+Run               Kernel  Window                      Length      Power      VDD_SW   VSS      VDD_AON  Run
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+``matmul``        1       3,850.9-3,876.3 ns          25.4 ns     75.55 mW   2.24%    2.18%    0.41%    013a
+``workload``      1       23,028.4-23,276.6 ns        248.1 ns    74.70 mW   2.23%    2.17%    0.41%    013a
+``units``         2       23,256.2-23,348.8 ns        92.5 ns     73.71 mW   2.22%    2.15%    0.41%    013a
+``power``         2       4,200.7-5,245.2 ns          1,044.5 ns  72.63 mW   2.21%    2.14%    0.52%    013a
+``reset_core``    2       2,263.3-3,307.8 ns          1,044.5 ns  72.63 mW   2.21%    2.14%    0.52%    013a
+``reset_fabric``  6       7,263.9-8,308.4 ns          1,044.5 ns  72.63 mW   2.21%    2.14%    0.52%    013a
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+
+Release 1.3:
+
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+Run               Kernel  Window                      Length      Power      VDD_SW   VSS      VDD_AON  Run
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+``workload``      1       23,028.4-23,276.6 ns        248.1 ns    71.50 mW   2.27%    2.14%    0.35%    013a
+``matmul``        1       3,850.9-3,876.3 ns          25.4 ns     66.33 mW   1.95%    2.05%    0.35%    013a
+``units``         2       23,256.2-23,348.8 ns        92.5 ns     64.84 mW   1.96%    2.10%    0.35%    013a
+``bankconflict``  2       38,785.8-38,983.1 ns        197.3 ns    64.40 mW   1.98%    2.10%    0.35%    013a
+``reset_core``    8       15,515.9-19,688.6 ns        4,172.8 ns  61.62 mW   1.95%    2.07%    0.35%    013a
+``saturation``    2       6,513.4-6,550.0 ns          36.6 ns     60.20 mW   1.90%    2.02%    0.35%    013a
+================  ======  ==========================  ==========  =========  =======  =======  =======  ====
+
+In releases 1.0 to 1.2, whose memories are clocked on every cycle, the
+matrix product's kernel (the 25 cycles of the ``matmul`` run) draws the
+most: 75.5 mW on release 1.1, 1.1% above the channel-estimation kernel's
+74.7 mW: its memories draw as much, and its logic switches more (6.8
+against 5.9 mW in combinational cells). Release 1.3 clocks each memory
+only when it is accessed. The matrix product leaves bank 0's two memories
+idle for most of its kernel (0.45 mW each in the analysis, against
+2.82 mW in the channel-estimation kernel), so it draws 66.3 mW there,
+and the channel-estimation kernel is the peak at 71.5 mW. The specification's
+statement that the peak comes from channel estimation therefore holds for
+release 1.3; for releases 1.0 to 1.2 the matrix product is 1.1% higher in
+power and within 0.01% in drop. Releases 1.0 and 1.2 were analysed over
+both kernels (run 013c): 75.2 and 74.5 mW for release 1.0, 82.6 and
+81.7 mW for release 1.2. Their other kernels were not analysed: they run
+release 1.1's bench cycle for cycle with its function (release 1.0 lacks
+only the saturation flag's 16 registers, release 1.2 runs every cycle
+12.5% faster), and on release 1.1 every kernel but these two draws at
+least 1.8 mW (2.4%) less than the matrix product.
+
+==========  ============  ============================  ==============
+Release     Bench run     Peak window                   Cycles of clk
+==========  ============  ============================  ==============
+1.0, 1.1    ``matmul``    3,850.870 to 3,876.295 ns     25 at 1,017.25 ps
+1.2         ``matmul``    3,847.876 to 3,870.476 ns     25 at 904.22 ps
+1.3         ``workload``  23,028.439 to 23,276.587 ns   244 at 1,017.25 ps
+==========  ============  ============================  ==============
+
+The testbench prints no time, so each configuration states its window as
+``[power]`` ``from_ns`` and ``to_ns``. ``make windows``, in ``make ci``
+and ``make signoff``, reruns each configuration's bench run with the
+release's own RTL and testbench at its ``clk`` period, and fails unless
+the stated window is one of the run's kernels. Release 1.3's power goal
+is set on the whole ``workload`` run (section 13) and is judged by a
+second configuration of the same layout.
+
+**Drop in the other windows.** The sign-off run judges the peak window.
+On releases 1.1 and 1.3 no other kernel has a higher drop on VDD_SW or
+VSS than the peak window, and none exceeds 2.4% on any supply. The
+strip's highest drop does not come from the peak window: it is 0.52% on
+release 1.1 and 0.48% on release 1.3, in the 1,044.5 ns kernel that the
+``power``, ``reset_core`` and ``reset_fabric`` runs share. On the whole
+``workload`` run, mostly loading over AHB-Lite, the strip's drop is 0.42%
+(release 1.1, run 012) and 0.36% (release 1.3). The
+VDD_AON figure given for a release is therefore the highest of the peak
+window's, the whole run's and the survey's, with its window; for releases
+1.0 and 1.2, whose other kernels were not analysed, it is the higher of
+the peak window's and the whole run's, and the 0.11% by which release
+1.1's survey exceeds its whole run is stated beside it.
 
 10. Throughput
 ==============
 
-The workload run of the testbench is channel estimation with every lane
-and both banks busy each cycle. It gives the activity for power and prints
-the throughput figures below. The goals were first stated for two lanes.
+The workload run of the testbench loads firmware, tables and samples
+over AHB-Lite, runs the channel-estimation kernel and reads the results
+back. Its kernel, 244 of the run's 23,853 cycles, has every lane and both
+banks busy each cycle: it gives the activity of the peak power and drop
+analysis (section 9.2), and the run prints the throughput figures below.
+The low-power part's power goal is set on the whole run (section 13). The goals were first stated for two lanes.
 At RTL freeze the specification's locked limits took the three-lane
 values of the table's last column, which the sign-off run holds the
 design to.
@@ -631,9 +727,9 @@ So 31.4 mW of the 67.4 mW goes to clock edges of macros that are not
 accessed on that cycle, nearly all of them outside the kernel. The target
 is set on the whole run, as the specification's power check is. Inside
 the kernel both banks and every lane are busy on every cycle, and a
-measure that acts on idle cycles saves little there. The record
-therefore also gives the kernel's own power for both parts, from the
-same analysis over the kernel's window.
+measure that acts on idle cycles saves little there. The kernel's own
+power is that of the peak window, which the sign-off analysis judges drop
+at for every release (sections 9.2 and 13.6).
 
 13.2 Candidate Measures
 -----------------------
@@ -761,15 +857,18 @@ against release 1.1's.
 13.6 IR Drop and Peak Power
 ---------------------------
 
-The static drop is checked at the workload run's power, which the gating
-lowers. The gating never adds an edge, so a kernel in which every macro
-is accessed on every cycle draws at most release 1.1's macro power plus
-that of the 12 gates. The lower figure of the whole run is therefore no
-lower peak. To show it, the record gives the power and drop of the
-workload's kernel window (every lane and both banks busy) and of the
-whole matrix-product run for both parts, from the sign-off analysis, on
-the same grid. Release 1.1's drop on the whole workload run was 2.08% on
-VSS (run 010).
+The gating never adds an edge, so a kernel in which every macro is
+accessed on every cycle draws at most release 1.1's macro power plus that
+of the 12 gates, and the whole run's lower figure is no lower peak. Power
+and drop are signed off over each release's peak window (section 9.2).
+Release 1.3's is the channel-estimation kernel, at 71.5 mW with 2.27% on
+VDD_SW. Release 1.1's is the matrix product's kernel, at 75.5 mW with
+2.24%; its channel-estimation kernel draws 74.7 mW with 2.23%, so the
+part's drop there is 0.04% above release 1.1's. The goal of at most 57.3 mW is
+judged on the whole ``workload`` run by a second configuration of the
+same layout (``signoff/yaqui_bpe_lp_workload.toml``), which draws 35.9 mW
+with 1.30% on VDD_SW and 0.70% on VSS at that average power. Release
+1.1's drop on the whole workload run was 2.08% on VSS (run 010).
 
 13.7 Area and Test
 ------------------

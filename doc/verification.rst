@@ -389,6 +389,21 @@ netlist and DEF. ``make lp_function`` and ``make lp_ci``, part of ``make
 ci``, run the gating check, the model and cases, the sign-off command's
 function checks on the part's RTL, and the part's flow through stitching.
 
+Every release's sign-off configuration analyses power and static drop
+over its peak window (plan, section 9.2), which it states as times
+because the testbench prints none. ``make windows``, part of ``make ci``
+and ``make signoff``, runs the configuration's bench run in the copy that
+builds the release (its own RTL, testbench and ``clk`` period) with a
+probe beside the testbench that prints each rise and fall of the
+sequencer's ``running`` flag, and fails unless the stated window is one
+of the run's kernels to the picosecond. It failed on release 1.3's
+window moved by one cycle, and on a configuration without a window.
+``make peak_survey`` runs the sign-off command's power and drop analysis
+over every kernel of every bench run of releases 1.1 and 1.3, a kernel
+that repeats an earlier one of its run aside (runs 013a to 013c). It is
+not part of ``make ci`` or ``make signoff``: it runs 70 analyses, and
+run 013a's 64 took 1 h 59 min on the project's machine beside other runs.
+
 6. Limits
 =========
 
