@@ -47,4 +47,9 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 011b   ICGx5 gates at the leaf     sign-off run    +21.8      0          +6.4        --        0      7,063        ``011_low_power.rst``
 011c   ICGx5 gates a buffer ahead  signed off      +18.7      0          +4.7        --        0      6,960        ``011_low_power.rst``
 012    release 1.3, clean clone    signed off      +18.7      0          +4.7        --        0      6,960        ``012_release_1_3.rst``
+013a   kernels of 1.1 and 1.3      power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
+013b   short kernels, 1.1 and 1.3  power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
+013c   two kernels, 1.0 and 1.2    power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
+013d   peak windows recorded       power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
+013    peak windows, clean clone   signed off      +18.7      0          +4.7        --        0      6,960        ``013_peak_power.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
