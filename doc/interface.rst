@@ -552,7 +552,9 @@ Address     Name    Bits
 ==========  ======  ======================================================
 
 ``IRQ.halted`` is set when the engine's halted status rises, ``IRQ.error``
-when a bank's sticky flag rises, and ``IRQ.event`` on each firmware event.
+when the engine's error status rises, and ``IRQ.event`` on each firmware
+event. The error status is the OR of the bank flags, and from revision
+1.2 of the saturation flag too (section 11.2).
 ``irq`` is high while any enabled status bit is set. The strip takes
 these edges only in the states ON, DRAIN and QUIESCE, so that clamping and
 waking never set a bit.
@@ -574,7 +576,9 @@ Address     Name        Bits
                         (revision 1.1, section 11.1; reads 0 in 1.0)
 0x0048      START_PC    RW: [8:0], reset 0
 0x004C      PC          R: [8:0], PC of the micro-instruction in P
-0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1 dropped
+0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1
+                        dropped, [2] saturated (revision 1.2, section
+                        11.2; reads 0 and ignores writes before 1.2)
 0x0054      MODE        R: [2:0] write-back delay, [5:4] MAC delay
 0x0058      CYCLES      R: cycles since the first fetch
 0x005C      MACS        R: lane MACs performed (M2 of an accumulating lane)
@@ -690,6 +694,8 @@ Revision  Change
 ========  ===================================================================
 1.0       first release
 1.1       ``STATUS.saturated`` (bit 9), a sticky flag of lane saturation
+1.2       the flag in ``ERROR[2]``, cleared by firmware, and in the error
+          status that sets ``IRQ.error``
 ========  ===================================================================
 
 11.1 Saturation flag
@@ -736,3 +742,46 @@ reads 1. Tests judge the flag in reads that start after that.
 The flag is part of the engine's state. It is lost while the engine is
 off, reads 0 after the wake, and is refused with the rest of ``STATUS``
 while the strip refuses engine accesses.
+
+11.2 Saturation in ERROR
+------------------------
+
+Revision 1.2 lets firmware clear ``STATUS.saturated`` without a new start,
+and raises an interrupt when it is set, so that a streaming kernel that is
+never stopped can still learn of a clip. Everything else, the cycle
+counts, the control latency and the accumulator, is that of revision 1.1.
+
+``ERROR[2]`` reads the saturation flag, so ``ERROR[2]`` and ``STATUS[9]``
+always read the same value. A write to ``ERROR`` with bit 2 set clears the
+flag. The write is taken in every engine state in which ``ERROR`` writes
+are taken (section 7.1), running and draining included, and the flag is 0
+at the end of the write's sampled cycle. Bit 2 of a write is independent of
+bits 0 and 1, and a write with bit 2 clear leaves the flag as it is. A
+taken ``CTRL.start`` and every engine reset clear the flag as in section
+11.1.
+
+A set wins over a clear. For a clip in the M3 cycle t+4 of a slot (section
+11.1), whose set falls at the end of cycle t+5, a clearing write whose
+sampled cycle is t+5 or earlier leaves the flag at 1, and one whose sampled
+cycle is t+6 or later clears it. A reset or a taken start wins over a set,
+as before.
+
+The engine's error status, which crosses into the strip, is the OR of
+``ERROR[2:0]``. It is registered once in the engine, so it rises at the end
+of the cycle after the flag is set, and ``IRQ.error`` is set when the strip
+sees it rise (section 7.3). ``irq`` then follows ``IRQEN[1]`` as for a bank
+flag. While a bank flag already holds the error status high, a set of the
+saturation flag makes no rise, so ``IRQ.error`` is not set again if firmware
+has cleared it. Firmware reads ``ERROR`` after each ``IRQ.error`` and clears
+every bit that it has handled, so that the next flag makes a new rise.
+Clearing ``IRQ.error`` never changes ``ERROR``, and clearing ``ERROR``
+never changes ``IRQ``.
+
+The flag is still part of the engine's state. A power-down with the flag
+set loses it, and it reads 0 after the wake. ``IRQ.error`` lies in the
+strip: a bit set before the power-down stays set through OFF and the wake
+until firmware clears it, and ``irq`` stays high meanwhile if ``IRQEN[1]``
+is set. The clamped error status is 0 while the engine is isolated, and
+the strip ignores its edges while clamping or waking, so the power-down and
+the wake set no ``IRQ`` bit.
+
