@@ -51,3 +51,6 @@ picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init tools/picture
 
 # eco_synthesize TOP NETLIST LOG SOURCES: one patch module at the slow corner.
 eco_synthesize = $(SYNTH_TOOL) tools/eco_synth.tcl $(1) $(2) $(4) > $(3) 2>&1
+
+# eco2_synthesize TOP NETLIST LOG SOURCES: ECO 2's patch onto spare masters.
+eco2_synthesize = $(SYNTH_TOOL) tools/eco2_synth.tcl $(1) $(2) $(4) > $(3) 2>&1
