@@ -884,3 +884,166 @@ runs through every chain of the part's final netlist and checks that
 every clock gate passes the clock while ``scan_en`` is high. The
 gate-level power-down and wake simulation runs on the part's final
 netlist, with the gates' latches in the switched domain.
+
+14. Releases 1.4 and 1.4.1: Spare Base and ECO 2
+================================================
+
+Release 1.4 is the low-power part of section 13 laid out afresh from
+synthesis on release 1.0's die, as release 1.3 is, with spare cells added
+so that a later change of function needs new metal masks only. Release
+1.4.1 is revision 1.2 (interface specification, section 11.2) made on
+release 1.4's layout in metal alone. Both keep release 1.0's outline,
+ports, pins, pin order, bump map and feed points, and every target of
+release 1.3: ``clk`` at SS with 5% OCV and hold at FF, the port budgets,
+the modes func, off and shift, at most 57.3 mW on the whole workload run,
+at most 2.4% of drop over the kernel window, at most 28% SLVT cells and a
+utilization of 55% to 57% with the spares counted. Releases 1.0 to 1.3
+are built from the same scripts and do not change.
+
+14.1 Spare Cells
+----------------
+
+The spares are chosen for fixes of the kind that a block of this size
+meets late: a decode or an enable widened in a register block or a
+control path, a bit added to a read path, a state bit added, and hold
+repair of the new paths. Such a fix takes a few tens of two-input gates
+with inverters for either polarity, and-or gates to merge a term into an
+existing next-state function, an XOR for a compare or a toggle, buffers
+and delay cells for hold, and a flip-flop for new state. The mix is the
+same in every group, so that any group can serve any part of a fix. The
+table below gives one group.
+
+=======================  =====  ==========================================
+Cell                     Count  Use
+=======================  =====  ==========================================
+``INVx1`` (RVT)          2      polarity of register outputs (QN only)
+``NAND2x1`` (RVT)        2      and, or of inverted inputs
+``NOR2x1`` (RVT)         2      or, and of inverted inputs
+``AOI21x1`` (RVT)        1      term merged into a next-state function
+``OAI21x1`` (RVT)        1      term merged into a next-state function
+``AOI22x1`` (RVT)        1      two-way select, read-path bit
+``OAI22x1`` (RVT)        1      two-way select
+``XOR2x1`` (RVT)         1      compare, toggle, parity
+``BUFx2`` (RVT)          1      long wire, hold
+``HB1xp67`` (RVT)        1      hold delay
+``SDFHx1`` (LVT)         1      state bit, on the scan chain of its domain
+``TIELOx1`` (RVT)        1      ties every input of the group low
+=======================  =====  ==========================================
+
+Release 1.3 has 44,837 standard cells. Thirty groups in the engine and
+three in the strip give 462 spares, 1.0% of that count, and 33 tie cells.
+The engine's groups stand on a regular grid over its logic area, each
+point moved off the macros and their halos to the nearest free area, so
+that every standard-cell row point of the engine is within 25 um
+(Manhattan) of a group. A path of the ECO's kind then crosses at most
+about 50 um of wire from a register to a spare and on to the next, which
+costs some 20 ps at SS against the 1,017 ps period. The strip's groups
+stand at its west end, at its centre by the AHB-Lite slave and at its
+east end. They are in the strip's region and on VDD_AON, and their flops
+are clocked by ``hclk``, so a fix of the strip never crosses the domain
+boundary. The floorplan check counts the groups and their mix, measures
+both distances over the rows, and checks the supplies, the ties and the
+chains.
+
+Each group's tie cell holds every input of the group low, the flop's D
+included, so that no input floats and every output is at a fixed level.
+The outputs are left open. The spares and the tie nets are placed FIXED
+and marked do-not-touch before global placement, so that placement,
+legalization, the clock tree and repair leave them as they are. A spare
+flop takes its domain's clock, ``scan_en`` and its place in a chain
+through the same stitch by location as every other flop. A fix that uses
+it rewires only D and the loads of QN beside the chain, so the chains and
+their order do not change, and scan covers the new state at once.
+
+The 462 spares and 33 tie cells add 55.3 um2 of cell area, 0.4 points of
+utilization on the core outside the macros. Their leakage and the
+measured utilization are in the run record of release 1.4.
+
+14.2 Grid
+---------
+
+In release 1.0's grid, which releases 1.1 to 1.3 keep, two M7 straps of
+the west profile stack's own grid overlap a VSS M8 strap of the engine by
+only 16 nm, and the grid step inserts no via there (PDN-0110). The
+overlap comes from the macro grid's outline, which ends 0.3 um above the
+macro and falls just inside the M8 strap. Release 1.4 changes that grid
+in its own grid step so that every M7 strap that reaches an M8 strap of
+its net overlaps it by the full strap width and gets a via, and none ends
+inside one. The other releases keep their grids.
+
+14.3 ECO 2 Logic
+----------------
+
+Revision 1.2 changes the next-state function of three registers of
+release 1.4, and adds none. The table below lists them.
+
+===================================  ==========================================
+Register                             Next state added
+===================================  ==========================================
+``u_engine/u_load/saturated``        cleared by an ``ERROR`` write with bit 2
+                                     set, unless a lane clips in that cycle
+``u_engine/u_load/xrdata[2]``        the flag, on a register read of ``ERROR``
+``u_engine/error_q``                 the flag, ORed into the bank flags
+===================================  ==========================================
+
+The release netlist keeps register names but no net of the RTL's decodes,
+so the patch computes its terms again from register outputs: the access,
+direction and target registers and offset bits 3 to 0 of the load port,
+bit 2 of the write data, the three lanes' clip registers, the flag, and
+the two engine reset registers. Each changed register keeps the net that
+drove its D pin as an input of the patch, and the patch drives the pin.
+The patch (``eco/eco2/load_patch.sv``) is synthesized with only the spare
+gates' masters free. It needs about 27 gates, most of them NAND2 and NOR2
+with a few inverters, which six to eight groups around the load port's
+registers hold. No buffer, delay cell or flop is needed for the function.
+
+14.4 Metal-Only Stage
+---------------------
+
+ECO 2 is a scripted stage (``flow/eco2.tcl``) on release 1.4's final
+database. Each patch cell is given the free spare of its master nearest to
+the mean place of the pins that it connects to, the cells with the most
+register pins choosing first. A used spare leaves its tie net and takes
+the patch's nets. No cell is created, removed, moved or resized, and no
+placement or repair command runs, so fill and taps stay too. Only the nets
+that gained or lost a pin lose their wires and are routed again, by
+incremental global routing and detailed routing on M1 to M7. Every other
+wire stays as it was, and M8 and M9 carry only the grid, which the stage
+does not touch. If hold fails on a new path, a free spare buffer or delay
+cell is wired into it, and no other cell serves.
+
+The configuration ``signoff/yaqui_bpe_eco2.toml`` freezes ports, pins,
+pin order, outline, placement and the base layers against release 1.4's
+final layout, and the wires of V7, M8, V8 and M9. The table below gives
+its goals.
+
+==================  =====  ===================================================
+Figure              Bound  Derivation
+==================  =====  ===================================================
+``cells_added``     0      metal only
+``cells_moved``     0      metal only
+``cells_removed``   0      metal only
+``nets_rerouted``   160    27 patch nets, 24 release nets that gain or lose a
+                           pin and at most 27 tie nets, doubled for the nets
+                           that the router wires again around them
+==================  =====  ===================================================
+
+The frozen check does not compare each cell's master and orientation, so
+``scripts/check_base.py`` compares every cell of the final DEF with
+release 1.4's, fill and taps included: name, master, status, place and
+orientation.
+
+14.5 Test
+---------
+
+The testbench gains revision 1.2's cases (``eco/eco2/tests.patch``): a
+clear while running and while halted, a clip and a clear in one cycle, the
+interrupt enabled and masked, a bank flag that already holds the error
+status high, a reset over a set, and a power-down and wake with the flag
+set and ``IRQ.error`` pending. The model follows the same rules
+(``eco/eco2/model.patch``), and the sign-off command's mutant check runs
+on the patched RTL. The final netlist is proved equal to the revision 1.2
+RTL register by register. The chains are release 1.4's, spare flops
+included, and the scan shift simulation runs them with release 1.4's
+chain report. The gate-level power-down and wake simulation on the final
+netlist sets the flag before the power-down.
