@@ -932,32 +932,50 @@ Cell                     Count  Use
 
 Release 1.3 has 44,837 standard cells. Thirty groups in the engine and
 three in the strip give 462 spares, 1.0% of that count, and 33 tie cells.
-The engine's groups stand on a regular grid over its logic area, each
-point moved off the macros and their halos to the nearest free area, so
-that every standard-cell row point of the engine is within 25 um
-(Manhattan) of a group. A path of the ECO's kind then crosses at most
-about 50 um of wire from a register to a spare and on to the next, which
-costs some 20 ps at SS against the 1,017 ps period. The strip's groups
+Engine spares are named ``u_engine/spare_GG_KIND_N`` and strip spares
+``u_aon/spare_GG_KIND_N``, so that the power intent, the power-down
+simulation and the chains take each into its own domain. The engine's
+groups stand on a regular grid over its logic area, each point moved off
+the macros and their halos to the nearest free area of the engine's rows,
+never into the strip, so that every standard-cell row point of the engine
+is within 25 um (Manhattan) of a group. A fix then crosses a few such
+hops between registers and spares, which the trial of ECO 2 measures at
+SS and FF before release 1.4 is frozen (section 14.4). The strip's groups
 stand at its west end, at its centre by the AHB-Lite slave and at its
 east end. They are in the strip's region and on VDD_AON, and their flops
 are clocked by ``hclk``, so a fix of the strip never crosses the domain
-boundary. The floorplan check counts the groups and their mix, measures
-both distances over the rows, and checks the supplies, the ties and the
-chains.
+boundary, and a fix of the engine takes engine spares only. The
+floorplan check counts the groups and their mix, measures both distances
+over the rows, and checks the supplies, the ties and the chains.
 
 Each group's tie cell holds every input of the group low, the flop's D
-included, so that no input floats and every output is at a fixed level.
-The outputs are left open. The spares and the tie nets are placed FIXED
-and marked do-not-touch before global placement, so that placement,
-legalization, the clock tree and repair leave them as they are. A spare
-flop takes its domain's clock, ``scan_en`` and its place in a chain
-through the same stitch by location as every other flop. A fix that uses
-it rewires only D and the loads of QN beside the chain, so the chains and
-their order do not change, and scan covers the new state at once.
+included, 29 inputs in all, so that no input floats and every output is
+at a fixed level. The outputs are left open. The spares and the tie nets
+are placed FIXED and marked do-not-touch before global placement, so that
+placement, legalization and repair leave them as they are. The spare
+flops' clock, scan enable and chain nets are not held, so the clock tree
+balances each spare flop as a sink of its domain, and hold repair reaches
+its scan input as any other. A spare flop takes its domain's clock,
+``scan_en`` and its place in a chain through the same stitch by location
+as every other flop. A fix that uses it rewires only D and the loads of
+QN beside the chain, so the chains and their order do not change, and
+scan covers the new state at once. The power-state controller stays off
+the chains (section 8), so a fix of the controller that needs a state bit
+takes a strip spare flop out of chain 8 in metal, by joining its
+neighbours' scan nets.
+
+The engine's spares and ties are on VDD_SW. While the engine is off they
+are unknown with the rest of its cells, and the clamps keep them from the
+strip and the ports as they keep every engine output. The spare flops are
+not in the RTL. Their D is a constant and their QN feeds only the next
+scan input, so in the functional mode that equivalence compares they
+reach no output and no other register.
 
 The 462 spares and 33 tie cells add 55.3 um2 of cell area, 0.4 points of
-utilization on the core outside the macros. Their leakage and the
-measured utilization are in the run record of release 1.4.
+utilization on the core outside the macros. Release 1.3's routed
+utilization is 55.3% (run 012), so release 1.4 is planned at about 55.7%,
+inside the 55% to 57% band. Their leakage and the measured utilization
+are in the run record of release 1.4.
 
 14.2 Grid
 ---------
@@ -986,6 +1004,15 @@ Register                             Next state added
 ``u_engine/error_q``                 the flag, ORed into the bank flags
 ===================================  ==========================================
 
+An ``ERROR`` write reaches the flag in one ``clk`` cycle only, the cycle
+in which the load port applies the write (the write's sampled cycle), and
+a clip reaches it in the cycle in which a lane's clip register is high
+(cycle t+5 of section 11.1 of the interface specification). The set wins
+when both fall in one cycle. The flag's register output, not its next
+value, is ORed into ``error_q``, so the error status follows the flag one
+cycle later, as it follows the bank flags. A set never stops a running
+kernel, and no cycle count changes.
+
 The release netlist keeps register names but no net of the RTL's decodes,
 so the patch computes its terms again from register outputs: the access,
 direction and target registers and offset bits 3 to 0 of the load port,
@@ -996,6 +1023,7 @@ The patch (``eco/eco2/load_patch.sv``) is synthesized with only the spare
 gates' masters free. It needs about 27 gates, most of them NAND2 and NOR2
 with a few inverters, which six to eight groups around the load port's
 registers hold. No buffer, delay cell or flop is needed for the function.
+Only engine spares are candidates, so no patch gate lands on VDD_AON.
 
 14.4 Metal-Only Stage
 ---------------------

@@ -106,7 +106,7 @@ reason = "read data and error are held by the engine while its acknowledge is hi
 [[crossing]]
 scheme = "static"
 from   = ["u_aon.u_psc.iso_pass"]
-reason = "the clamp enable switches only while the engine holds every clamped output at its reset value 0, after a drained power-down or 8 hclk cycles into a fabric reset (interface specification 9), so no clamped pin moves"
+reason = "the clamp enable switches only after a drained power-down or 8 hclk cycles into a fabric reset (interface specification 9.1), when every clamped port output is at its reset value 0, so no clamped pin moves. The engine's status levels may be high then (halted, and error while an ERROR flag is set), and the strip ignores their edges while clamping or waking (9.2)"
 
 # ----------------------------------------------------------------------------
 # Structure
