@@ -36,11 +36,14 @@ set_flatten_separator /
 read_rtl -top $top {*}$sources
 set_design_rules -same_polarity
 
-# The patch has no register. Its inputs are register pins of the block and
-# its outputs D pins, and the spares stand up to a group's pitch away.
-create_clock -name clk -period 850
+# The patch has no register. Its inputs are register pins of the block,
+# which arrive early, and the old next-state nets of the three D pins, which
+# arrive late, some 850 ps after the edge at SS. Those get one gate to the
+# D pin, and the rest of the period is left to the wires between spares.
+create_clock -name clk -period 1000
 set_input_delay  100 -clock clk [all_inputs]
-set_output_delay 300 -clock clk [all_outputs]
+set_input_delay  750 -clock clk [get_ports {*_d *_dn}]
+set_output_delay 150 -clock clk [all_outputs]
 
 synthesize -effort high
 
