@@ -98,6 +98,10 @@ proc tie_net {net} {
     expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}
 }
 
+proc supply_pin {iterm} {
+    expr {[$iterm getSigType] in {POWER GROUND}}
+}
+
 set free_spares [dict create]
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -108,7 +112,7 @@ foreach inst [$block getInsts] {
     incr spare_count
     set free 1
     foreach iterm [$inst getITerms] {
-        if {[$iterm isSupply]} continue
+        if {[supply_pin $iterm]} continue
         if {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} { set free 0 }
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set free 0 }
     }
@@ -134,7 +138,7 @@ proc load_source {port} {
         {^saturated_qn$}          { return [list register u_engine/u_load/saturated QN] }
         {^saturated_d$}           { return [list driver u_engine/u_load/saturated D] }
         {^saturated_d_eco$}       { return [list load u_engine/u_load/saturated D] }
-        {^rdata_d$}               { return [list driver u_engine/u_load/xrdata\[2\] D] }
+        {^rdata_dn$}              { return [list inverted u_engine/u_load/xrdata\[2\] D] }
         {^rdata_d_eco$}           { return [list load u_engine/u_load/xrdata\[2\] D] }
         {^error_d$}               { return [list driver u_engine/error_q D] }
         {^error_d_eco$}           { return [list load u_engine/error_q D] }
@@ -143,23 +147,54 @@ proc load_source {port} {
 }
 
 # A register output often reaches its loads through buffers and inverters.
-# The patch takes the copy of the same polarity whose driver is nearest.
-proc nearest_copy {net x y} {
+# The patch takes the copy of the same polarity with the least cost: one
+# for each um from the point and for each 4 ps of arrival at its driver.
+# Where the copy has less than 150 ps of slack, the delay that the patch's
+# load adds to it counts three times, at about 7 ps/fF for an x1 driver and
+# 0.2 fF/um of wire, since the patch would slow every path through it.
+proc driver_arrival {net} {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "output"} {
+            return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        }
+    }
+    error "eco2: net [$net getName] has no driver"
+}
+
+proc driver_slack {net} {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "output"} { return [get_property $pin slack_max] }
+    }
+    error "eco2: net [$net getName] has no driver"
+}
+
+proc drive_strength {inst} {
+    if {[regexp {x(\d+)p(\d+)_} [[$inst getMaster] getName] -> whole part]} { return "$whole.$part" }
+    if {[regexp {xp(\d+)_} [[$inst getMaster] getName] -> part]} { return "0.$part" }
+    if {[regexp {x(\d+)f?_} [[$inst getMaster] getName] -> whole]} { return $whole }
+    return 1
+}
+
+proc best_copy {net x y} {
     set best $net
-    set best_distance inf
+    set best_cost inf
     set queue [list [list $net 0]]
     set seen [dict create [$net getName] 1]
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item net inverted
         if {!$inverted} {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                lassign [centre [$iterm getInst]] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$distance < $best_distance} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lassign [centre [$driver getInst]] driver_x driver_y
+                set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+                set cost [expr {$distance + 0.25 * [driver_arrival $net]}]
+                if {[driver_slack $net] < 150.0} {
+                    set cost [expr {$cost + 21.0 * (0.6 + 0.2 * $distance) / [drive_strength [$driver getInst]]}]
+                }
+                if {$cost < $best_cost} {
                     set best $net
-                    set best_distance $distance
+                    set best_cost $cost
                 }
             }
         }
@@ -181,64 +216,70 @@ proc nearest_copy {net x y} {
 }
 
 # -----------------------------------------------------------------------------
-# Patch nets
+# Patch ports
 # -----------------------------------------------------------------------------
 
 source $patch_dir/load.tcl
 
 set changed_nets [dict create]
 set port_nets    [dict create]
+set port_points  [dict create]
+set root_nets    [dict create]
 set anchor [centre [dict get $registers u_engine/u_load/saturated]]
+
+# The point where the patch meets each port: the driver of a register's
+# copy or of a D pin's old net, or the register whose D pin it drives.
+proc driver_point {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "eco2: net [$net getName] has no driver" }
+    centre [$driver getInst]
+}
 
 foreach port $patch_ports {
     lassign $port name direction
     set source [load_source $name]
+    set iterm [register_iterm [lindex $source 1] [lindex $source 2]]
     switch [lindex $source 0] {
         register {
-            set net [[register_iterm [lindex $source 1] [lindex $source 2]] getNet]
-            set net [nearest_copy $net {*}$anchor]
-            dict set changed_nets [$net getName] $net
-            dict set port_nets $name $net
+            dict set root_nets $name [$iterm getNet]
+            set net [best_copy [$iterm getNet] {*}$anchor]
+            dict set port_points $name [driver_point $net]
         }
         driver {
-            set iterm [register_iterm [lindex $source 1] [lindex $source 2]]
             set net [$iterm getNet]
             $iterm disconnect
-            dict set changed_nets [$net getName] $net
-            dict set port_nets $name $net
+            dict set port_points $name [driver_point $net]
+        }
+        inverted {
+            set old_net [$iterm getNet]
+            set inverter [[$old_net getFirstOutput] getInst]
+            if {![string match INV* [[$inverter getMaster] getName]] || [llength [$old_net getITerms]] != 2} {
+                error "eco2: [lindex $source 1]/[lindex $source 2] is not driven by an inverter alone"
+            }
+            $iterm disconnect
+            dict set changed_nets [$old_net getName] $old_net
+            set net [[$inverter findITerm A] getNet]
+            dict set port_points $name [driver_point $net]
         }
         load {
             set net [odb::dbNet_create $block "eco2_[string map {[ _ ] _} $name]"]
-            [register_iterm [lindex $source 1] [lindex $source 2]] connect $net
-            dict set changed_nets [$net getName] $net
-            dict set port_nets $name $net
+            $iterm connect $net
+            dict set port_points $name [centre [$iterm getInst]]
         }
     }
+    dict set port_nets $name $net
 }
 
 # -----------------------------------------------------------------------------
 # Wanted places
 # -----------------------------------------------------------------------------
 
-# Each patch cell wants the mean place of the pins that it connects to,
-# the other patch cells' wanted places included, repeated until they settle.
-set cell_pins [dict create]
+# Each patch cell wants the mean of the points that it connects to, the
+# other patch cells' wanted places included, repeated until they settle.
 set net_cells [dict create]
 foreach cell $patch_cells {
     lassign $cell name master pins
-    dict set cell_pins $name $pins
     foreach {pin net} $pins { dict lappend net_cells $net $name }
-}
-
-proc net_points {net_name} {
-    global port_nets
-    set points {}
-    if {[dict exists $port_nets $net_name]} {
-        foreach iterm [[dict get $port_nets $net_name] getITerms] {
-            lappend points [centre [$iterm getInst]]
-        }
-    }
-    return $points
 }
 
 set wanted [dict create]
@@ -248,12 +289,11 @@ for {set pass 0} {$pass < 40} {incr pass} {
         lassign $cell name master pins
         set points {}
         foreach {pin net} $pins {
-            lappend points {*}[net_points $net]
+            if {[dict exists $port_points $net]} { lappend points [dict get $port_points $net] }
             foreach other [dict get $net_cells $net] {
                 if {$other ne $name} { lappend points [dict get $wanted $other] }
             }
         }
-        if {![llength $points]} continue
         set sum_x 0
         set sum_y 0
         foreach point $points {
@@ -268,22 +308,23 @@ for {set pass 0} {$pass < 40} {incr pass} {
 # Spare assignment
 # -----------------------------------------------------------------------------
 
-# Cells with the most fixed pins choose first, each the nearest free spare
-# of its own master to its wanted place.
-proc fixed_pins {cell} {
-    global port_nets
+# Cells with the most port pins choose first, each the nearest free spare of
+# its own master to its wanted place.
+proc port_pins {cell} {
+    global port_points
     set count 0
     foreach {pin net} [lindex $cell 2] {
-        if {[dict exists $port_nets $net]} { incr count }
+        if {[dict exists $port_points $net]} { incr count }
     }
     return $count
 }
 
-set order [lsort -command {apply {{a b} { expr {[fixed_pins $b] - [fixed_pins $a]} }}} $patch_cells]
+set order [lsort -command {apply {{a b} { expr {[port_pins $b] - [port_pins $a]} }}} $patch_cells]
 set assigned [dict create]
-set used_spares {}
+set cell_master [dict create]
 foreach cell $order {
     lassign $cell name master pins
+    dict set cell_master $name $master
     if {![dict exists $free_spares $master] || ![llength [dict get $free_spares $master]]} {
         error "eco2: no free spare $master for patch cell $name"
     }
@@ -301,12 +342,154 @@ foreach cell $order {
         incr i
     }
     set spares [dict get $free_spares $master]
-    set spare [lindex $spares $best]
+    dict set assigned $name [lindex $spares $best]
     dict set free_spares $master [lreplace $spares $best $best]
-    dict set assigned $name $spare
-    lappend used_spares $spare
-    puts [format "eco2: %s (%s) on %s, %.1f um from its wanted place" $name $master [plain_name $spare] [expr {$best_distance / 1000.0}]]
 }
+
+# The wire of the patch, as the sum over its nets of the distance from each
+# net's driver to each of its patch pins.
+proc cell_point {name} {
+    global assigned
+    centre [dict get $assigned $name]
+}
+
+# The old next-state nets come late in the cycle, so the wires from them
+# to the D pins count four times.
+set late_nets [dict create]
+foreach cell $patch_cells {
+    lassign $cell name master pins
+    set late 0
+    foreach {pin net} $pins {
+        if {[regexp {_(d|dn|d_eco)$} $net]} { set late 1 }
+    }
+    if {$late} {
+        foreach {pin net} $pins {
+            if {$pin eq "Y"} { dict set late_nets $net 1 }
+        }
+    }
+}
+
+proc late_net {net} {
+    global late_nets
+    expr {[regexp {_(d|dn|d_eco)$} $net] || [dict exists $late_nets $net]}
+}
+
+proc patch_wire {} {
+    global patch_cells port_points
+    set drivers [dict create]
+    set loads   [dict create]
+    foreach cell $patch_cells {
+        lassign $cell name master pins
+        foreach {pin net} $pins {
+            if {$pin eq "Y"} {
+                dict set drivers $net [cell_point $name]
+            } else {
+                dict lappend loads $net [cell_point $name]
+            }
+        }
+    }
+    dict for {net point} $port_points {
+        if {[dict exists $loads $net]} {
+            dict set drivers $net $point
+        } else {
+            dict lappend loads $net $point
+        }
+    }
+    set total 0
+    dict for {net points} $loads {
+        lassign [dict get $drivers $net] x y
+        set weight [expr {[late_net $net] ? 4 : 1}]
+        foreach point $points {
+            set total [expr {$total + $weight * (abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+        }
+    }
+    return $total
+}
+
+# Moves to a free spare and swaps of two patch cells of one master, while
+# any of them shortens the patch's wire.
+proc improve_assignment {} {
+    global patch_cells assigned free_spares cell_master
+    set wire [patch_wire]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        foreach cell $patch_cells {
+            set name [lindex $cell 0]
+            set master [dict get $cell_master $name]
+            set current [dict get $assigned $name]
+            set spares [dict get $free_spares $master]
+            for {set i 0} {$i < [llength $spares]} {incr i} {
+                dict set assigned $name [lindex $spares $i]
+                set trial [patch_wire]
+                if {$trial < $wire} {
+                    dict set free_spares $master [lreplace $spares $i $i $current]
+                    set spares [dict get $free_spares $master]
+                    set current [dict get $assigned $name]
+                    set wire $trial
+                    set improved 1
+                } else {
+                    dict set assigned $name $current
+                }
+            }
+            foreach other $patch_cells {
+                set other_name [lindex $other 0]
+                if {$other_name eq $name || [dict get $cell_master $other_name] ne $master} continue
+                set other_spare [dict get $assigned $other_name]
+                dict set assigned $name $other_spare
+                dict set assigned $other_name $current
+                set trial [patch_wire]
+                if {$trial < $wire} {
+                    set current $other_spare
+                    set wire $trial
+                    set improved 1
+                } else {
+                    dict set assigned $name $current
+                    dict set assigned $other_name $other_spare
+                }
+            }
+        }
+    }
+    return $wire
+}
+
+set wire_greedy [patch_wire]
+set wire_spares [improve_assignment]
+
+# Each register port then takes the copy that suits the spares it feeds.
+foreach port $patch_ports {
+    set name [lindex $port 0]
+    if {![dict exists $root_nets $name]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach cell [dict get $net_cells $name] {
+        lassign [cell_point $cell] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    set net [best_copy [dict get $root_nets $name] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict set port_nets $name $net
+    dict set port_points $name [driver_point $net]
+    set driver [[$net getFirstOutput] getInst]
+    puts [format "eco2: %s from %s (%s), %.1f ps of slack" $name [plain_name $driver] [[$driver getMaster] getName] [driver_slack $net]]
+}
+set wire_final [improve_assignment]
+puts [format "eco2: patch wire %.1f um greedy, %.1f um after moves, %.1f um with the copies chosen" \
+    [expr {$wire_greedy / 1000.0}] [expr {$wire_spares / 1000.0}] [expr {$wire_final / 1000.0}]]
+
+set used_spares {}
+foreach cell $patch_cells {
+    lassign $cell name master pins
+    set spare [dict get $assigned $name]
+    lappend used_spares $spare
+    lassign [dict get $wanted $name] want_x want_y
+    lassign [centre $spare] x y
+    puts [format "eco2: %s (%s) on %s, %.1f um from its wanted place" $name $master [plain_name $spare] \
+        [expr {(abs($x - $want_x) + abs($y - $want_y)) / 1000.0}]]
+}
+dict for {name net} $port_nets { dict set changed_nets [$net getName] $net }
 
 # -----------------------------------------------------------------------------
 # Connections
@@ -315,15 +498,23 @@ foreach cell $order {
 # A used spare leaves its tie net, and its pins take the patch nets.
 global_route -start_incremental
 
+# The spares and tie nets are held against repair: a used spare becomes an
+# ordinary cell, and its tie net is held again once it has let go.
 set own_nets [dict create]
+set held_ties [dict create]
 foreach cell $patch_cells {
     lassign $cell name master pins
     set spare [dict get $assigned $name]
+    $spare setDoNotTouch 0
     foreach iterm [$spare getITerms] {
-        if {[$iterm isSupply]} continue
+        if {[supply_pin $iterm]} continue
         set net [$iterm getNet]
         if {$net ne "NULL"} {
             dict set changed_nets [$net getName] $net
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                dict set held_ties [$net getName] $net
+            }
             $iterm disconnect
         }
     }
@@ -347,11 +538,12 @@ foreach cell $patch_cells {
 # Every input of a used spare is driven by the patch.
 foreach spare $used_spares {
     foreach iterm [$spare getITerms] {
-        if {[$iterm isSupply] || ![$iterm isInputSignal]} continue
+        if {[supply_pin $iterm] || ![$iterm isInputSignal]} continue
         if {[$iterm getNet] eq "NULL" || [tie_net [$iterm getNet]]} { error "eco2: [plain_name $spare]/[[$iterm getMTerm] getName] is not driven by the patch" }
     }
 }
-puts "eco2: [llength $used_spares] spares used, [llength [dict keys $own_nets]] patch nets"
+dict for {name net} $held_ties { $net setDoNotTouch 1 }
+puts "eco2: [llength $used_spares] spares used, [llength [dict keys $own_nets]] patch nets, [dict size $held_ties] tie nets changed"
 
 if {[base_changes "patch connected"]} { error "eco2: a base cell changed" }
 

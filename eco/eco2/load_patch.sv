@@ -4,7 +4,9 @@
 
 // Inputs are register outputs of release 1.4's netlist (the scan flops give
 // QN only) and the nets that drove three D pins there. Each *_d_eco output
-// drives that D pin now.
+// drives that D pin now. The read data register's old next state is taken
+// ahead of the inverter that drove its D pin, as rdata_dn, so that the late
+// read path gains one gate.
 module yaqui_eco2_load (
   input  logic       rst_n_q2_qn,
   input  logic       rst_req_qn,
@@ -23,7 +25,7 @@ module yaqui_eco2_load (
   input  logic [2:0] clipped_qn,
   input  logic       saturated_qn,
   input  logic       saturated_d,
-  input  logic       rdata_d,
+  input  logic       rdata_dn,
   input  logic       error_d,
   output logic       saturated_d_eco,
   output logic       rdata_d_eco,
@@ -46,7 +48,7 @@ module yaqui_eco2_load (
   assign saturated_d_eco = saturated_d & (clipped | ~clear);
 
   // ERROR bit 2 into the read data register
-  assign rdata_d_eco = rdata_d | (running & error_access & register_read & ~saturated_qn);
+  assign rdata_d_eco = ~rdata_dn | (running & error_access & register_read & ~saturated_qn);
 
   // The flag joins the error status that crosses into the strip
   assign error_d_eco = error_d | (running & ~saturated_qn);
