@@ -90,7 +90,7 @@ early: detail_place
 	[ $$status -eq 0 ] && tail -1 $(FLOW_DIR)/early.log | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(FLOW_DIR)/early.log
 
 check: detail_place
-	@$(call check,check_floorplan,utilization|pins|strip|chain|memory clocks|M8|M9|power intent|check_floorplan)
+	@$(call check,check_floorplan,utilization|pins|strip|chain|spares|memory clocks|M8|M9|power intent|check_floorplan)
 	@$(call check,utilization,utilization)
 	@$(call check,slvt_share,slvt)
 
@@ -194,6 +194,12 @@ include flow/fast.mk
 # -----------------------------------------------------------------------------
 
 include flow/lp.mk
+
+# -----------------------------------------------------------------------------
+# Low-power part with spare cells, release 1.4
+# -----------------------------------------------------------------------------
+
+include flow/lps.mk
 
 # -----------------------------------------------------------------------------
 # Power windows: every release's peak window, and the survey of all kernels

@@ -364,6 +364,216 @@ foreach inst [$block getInsts] {
 puts "chains: $unscanned registers off the chains, $exempted exempted by SCAN_EXEMPT"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spare groups are checked wherever the layout holds one or the settings
+# plan them: groups and their mix, count, reach, domain, ties, outputs, and
+# each spare flop's chain, clock, enable and data input.
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_engine|u_aon)/spare_([0-9]+)_([a-z]+[0-9]*)(_[0-9]+)?$} [plain_name $inst] -> scope number kind index]} {
+        dict lappend spare_groups $number [list $inst $scope $kind]
+    }
+}
+
+# The net's driver through buffers, inverters and delay cells
+proc source_of {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {none {}} }
+        set input [passthrough_input [$driver getInst]]
+        if {$input eq "NULL"} { return [list cell [$driver getInst]] }
+        set net [$input getNet]
+    }
+    return {none {}}
+}
+
+if {[dict size $spare_groups] && ![info exists spare_rows]} {
+    fault "the layout holds [dict size $spare_groups] spare groups, but the settings plan none"
+} elseif {[info exists spare_rows]} {
+    set planned_mix {}
+    foreach row $spare_rows {
+        foreach {kind master count} $row { dict set planned_mix $kind [list $master $count] }
+    }
+
+    # Groups and their mix
+    lassign $spare_engine_grid columns rows
+    set planned [dict create u_engine [expr {$columns * $rows}] u_aon $spare_strip_groups]
+    set found [dict create u_engine 0 u_aon 0]
+    set centres [dict create u_engine {} u_aon {}]
+    set spare_count 0
+    set tie_count 0
+    dict for {number members} $spare_groups {
+        set scopes [lsort -unique [lmap member $members { lindex $member 1 }]]
+        if {[llength $scopes] != 1} {
+            fault "spare group $number spans [join $scopes { and }]"
+            continue
+        }
+        set scope [lindex $scopes 0]
+        dict incr found $scope
+        set mix {}
+        set x0 {}
+        foreach member $members {
+            lassign $member inst _ kind
+            set master [[$inst getMaster] getName]
+            if {![dict exists $planned_mix $kind] || [lindex [dict get $planned_mix $kind] 0] ne $master} {
+                fault "spare [plain_name $inst] is a $master, not a planned kind"
+                continue
+            }
+            dict incr mix $kind
+            if {$kind eq "tielo"} { incr tie_count } else { incr spare_count }
+            set box [$inst getBBox]
+            if {![llength $x0]} { lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1 }
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        dict for {kind plan} $planned_mix {
+            set have [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
+            if {$have != [lindex $plan 1]} { fault "spare group $number holds $have of $kind, not [lindex $plan 1]" }
+        }
+        if {[llength $x0]} {
+            dict lappend centres $scope [list $number [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        }
+    }
+    set mix_text [join [lmap {kind plan} $planned_mix { format "%d %s" [lindex $plan 1] $kind }] {, }]
+    foreach scope {u_engine u_aon} {
+        if {[dict get $found $scope] != [dict get $planned $scope]} {
+            fault "[dict get $found $scope] spare groups in $scope, not [dict get $planned $scope]"
+        }
+    }
+    puts "spares: [dict size $spare_groups] groups, [dict get $found u_engine] in u_engine and [dict get $found u_aon] in u_aon (plan [dict get $planned u_engine] and [dict get $planned u_aon]), each of $mix_text"
+
+    # Count and share of the standard cells
+    set standard 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        incr standard
+    }
+    set per_group [expr {[tcl::mathop::+ {*}[lmap {kind plan} $planned_mix { lindex $plan 1 }]] - [lindex [dict get $planned_mix tielo] 1]}]
+    set planned_spares [expr {$per_group * ([dict get $planned u_engine] + [dict get $planned u_aon])}]
+    set share [expr {$standard ? 100.0 * $spare_count / $standard : 0.0}]
+    lassign $spare_share_band share_low share_high
+    puts [format "spares: %d spares and %d tie cells (plan %d spares), %.2f%% of %d standard cells (band %.1f-%.1f%%)" \
+        $spare_count $tie_count $planned_spares $share $standard $share_low $share_high]
+    if {$spare_count != $planned_spares} { fault "$spare_count spares, not $planned_spares" }
+    if {$share < $share_low || $share > $share_high} { fault [format "spares are %.2f%% of the standard cells, outside %.1f-%.1f%%" $share $share_low $share_high] }
+
+    # Reach: every row point, every ten sites, to the nearest group of its part
+    set reach [dict create u_engine {0.0 {}} u_aon {0.0 {}}]
+    set step [expr {10 * round(0.054 * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set scope [expr {[$box yMin] < $strip_top ? "u_aon" : "u_engine"}]
+        set groups [dict get $centres $scope]
+        if {![llength $groups]} continue
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set xs {}
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} { lappend xs $x }
+        lappend xs [$box xMax]
+        lassign [dict get $reach $scope] worst worst_point
+        foreach x $xs {
+            set nearest {}
+            foreach group $groups {
+                set distance [expr {abs($x - [lindex $group 1]) + abs($y - [lindex $group 2])}]
+                if {![llength $nearest] || $distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_point [list $x $y]
+            }
+        }
+        dict set reach $scope [list $worst $worst_point]
+    }
+    foreach scope {u_engine u_aon} limit [list $spare_reach_engine $spare_reach_strip] part {engine strip} {
+        lassign [dict get $reach $scope] worst point
+        if {![llength $point]} {
+            fault "no row point of the $part was measured against a spare group"
+            continue
+        }
+        set worst [expr {$worst / $dbu}]
+        puts [format "spares: the %s's rows lie within %.1f um of one of its groups, the farthest point at (%.1f, %.1f) um (limit %.1f um)" \
+            $part $worst [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] $limit]
+        if {$worst > $limit} { fault [format "a row point of the %s is %.1f um from its nearest group, over %.1f um" $part $worst $limit] }
+    }
+
+    # Domain, ties, outputs and flops, cell by cell. A spare is free with
+    # every data input on its group's tie net and no load, or taken by a
+    # metal fix with none of them there and a load; anything between fails.
+    set tied 0
+    set used 0
+    set flops 0
+    dict for {number members} $spare_groups {
+        foreach member $members {
+            lassign $member inst scope kind
+            if {$kind eq "tielo"} continue
+            set name [plain_name $inst]
+            set own_tie [format "%s/spare_%s_tielo" $scope $number]
+            set part [expr {$scope eq "u_aon" ? "strip" : "engine"}]
+            set wanted_supply [expr {$scope eq "u_aon" ? "VDD_AON" : "VDD_SW"}]
+            if {[in_strip $inst] != ($scope eq "u_aon")} { fault "spare $name stands outside the $part" }
+            if {[supply_of $inst] ne $wanted_supply} { fault "spare $name is on [supply_of $inst], not $wanted_supply" }
+            if {$scope eq "u_aon" && ([$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "strip")} { fault "spare $name is not in the strip's group" }
+            if {![$inst isFixed]} { fault "spare $name is not fixed" }
+            set on_tie {}
+            set off_tie {}
+            set loads {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net eq "NULL"} continue
+                    foreach load [$net getITerms] {
+                        if {![$load isInputSignal]} continue
+                        set load_pin [[$load getMTerm] getName]
+                        if {$kind eq "flop" && ($load_pin eq "SI" || [passthrough_input [$load getInst]] ne "NULL")} continue
+                        lappend loads "$name/$pin drives [plain_name [$load getInst]]/$load_pin"
+                    }
+                    if {[llength [$net getBTerms]]} { lappend loads "$name/$pin drives a port" }
+                    continue
+                }
+                if {$kind eq "flop" && $pin eq "SI"} continue
+                if {$kind eq "flop" && $pin in {CLK SE}} {
+                    set wanted [expr {$pin eq "SE" ? "scan_en" : ($scope eq "u_aon" ? "hclk" : "clk")}]
+                    set traced [expr {$pin eq "CLK" ? [clock_port $iterm] : [lindex [source_of $net] 1]}]
+                    if {$traced ne $wanted} { fault "spare flop $name/$pin is on '$traced', not $wanted" }
+                    continue
+                }
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver ne "NULL" && [plain_name [$driver getInst]] eq $own_tie} {
+                    lappend on_tie $pin
+                } else {
+                    lappend off_tie [list $pin [expr {$net eq "NULL" ? "open" : "driven"}]]
+                }
+            }
+            if {![llength $off_tie] && ![llength $loads]} {
+                incr tied [llength $on_tie]
+            } elseif {![llength $on_tie] && [llength $loads] && [lsearch -index 1 $off_tie open] < 0} {
+                incr used
+            } else {
+                foreach input $off_tie { fault "spare input $name/[lindex $input 0] is not tied to $own_tie" }
+                foreach load $loads { fault "spare $load" }
+            }
+            if {$kind eq "flop"} {
+                incr flops
+                set chain [expr {[dict exists $chained $name] ? [dict get $chained $name] : ""}]
+                if {$chain eq ""} {
+                    fault "spare flop $name is on no chain"
+                } elseif {($chain < $engine_chains) != ($scope eq "u_engine")} {
+                    fault "spare flop $name is on chain $chain, of the other domain's clock"
+                }
+            }
+        }
+    }
+    puts "spares: $tied inputs of free spares tied to their group's own tie cell, $used spares taken by a fix, $flops flops on chains of their own clock"
+}
+
+# -----------------------------------------------------------------------------
 # Memory clocks
 # -----------------------------------------------------------------------------
 
