@@ -11,11 +11,13 @@
 WINDOW_CONFIGS := signoff/$(TOP).toml:. \
                   signoff/$(TOP)_eco1.toml:build/eco1 \
                   signoff/$(TOP)_fast.toml:build/fast \
-                  signoff/$(TOP)_lp.toml:build/lp
+                  signoff/$(TOP)_lp.toml:build/lp \
+                  signoff/$(TOP)_lps.toml:build/lps \
+                  signoff/$(TOP)_eco2.toml:build/eco2
 
 .PHONY: windows peak_survey
 
-windows: eco1_source fast_source lp_source
+windows: eco1_source fast_source lp_source lps_source eco2_source
 	@$(sim_env) python3 scripts/check_windows.py build/windows $(WINDOW_CONFIGS)
 
 # Power and drop over every kernel of every bench run, for the plan's
