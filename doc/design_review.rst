@@ -19,10 +19,17 @@ from the requirements and the plan, and gave cases G1 to G6. The
 low-power part of release 1.3 (plan section 13) was reviewed from the
 requirements and the plan, and gave cases L1 to L10. A reading of the
 signed-off release 1.3 against the requirements gave case P1, which
-applies to every release. Every finding below was fixed in the plan or
+applies to every release. Releases 1.4 and 1.4.1 (plan section 14) were
+reviewed from the requirements and the plan alone, through the cases of
+a clip and a clear in one cycle, an ``ERROR`` write while running, the
+error status already high from a bank, a power-down with the flag set, a
+spare flop's chain, hold repair from spares, ties and spares in scan
+shift and in the power-down run, and the strip's spares, and gave cases
+S1 to S18. Every finding below was fixed in the plan or
 the specification before the affected RTL was written, or, for L1 to
 L10, before the part's release run, or, for P1, in the sign-off
-configurations of run 013. The
+configurations of run 013, or, for S1 to S18, in the plan before ECO 2's
+layout and in the release runs 014 to 016. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
 
@@ -421,3 +428,141 @@ and coverage.
      - sign-off ``power`` and ``ir`` over the peak window of each
        release (run 013); ``make windows``, which failed on a window
        moved by one cycle; ``make peak_survey`` (runs 013a to 013c)
+   * - S1
+     - A clip and a clearing ``ERROR`` write were not tied to one cycle,
+       and a decode held for several cycles would clear a set made in
+       the first.
+     - serious
+     - Plan 14.3 ties the rule to the ``clk`` cycle in which the load
+       port applies the write, which it does in one cycle, and the cycle
+       in which a lane's clip register is high. The set wins.
+     - ``make saturation_clear``, 54 clears swept from 3 cycles before
+       the set to 4 after; it failed on RTL in which the clear wins. The
+       sign-off ``equiv`` check of the final netlist with revision 1.2's
+       RTL (run 015)
+   * - S2
+     - The nearest free spare could be a strip spare on VDD_AON, which
+       would compute from engine registers without a clamp.
+     - serious
+     - Only ``u_engine/spare_*`` cells are candidates for the patch
+       (plan 14.3).
+     - ``flow/eco2.tcl``'s candidate list; ``reports/eco2_spares.txt``
+       lists 25 engine spares (run 015); the floorplan check's power
+       intent line
+   * - S3
+     - A power-down with the flag set had no stated outcome.
+     - serious
+     - Interface specification 11.2 states it: the flag is lost,
+       ``IRQ.error`` stays set in the strip through OFF and the wake,
+       and ``irq`` stays high while ``IRQEN[1]`` is set.
+     - ``+test=saturation``, case ``saturation_error``; the gate-level
+       power-down run on release 1.4.1's final netlist, whose first
+       power-down has the flag set and ``IRQ.error`` pending (run 015)
+   * - S4
+     - Whether the flag's register or its next value is ORed into
+       ``error_q`` was open, and clearing the flag under a bank flag
+       was not tested.
+     - moderate
+     - Plan 14.3: the register output, one cycle behind the flag, as
+       for the bank flags. Tests clear bit 0 and then bit 2 under a set
+       bank flag and reset over a set.
+     - ``+test=saturation``, case ``saturation_error``; it failed on RTL
+       without the flag in the error status and on RTL that XORs it
+   * - S5
+     - The patch rebuilds the write decode from load-port registers and
+       could drop a qualifier; whether a set stops a kernel was open.
+     - moderate
+     - A set never stops a kernel (plan 14.3). The decode is the RTL's,
+       proved by equivalence.
+     - sign-off ``equiv`` and ``rtl`` on release 1.4.1; the clear while
+       running in ``saturation_error``; ``make windows`` on release
+       1.4.1's workload run
+   * - S6
+     - Held spare flops could miss the clock tree and hold repair at
+       their scan inputs, and a fix of the power-state controller with
+       a strip spare flop would put it on a chain.
+     - moderate
+     - Spare flops are not held (plan 14.1), so the tree balances them
+       and repair reaches them. A controller fix takes a strip spare
+       flop off chain 8 in metal.
+     - sign-off ``slack`` in the shift mode at FF on release 1.4; the
+       scan shift run through all 9 chains, spare flops included
+   * - S7
+     - Hold repair from spares had no estimate or fallback.
+     - moderate
+     - The stage measures the patch's paths at SS and FF and stops on a
+       miss, since a repair command would add cells. A miss is mended by
+       wiring a spare buffer or delay cell in; that is not scripted.
+     - ``reports/final_summary.txt`` of ECO 2, patch hold +62.2 ps at FF
+       (run 015); listed as a weakness in the README
+   * - S8
+     - Spares outside ``u_engine`` or ``u_aon`` would fall into the wrong
+       domain of the power intent and the power-down run.
+     - moderate
+     - Spares are named under ``u_engine`` and ``u_aon`` (plan 14.1).
+     - the floorplan check's power intent line; the power-down run on
+       release 1.4
+   * - S9
+     - The spare flops are not in the RTL, and equivalence was not said
+       to cover them.
+     - moderate
+     - Plan 14.1: D is a constant and QN feeds only the next scan input,
+       so in functional mode they reach nothing that is compared.
+     - sign-off ``equiv`` and ``rtl`` on releases 1.4 and 1.4.1
+   * - S10
+     - Antenna repair adds diodes, which a metal-only change forbids.
+     - moderate
+     - The stage adds no cell and runs the antenna check on its wires.
+     - ``reports/eco2_antenna.rpt`` (run 015); the sign-off antenna
+       check is not applicable to the kit
+   * - S11
+     - The utilization margin with the spares was not shown.
+     - moderate
+     - Plan 14.1 states 55.3% for release 1.3 and about 55.7% planned.
+     - ``make lps_check``: 56.1% (run 014)
+   * - S12
+     - ``nets_rerouted`` at most 160 had no basis.
+     - minor
+     - Derived again from the planned patch: 25 patch nets, 24 release
+       nets, at most 25 tie nets, doubled: 150.
+     - sign-off ``goals`` on release 1.4.1
+   * - S13
+     - Release 1.4.1's peak window was not named.
+     - minor
+     - Its workload run has the same cycles as release 1.4's, and its
+       configuration names release 1.4's kernel window.
+     - ``make windows`` on both configurations
+   * - S14
+     - The ECO's chains are checked with release 1.4's report.
+     - minor
+     - The floorplan check traces every chain of the ECO layout, and the
+       scan shift runs them with release 1.4's report, which fails on
+       any change of order.
+     - ``make eco2_check`` chain lines equal to release 1.4's; ``make
+       eco2_sims`` scan shift
+   * - S15
+     - One tie cell drives 29 inputs.
+     - minor
+     - A constant net; the sign-off command's fanout limit holds.
+     - sign-off ``electrical`` on release 1.4
+   * - S16
+     - The strip's groups had no distance bound, and an engine group
+       could be moved into the strip's rows.
+     - minor
+     - Every strip row point within 27 um of a strip group; engine
+       groups are placed only above the strip.
+     - the floorplan check's spares lines: 23.9 um and 26.8 um (run 014)
+   * - S17
+     - The requirements ask that every cell of the RTL serve the
+       function.
+     - minor
+     - The spares are a layout feature for metal-only fixes. The RTL
+       holds no spare, and every spare is listed by name in the plan.
+     - plan section 14.1
+   * - S18
+     - The grid fix had no check.
+     - minor
+     - The grid step of release 1.4 reports no PDN-0110, which release
+       1.3's reports twice.
+     - ``build/lps/build/flow/pdn.log`` (run 014); the sign-off ``grid``
+       and ``ir`` checks

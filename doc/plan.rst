@@ -940,9 +940,9 @@ the macros and their halos to the nearest free area of the engine's rows,
 never into the strip, so that every standard-cell row point of the engine
 is within 25 um (Manhattan) of a group. A fix then crosses a few such
 hops between registers and spares, which the trial of ECO 2 measures at
-SS and FF before release 1.4 is frozen (section 14.4). The strip's groups
+SS and FF before release 1.4 is frozen (section 14.4). The strip's three groups
 stand at its west end, at its centre by the AHB-Lite slave and at its
-east end. They are in the strip's region and on VDD_AON, and their flops
+east end, so that every point of the strip's rows is within 27 um of one. They are in the strip's region and on VDD_AON, and their flops
 are clocked by ``hclk``, so a fix of the strip never crosses the domain
 boundary, and a fix of the engine takes engine spares only. The
 floorplan check counts the groups and their mix, measures both distances
@@ -950,12 +950,16 @@ over the rows, and checks the supplies, the ties and the chains.
 
 Each group's tie cell holds every input of the group low, the flop's D
 included, 29 inputs in all, so that no input floats and every output is
-at a fixed level. The outputs are left open. The spares and the tie nets
-are placed FIXED and marked do-not-touch before global placement, so that
-placement, legalization and repair leave them as they are. The spare
-flops' clock, scan enable and chain nets are not held, so the clock tree
-balances each spare flop as a sink of its domain, and hold repair reaches
-its scan input as any other. A spare flop takes its domain's clock,
+at a fixed level. The outputs are left open. Each group is a
+two-row cluster on the free sites nearest its point, placed FIRM after
+the scan swap and before global placement, so that placement and
+legalization leave it where it is. The spare gates, the tie cells and the
+tie nets are marked do-not-touch, so that no repair uses, sizes or
+buffers them. The spare flops are not, since the database then refuses
+their pins to the stitch, the clock tree and the scan enable's tree, and
+repair never sizes a scan flop. The clock tree therefore balances each
+spare flop as a sink of its domain, and hold repair reaches its scan
+input as any other. A spare flop takes its domain's clock,
 ``scan_en`` and its place in a chain through the same stitch by location
 as every other flop. A fix that uses it rewires only D and the loads of
 QN beside the chain, so the chains and their order do not change, and
@@ -974,8 +978,10 @@ reach no output and no other register.
 The 462 spares and 33 tie cells add 55.3 um2 of cell area, 0.4 points of
 utilization on the core outside the macros. Release 1.3's routed
 utilization is 55.3% (run 012), so release 1.4 is planned at about 55.7%,
-inside the 55% to 57% band. Their leakage and the measured utilization
-are in the run record of release 1.4.
+inside the 55% to 57% band. The spares' leakage is a fraction of a
+microwatt at TT, and the 33 spare flops' clock pins draw some tens of
+microwatts, since they are clocked on every cycle as any flop of a chain
+is. The measured figures are in the run record of release 1.4.
 
 14.2 Grid
 ---------
@@ -983,11 +989,13 @@ are in the run record of release 1.4.
 In release 1.0's grid, which releases 1.1 to 1.3 keep, two M7 straps of
 the west profile stack's own grid overlap a VSS M8 strap of the engine by
 only 16 nm, and the grid step inserts no via there (PDN-0110). The
-overlap comes from the macro grid's outline, which ends 0.3 um above the
-macro and falls just inside the M8 strap. Release 1.4 changes that grid
-in its own grid step so that every M7 strap that reaches an M8 strap of
-its net overlaps it by the full strap width and gets a via, and none ends
-inside one. The other releases keep their grids.
+macros of a stack stand 0.13 to 0.24 um apart, so the 0.3 um halo above
+and below each macro made the grids of neighbouring macros overlap, and
+each lower grid's M7 straps stopped 72 nm short of the upper grid's
+outline, 16 nm into the M8 strap. Release 1.4's grid step gives the
+profile grids no halo above and below their macros, so that every M7
+strap that reaches an M8 strap of its net gets a via and the step warns
+of none. The other releases keep their grids.
 
 14.3 ECO 2 Logic
 ----------------
@@ -1020,25 +1028,40 @@ bit 2 of the write data, the three lanes' clip registers, the flag, and
 the two engine reset registers. Each changed register keeps the net that
 drove its D pin as an input of the patch, and the patch drives the pin.
 The patch (``eco/eco2/load_patch.sv``) is synthesized with only the spare
-gates' masters free. It needs about 27 gates, most of them NAND2 and NOR2
-with a few inverters, which six to eight groups around the load port's
-registers hold. No buffer, delay cell or flop is needed for the function.
-Only engine spares are candidates, so no patch gate lands on VDD_AON.
+gates' masters free. The old next-state nets arrive late, some 850 ps
+after the edge at SS, so synthesis is told so and puts each one gate from
+its D pin. The read data register's path is the latest of the three, and
+its D pin was driven by an inverter, so the patch takes that inverter's
+input instead and the inverter is left without a load. The patch needs
+about 25 gates, most of them NAND2 and NOR2 with a few inverters and
+OAI21s, which four to six groups around the load port's registers hold.
+No buffer, delay cell or flop is needed for the function. Only engine
+spares are candidates, so no patch gate lands on VDD_AON.
 
 14.4 Metal-Only Stage
 ---------------------
 
 ECO 2 is a scripted stage (``flow/eco2.tcl``) on release 1.4's final
-database. Each patch cell is given the free spare of its master nearest to
-the mean place of the pins that it connects to, the cells with the most
-register pins choosing first. A used spare leaves its tie net and takes
-the patch's nets. No cell is created, removed, moved or resized, and no
+database. Each patch cell is first given the free spare of its master
+nearest to the mean place of the pins that it connects to, the cells with
+the most register pins choosing first. Moves to another free spare and
+swaps of two cells of one master then follow while they shorten the
+patch's wire, in which the wires from the old next-state nets to the D
+pins count four times. A register output reaches its loads through a tree
+of buffers and inverters, and the patch takes the copy of the right
+polarity that costs least in distance and arrival. Where a copy has less
+than 150 ps of slack, the delay that the patch's load would add to it
+counts three times, so the patch does not slow the block's own paths
+through a weak flop output. A used spare leaves its tie net and takes the
+patch's nets. No cell is created, removed, moved or resized, and no
 placement or repair command runs, so fill and taps stay too. Only the nets
 that gained or lost a pin lose their wires and are routed again, by
 incremental global routing and detailed routing on M1 to M7. Every other
 wire stays as it was, and M8 and M9 carry only the grid, which the stage
-does not touch. If hold fails on a new path, a free spare buffer or delay
-cell is wired into it, and no other cell serves.
+does not touch. No repair command runs, since it
+would add cells. The stage stops if a patch path misses setup or hold at
+its corner, and a hold miss is then mended by wiring a free spare buffer
+or delay cell into the path, which the script does not do by itself.
 
 The configuration ``signoff/yaqui_bpe_eco2.toml`` freezes ports, pins,
 pin order, outline, placement and the base layers against release 1.4's
@@ -1051,9 +1074,10 @@ Figure              Bound  Derivation
 ``cells_added``     0      metal only
 ``cells_moved``     0      metal only
 ``cells_removed``   0      metal only
-``nets_rerouted``   160    27 patch nets, 24 release nets that gain or lose a
-                           pin and at most 27 tie nets, doubled for the nets
-                           that the router wires again around them
+``nets_rerouted``   150    25 patch nets, 24 release nets that gain or lose a
+                           pin and at most 25 tie nets (one for each spare
+                           used), doubled for the nets that the router wires
+                           again around them
 ==================  =====  ===================================================
 
 The frozen check does not compare each cell's master and orientation, so

@@ -636,3 +636,9 @@ puts $out [format "spares used        %8d  (of %d engine spare gates)" [llength 
 puts $out [format "nets changed       %8d" [dict size $changed_nets]]
 close $out
 puts [exec cat $summary]
+
+# No repair command runs, since it would add cells. A miss on the patch's
+# paths stops the stage, for a spare buffer or delay cell to be wired in.
+if {[patch_slack slack_max] < 0 || [patch_slack slack_min] < 0} {
+    error "eco2: the patch misses setup or hold"
+}

@@ -121,6 +121,7 @@ reason = "the AHB-Lite slave takes single 32-bit transfers and treats every tran
 # ECO targets (plan, section 14.4)
 # ----------------------------------------------------------------------------
 
+# Metal only: no cell is added, moved or removed
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -133,6 +134,8 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# 25 patch nets, 24 release nets that gain or lose a pin and at most 25 tie
+# nets, doubled for the nets that the router wires again around them
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 150
