@@ -141,8 +141,10 @@ power_sources: gds
 # The whole build to GDS and the views, the project's own checks on the
 # routed layout and the final netlist, then the sign-off command, for
 # release 1.0, for ECO 1 on its layout (release 1.1), for the speed grade
-# (release 1.2) and for the low-power part (release 1.3). Each configuration's
-# power window is first checked against its release's own kernel.
+# (release 1.2), for the low-power part (release 1.3), for the part with
+# spare cells (release 1.4) and for ECO 2 on it in metal (release 1.4.1).
+# Each configuration's power window is first checked against its release's
+# own kernel.
 signoff: gds views power_sources
 	$(MAKE) --no-print-directory windows
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
@@ -151,6 +153,8 @@ signoff: gds views power_sources
 	$(MAKE) --no-print-directory eco1_signoff
 	$(MAKE) --no-print-directory fast_signoff
 	$(MAKE) --no-print-directory lp_signoff
+	$(MAKE) --no-print-directory lps_signoff
+	$(MAKE) --no-print-directory eco2_signoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -158,7 +162,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci windows; do \
+	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci lps_ci eco2_function eco2_clear windows; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \

@@ -10,7 +10,7 @@ ECO2_DIR     := build/eco2
 ECO2_FLOW    := $(ECO2_DIR)/build/flow
 ECO2_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard lp/*.patch)) $(sort $(wildcard lps/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
 
-.PHONY: eco2_source eco2_function eco2_synth eco2_patch eco2_layout eco2_gds eco2_views eco2_base eco2_check eco2_sims eco2_power_sources eco2 eco2_signoff
+.PHONY: eco2_source eco2_function eco2_clear eco2_synth eco2_patch eco2_layout eco2_gds eco2_views eco2_base eco2_check eco2_sims eco2_power_sources eco2 eco2_signoff
 
 # Same rule as the release stages, with the stamps in the ECO's build folder
 eco2_if_changed = new=$$($(call hash,$(2))); \
@@ -42,6 +42,10 @@ eco2_function: eco2_source
 	cd $(ECO2_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco2_ci
+
+# The engine cycle of an ERROR clear against a clip, on the patched RTL
+eco2_clear: eco2_source
+	@$(MAKE) --no-print-directory -C $(ECO2_DIR) saturation_clear
 
 # The patched RTL, synthesized as release 1.4 was: the reference of the
 # equivalence check
