@@ -11,7 +11,7 @@ LPS_FLOW    := $(LPS_DIR)/build/flow
 LPS_PATCHES := $(LP_PATCHES) $(sort $(wildcard lps/*.patch)) $(sort $(wildcard tools/part_lps*.patch))
 LPS_PINS    := $(CURDIR)/$(FLOW_DIR)/floorplan.def
 
-.PHONY: lps_source lps_ci lps_layout lps_views lps_check lps_sims lps_power_sources lps lps_signoff
+.PHONY: lps_source lps_ci lps_layout lps_views lps_check lps_sims lps_power_sources lps_picture lps lps_signoff
 
 # -----------------------------------------------------------------------------
 # Patched copy
@@ -55,6 +55,11 @@ lps_sims: lps_views
 lps_power_sources: lps_layout
 	python3 scripts/power_sources.py $(LPS_FLOW)/final.def $(LPS_FLOW)/power_sources.toml
 	cmp signoff/power_sources.toml $(LPS_FLOW)/power_sources.toml
+
+# The routed layout with each spare group marked, engine groups red and
+# strip groups blue (doc/images/routed_lps.png)
+lps_picture: lps_layout
+	$(PYTHON_EXE) scripts/picture_spares.py $(LPS_FLOW)/final.gds $(LPS_FLOW)/final.def $(LPS_FLOW)/reports/routed_lps.png
 
 lps: lps_views
 
