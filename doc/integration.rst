@@ -385,3 +385,59 @@ run 011c. A cluster that runs at 983.04 MHz should take release 1.3, whose timin
 views, abstract and pins are interchangeable with release 1.1's, and
 whose average power on the ``workload`` run is 47% lower. Release 1.2
 stays the part for the 1,105.92 MHz configuration.
+
+11. Releases 1.4 and 1.4.1
+==========================
+
+Release 1.4 is release 1.3's RTL laid out afresh on release 1.0's die
+with 462 spare cells in 33 groups (plan section 14), so that a later fix
+needs new metal masks only. Release 1.4.1 is revision 1.2 made on release
+1.4's layout in metal alone: ``ERROR[2]`` reads and clears the saturation
+flag, and the flag joins the error status that sets ``IRQ.error``
+(interface specification 11.2). Both have release 1.0's outline, ports,
+pin shapes and pin order (the sign-off frozen check, 0 changes), supplies,
+bump map and feed points. ``make lps`` and ``make eco2`` build them in
+patched copies, with their views under ``build/lps/build/views`` and
+``build/eco2/build/views`` and the same file names as release 1.0's. The
+table below lists what a cluster sees change from release 1.3.
+
+=====================  ===============================  ===============================
+Item                   Release 1.4                      Release 1.4.1
+=====================  ===============================  ===============================
+Registers              as release 1.3                   ``ERROR[2]`` reads and clears
+                                                        ``STATUS.saturated``
+``irq``                as release 1.3                   ``IRQ.error`` also rises when
+                                                        the flag sets the error status
+Firmware               as release 1.3                   clears ``ERROR[2]`` after an
+                                                        ``IRQ.error`` that it handles
+``clk``, ``hclk``,     unchanged                        unchanged
+scan shift
+Ports and budgets      unchanged; port registers        as release 1.4
+                       within 11.9 ps of the mean
+                       clock arrival (6.8 ps in 1.3)
+Clock latency          225 ps at SS to the mean         as release 1.4
+                       register (218 ps in 1.3)
+Timing models          the same 597 arcs, with the      as release 1.4, with the ECO's
+                       new layout's delays              wires
+Netlist, SPEF, GDS     new layout: 45,630 cells, of     the same cells in the same
+                       them 462 spares and 33 ties      places; 25 spares wired in,
+                                                        120 nets routed again
+Scan                   all flops on the nine chains,    release 1.4's chains and order
+                       the 33 spare flops included,
+                       in a new order
+Power at TT            35.9 mW on the workload run;     as release 1.4
+                       71.7 mW at the peak window
+IR drop at the peak    2.31% VDD_SW, 2.00% VSS,         as release 1.4
+window                 0.41% VDD_AON
+Own drop at 1.25 x     2.89%, 0.11% left to the         as release 1.4
+peak                   chip's grid
+UPF                    unchanged                        unchanged
+=====================  ===============================  ===============================
+
+The figures are those of runs 014 and 015. Release 1.4's own drop at
+1.25 times its peak is 0.05% above release 1.3's, so the chip's grid may
+add at most 0.11% over a block of release 1.4 or 1.4.1, against 0.16%
+over release 1.3. Release 1.2's 0.04% stays the smallest share. Releases 1.4 and 1.4.1 replace release
+1.3 at 983.04 MHz, with the same abstract and pins. Release 1.4.1 is the
+part to take where firmware needs to learn of a clip while a kernel runs
+on.

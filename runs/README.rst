@@ -52,4 +52,11 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 013c   two kernels, 1.0 and 1.2    power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
 013d   peak windows recorded       power and drop  --         --         --          --        --     --           ``013_peak_power.rst``
 013    peak windows, clean clone   signed off      +18.7      0          +4.7        --        0      6,960        ``013_peak_power.rst``
+014    release 1.4, spare cells    signed off      +35.2      0          +2.6        --        0      7,052        ``014_release_1_4.rst``
+015a   ECO 2, nearest spares       routed          -79.3 LT   -101.0 LT  +6.0 LT     --        --     --           ``015_eco2.rst``
+015b   ECO 2, moves and swaps      routed          0.0 LT     0 LT       +6.0 LT     --        --     --           ``015_eco2.rst``
+015c   ECO 2, late nets last       routed          -34.1 LT   -34.1 LT   +6.0 LT     --        --     --           ``015_eco2.rst``
+015d   ECO 2, read ahead of INV    routed          -11.2 LT   -11.2 LT   +6.0 LT     --        --     --           ``015_eco2.rst``
+015e   ECO 2, slack-aware copies   routed          +26.1 LT   0 LT       +6.0 LT     --        --     --           ``015_eco2.rst``
+015f   release 1.4.1, ECO 2        signed off      +35.2      0          +2.5        --        0      7,052        ``015_eco2.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================

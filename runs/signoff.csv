@@ -29,6 +29,36 @@ yaqui_bpe_eco1,setup_slack_ns,0.033973
 yaqui_bpe_eco1,synth_cells,40486
 yaqui_bpe_eco1,timed_endpoints,50705
 yaqui_bpe_eco1,wire_length_um,326136
+yaqui_bpe_eco2,bench_cmacs_per_cycle,3
+yaqui_bpe_eco2,bench_matmul_cycles,31
+yaqui_bpe_eco2,cell_area_um2,7051.73
+yaqui_bpe_eco2,core_area_um2,17375.1
+yaqui_bpe_eco2,die_area_um2,17951.7
+yaqui_bpe_eco2,excepted_endpoints,1058
+yaqui_bpe_eco2,exceptions,13
+yaqui_bpe_eco2,hold_slack_ns,0.002501
+yaqui_bpe_eco2,max_delays_ns,1
+yaqui_bpe_eco2,period_ns,1.01725
+yaqui_bpe_eco2,power_mw,71.6639
+yaqui_bpe_eco2,setup_slack_ns,0.035161
+yaqui_bpe_eco2,synth_cells,40266
+yaqui_bpe_eco2,timed_endpoints,50888
+yaqui_bpe_eco2,wire_length_um,320893
+yaqui_bpe_eco2_workload,bench_cmacs_per_cycle,3
+yaqui_bpe_eco2_workload,bench_matmul_cycles,31
+yaqui_bpe_eco2_workload,cell_area_um2,7051.73
+yaqui_bpe_eco2_workload,core_area_um2,17375.1
+yaqui_bpe_eco2_workload,die_area_um2,17951.7
+yaqui_bpe_eco2_workload,excepted_endpoints,1058
+yaqui_bpe_eco2_workload,exceptions,13
+yaqui_bpe_eco2_workload,hold_slack_ns,0.002501
+yaqui_bpe_eco2_workload,max_delays_ns,1
+yaqui_bpe_eco2_workload,period_ns,1.01725
+yaqui_bpe_eco2_workload,power_mw,35.9402
+yaqui_bpe_eco2_workload,setup_slack_ns,0.035161
+yaqui_bpe_eco2_workload,synth_cells,40266
+yaqui_bpe_eco2_workload,timed_endpoints,50888
+yaqui_bpe_eco2_workload,wire_length_um,320893
 yaqui_bpe_fast,bench_cmacs_per_cycle,3
 yaqui_bpe_fast,bench_matmul_cycles,31
 yaqui_bpe_fast,cell_area_um2,7109.14
@@ -74,3 +104,33 @@ yaqui_bpe_lp_workload,setup_slack_ns,0.018695
 yaqui_bpe_lp_workload,synth_cells,40150
 yaqui_bpe_lp_workload,timed_endpoints,50789
 yaqui_bpe_lp_workload,wire_length_um,314672
+yaqui_bpe_lps,bench_cmacs_per_cycle,3
+yaqui_bpe_lps,bench_matmul_cycles,31
+yaqui_bpe_lps,cell_area_um2,7051.73
+yaqui_bpe_lps,core_area_um2,17375.1
+yaqui_bpe_lps,die_area_um2,17951.7
+yaqui_bpe_lps,excepted_endpoints,1058
+yaqui_bpe_lps,exceptions,13
+yaqui_bpe_lps,hold_slack_ns,0.002591
+yaqui_bpe_lps,max_delays_ns,1
+yaqui_bpe_lps,period_ns,1.01725
+yaqui_bpe_lps,power_mw,71.6617
+yaqui_bpe_lps,setup_slack_ns,0.035161
+yaqui_bpe_lps,synth_cells,40150
+yaqui_bpe_lps,timed_endpoints,50888
+yaqui_bpe_lps,wire_length_um,320199
+yaqui_bpe_lps_workload,bench_cmacs_per_cycle,3
+yaqui_bpe_lps_workload,bench_matmul_cycles,31
+yaqui_bpe_lps_workload,cell_area_um2,7051.73
+yaqui_bpe_lps_workload,core_area_um2,17375.1
+yaqui_bpe_lps_workload,die_area_um2,17951.7
+yaqui_bpe_lps_workload,excepted_endpoints,1058
+yaqui_bpe_lps_workload,exceptions,13
+yaqui_bpe_lps_workload,hold_slack_ns,0.002591
+yaqui_bpe_lps_workload,max_delays_ns,1
+yaqui_bpe_lps_workload,period_ns,1.01725
+yaqui_bpe_lps_workload,power_mw,35.9393
+yaqui_bpe_lps_workload,setup_slack_ns,0.035161
+yaqui_bpe_lps_workload,synth_cells,40150
+yaqui_bpe_lps_workload,timed_endpoints,50888
+yaqui_bpe_lps_workload,wire_length_um,320199
