@@ -391,7 +391,13 @@ Release     Bench run     Peak window                   Cycles of clk
 1.0, 1.1    ``matmul``    3,850.870 to 3,876.295 ns     25 at 1,017.25 ps
 1.2         ``matmul``    3,847.876 to 3,870.476 ns     25 at 904.22 ps
 1.3         ``workload``  23,028.439 to 23,276.587 ns   244 at 1,017.25 ps
+1.4, 1.4.1  ``workload``  23,028.439 to 23,276.587 ns   244 at 1,017.25 ps
 ==========  ============  ============================  ==============
+
+Releases 1.4 and 1.4.1 run release 1.3's RTL and bench, revision 1.2
+adding only the flag's clear and read, so their peak is taken to be
+release 1.3's kernel, and ``make windows`` finds it in their own runs at
+the same times. Their kernels were not surveyed.
 
 The testbench prints no time, so each configuration states its window as
 ``[power]`` ``from_ns`` and ``to_ns``. ``make windows``, in ``make ci``

@@ -445,8 +445,9 @@ At one and two lanes, ``+lanes=N`` selects the case ``saturation_lN``, in
 which the clips of lanes that the build does not have must leave the flag
 clear. Like the other cases for fewer lanes, it needs its own build.
 
-The flag reads 0 after every wake, but no run sets it before a power-down,
-so its loss while the engine is off is not checked. The flag is the OR of
+The flag reads 0 after every wake. In revision 1.1 no run sets it before
+a power-down, so its loss while the engine is off is checked from
+revision 1.2 on only (section 7). The flag is the OR of
 both parts of every enabled lane, so a swap of I and Q within a lane cannot
 change it.
 
@@ -461,3 +462,64 @@ holds ``scan_en`` low, so the gates' test enables are exercised only by
 the gate-level scan shift run. The memories see unknown clock edges for
 the three cycles before the engine's reset takes hold, as the ungated
 memories did, and the check does not judge those cycles.
+
+7. Revision 1.2 and Release 1.4
+===============================
+
+Revision 1.2's tests are a patch (``eco/eco2/tests.patch``) on revision
+1.1's bench, applied in the copy under ``build/eco2``. The sign-off list
+already holds twelve runs, the most that ``design.json`` takes, so the
+``saturation`` run continues after its core reset with the case
+``saturation_error``, which the reference model writes with every
+expected read. The bench gains four case commands: a start, a wait for
+``STATUS.halted``, a check of the ``irq`` pin and a core reset. The table
+below lists what the case does.
+
+==========================  ==================================================
+Step                        Check
+==========================  ==================================================
+Clear while halted          a write of 0x3 leaves the flag set; a write of
+                            0x4 clears ``ERROR[2]`` and ``STATUS[9]`` and
+                            leaves ``IRQ.error`` set
+Interrupt masked, enabled   ``irq`` low with ``IRQEN`` at 0 and at 0x5, high
+                            with ``IRQEN`` at 0x2
+Start                       a quiet run sets nothing; each of two clipping
+                            runs gives a new rise of ``IRQ.error``
+Clear while running         the flag reads 1 while running, and 0 after a
+                            clear while still running; a later clip rises
+                            again
+Bank flag already high      after a dropped write, a clip gives no new rise;
+                            clearing bit 0 and then bit 2 gives none; a
+                            later clip rises
+Reset over a set            a core reset while every cycle clips leaves
+                            ``ERROR`` at 0 and ``STATUS`` at reset, with
+                            ``IRQ.error`` still set
+Power-down, flag set        ``irq`` watched on every ``hclk`` from before the
+                            power-down to the clear after the wake;
+                            ``ERROR`` refused while off; after the wake
+                            ``IRQ`` reads 0x2 and ``ERROR`` and ``STATUS[9]``
+                            read 0
+==========================  ==================================================
+
+The bench cannot see the engine's cycle, so the rule that a clip wins over
+a clear in one cycle is judged by a separate RTL bench,
+``tests/saturation_clear_tb.sv`` (``make saturation_clear``, in ``make
+sim_checks`` of the copy and in ``make ci``). It reads the engine's cycle
+count at the ``ERROR`` write and at the flag's set, sweeps three start PCs
+by 18 write delays, and checks each of the 54 outcomes against the rule,
+from a clear three cycles before the set to four after, the same cycle
+included. The gate-level power-down run of revision 1.2 ends its first
+power-down with the flag set and ``IRQ.error`` pending and enabled, and
+checks ``irq`` before, during and after OFF and the flag after the wake.
+
+These checks failed on revision 1.1's RTL, on RTL in which a clear wins
+over a set, on RTL without the flag in the error status, on RTL that XORs
+the flag into it, and on RTL that ignores a clear while running.
+
+Release 1.4's floorplan check counts the spare groups and their mix,
+measures the largest distance from any row point of the engine and of the
+strip to a group of its own, and checks each spare's supply, tie and
+chain. ECO 2's base check (``make eco2_base``) compares every cell of
+release 1.4.1's final DEF with release 1.4's: name, master, status, place
+and orientation.
+
