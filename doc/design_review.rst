@@ -512,9 +512,11 @@ and coverage.
    * - S10
      - Antenna repair adds diodes, which a metal-only change forbids.
      - moderate
-     - The stage adds no cell and runs the antenna check on its wires.
-     - ``reports/eco2_antenna.rpt`` (run 015); the sign-off antenna
-       check is not applicable to the kit
+     - The stage adds no cell. The kit has no antenna rules, so neither
+       the stage's antenna check nor the sign-off command's can find a
+       violation, and none is judged.
+     - no check; the sign-off ``antenna`` check reports "the kit has no
+       antenna rules" (run 015)
    * - S11
      - The utilization margin with the spares was not shown.
      - moderate
