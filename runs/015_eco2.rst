@@ -42,6 +42,11 @@ Run    Change                                           Patch setup     Patch ho
 015f   the stage of commit ``31bf9e0``                  +57.3 ps LT     +62.2 ps LT   signed off (with ``--record``)
 =====  ===============================================  ==============  ============  =============================
 
+The patch met timing first in run 015b, with no margin. Runs 015c and
+015d, made for margin, missed, and run 015e met with 57.3 ps, so no
+target stayed open. The spares sufficed in kind and in reach: no fix of
+the spare plan was needed.
+
 Run 015a. Each patch cell took the free spare of its master nearest to the
 mean of its pins, and each register port the copy of its output nearest
 to the flag's register. The reset term came from ``rst_n_q2`` after four
