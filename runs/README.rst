@@ -59,4 +59,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 015d   ECO 2, read ahead of INV    routed          -11.2 LT   -11.2 LT   +6.0 LT     --        --     --           ``015_eco2.rst``
 015e   ECO 2, slack-aware copies   routed          +26.1 LT   0 LT       +6.0 LT     --        --     --           ``015_eco2.rst``
 015f   release 1.4.1, ECO 2        signed off      +35.2      0          +2.5        --        0      7,052        ``015_eco2.rst``
+016    1.4 and 1.4.1, clean clone  signed off      +35.2      0          +2.5        --        0      7,052        ``016_release_1_4_1.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
