@@ -35,20 +35,27 @@ VIEWS_DIR   := build/views
 VIEW_INPUTS := $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SCRIPTS) tools/backend_tools.mk
 SDC_VIEWS   := $(foreach mode,$(MODES),$(foreach corner,ss ff tt,$(mode)_$(corner)))
 
+# Timing models of further modes are built only for a release that names
+# them, as in make views MODE_LIBS='shift off'.
+MODE_LIBS   ?=
+MODE_VIEWS  := $(foreach mode,$(MODE_LIBS),$(foreach corner,ss ff tt,$(mode)_$(corner)))
+
 $(VIEWS_DIR):
 	mkdir -p $(VIEWS_DIR)
 
 # The timing models and the SDC of each mode and corner read the parasitics
-# that the abstract step writes.
+# that the abstract step writes. Each session of a list runs in a subshell of
+# its own, so that a failed one stops the target.
 views: gds | $(VIEWS_DIR)
 	@$(call run_if_changed,views_abstract,$(VIEW_INPUTS),$(VIEWS_DIR)/$(TOP).spef,$(call view,abstract))
 	@$(call run_if_changed,views_ss,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_ss.lib,$(call view,ss))
 	@$(call run_if_changed,views_ff,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_ff.lib,$(call view,ff))
 	@$(call run_if_changed,views_tt,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_tt.lib,$(call view,tt))
-	@$(foreach sdc,$(SDC_VIEWS),$(call run_if_changed,views_sdc_$(sdc),$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_$(sdc).sdc,$(call view,sdc_$(sdc))) &&) true
+	@$(foreach sdc,$(SDC_VIEWS),($(call run_if_changed,views_sdc_$(sdc),$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_$(sdc).sdc,$(call view,sdc_$(sdc)))) &&) true
+	@$(foreach lib,$(MODE_VIEWS),($(call run_if_changed,views_$(lib),$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(CONSTRAINTS),$(VIEWS_DIR)/$(TOP)_$(lib).lib,$(call view,$(lib)))) &&) true
 	@$(call run_if_changed,views_gds,$(FLOW_DIR)/final.gds,$(VIEWS_DIR)/$(TOP).gds,cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds)
 	@$(call run_if_changed,views_upf,upf/$(TOP).upf,$(VIEWS_DIR)/$(TOP).upf,cp upf/$(TOP).upf $(VIEWS_DIR)/$(TOP).upf)
-	@python3 scripts/check_views.py $(VIEWS_DIR) $(FLOW_DIR)/final.def upf/$(TOP).upf
+	@python3 scripts/check_views.py $(VIEWS_DIR) $(FLOW_DIR)/final.def upf/$(TOP).upf $(MODE_LIBS)
 
 # -----------------------------------------------------------------------------
 # Stage report

@@ -29,8 +29,10 @@ if {$view eq "abstract"} {
 # -----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, the fast model took the slow
-# clock-to-output.
-if {![regexp {^sdc_(func|off|shift)_(ss|ff|tt)$} $view -> mode corner]} {
+# clock-to-output. A view is a corner (functional model), MODE_CORNER (model
+# of the off or shift mode) or sdc_MODE_CORNER.
+if {![regexp {^sdc_(func|off|shift)_(ss|ff|tt)$} $view -> mode corner]
+    && ![regexp {^(off|shift)_(ss|ff|tt)$} $view -> model_mode corner]} {
     set corner $view
 }
 set process [string toupper $corner]
@@ -86,7 +88,12 @@ if {[info exists mode]} {
 # arc, and the top counts its own driver again.
 set ::sdc_views        1
 set ::clock_tree_built 1
-read_constraints
+if {[info exists model_mode]} {
+    read_sdc constraints/$model_mode.sdc
+    source $platform_dir/setRC.tcl
+} else {
+    read_constraints
+}
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------

@@ -29,6 +29,11 @@ MODES = {
 # mode pin and the power handshake, which has its own bounds.
 UNDELAYED = {'clk', 'hclk', 'scan_en', 'pwr_req', 'pwr_ack'}
 
+# Stream outputs behind the clamps, and the clock of each scan chain
+CLAMPED = re.compile(r'(m_axis_tdata\[\d+\]|m_axis_tvalid|m_axis_tlast|s_axis_tready)$')
+CHAIN_CLOCKS = ['clk'] * 8 + ['hclk']
+STRIP_OUTPUTS = re.compile(r'(hrdata\[\d+\]|hreadyout|hresp|irq|pwr_ack)$')
+
 SDC_COMMANDS = {
     'current_design', 'create_clock', 'set_clock_uncertainty', 'set_propagated_clock',
     'set_input_delay', 'set_output_delay', 'set_max_delay', 'set_false_path',
@@ -343,9 +348,58 @@ def pins_of(group):
     return found
 
 
-def check_liberty(path, corner, signals):
+def arcs_of(pins):
+    return {name: {(group['attrs'].get('related_pin'), group['attrs'].get('timing_type'))
+                   for group in pin['groups'] if group['kind'] == 'timing'}
+            for name, pin in pins.items()}
+
+
+# The model holds no clock period, only the least one that its paths allow.
+def check_clocks(pins, mode):
+    found = []
+    for clock in ('clk', 'hclk'):
+        expect(clock in pins and pins[clock]['attrs'].get('clock') == 'true', 'no clock pin %s' % clock)
+        periods = [group for group in pins[clock]['groups']
+                   if group['kind'] == 'timing' and group['attrs'].get('timing_type') == 'minimum_period']
+        expect(len(periods) == 1, '%d minimum periods on %s' % (len(periods), clock))
+        values = [float(value) for table in periods[0]['groups']
+                  for value in re.findall(r'-?[\d.]+(?:e-?\d+)?', table['attrs'].get('values', ''))]
+        expect(values, 'no minimum period value on %s' % clock)
+        least = max(values)
+        expect(least <= MODES[mode][clock], '%s needs %.2f ps, over the %s period of %.2f ps' % (clock, least, mode, MODES[mode][clock]))
+        found.append('%s %.1f of %.1f ps' % (clock, least, MODES[mode][clock]))
+    return ', '.join(found)
+
+
+def check_mode_arcs(arcs, mode):
+    clamped = sorted(name for name in arcs if CLAMPED.match(name))
+    scan = sorted(name for name in arcs if name.startswith('scan_'))
+    expect(clamped, 'no clamped stream outputs')
+    if mode == 'shift':
+        for index, clock in enumerate(CHAIN_CLOCKS):
+            data_in, data_out = 'scan_in[%d]' % index, 'scan_out[%d]' % index
+            wanted = {(clock, 'setup_rising'), (clock, 'hold_rising')}
+            expect(wanted <= arcs.get(data_in, set()), '%s has no setup and hold against %s' % (data_in, clock))
+            expect((clock, 'rising_edge') in arcs.get(data_out, set()), '%s has no arc from %s' % (data_out, clock))
+            other = {related for related, _ in arcs[data_in] | arcs[data_out]} - {clock}
+            expect(not other, 'chain %d has arcs from %s' % (index, ' '.join(sorted(other))))
+        # Open clamps: the stream outputs follow clk alone.
+        stray = [name for name in clamped if {related for related, _ in arcs[name]} != {'clk'}]
+        expect(not stray, 'stream outputs with arcs other than from clk alone: %s' % ' '.join(stray[:5]))
+        return 'every chain timed against its clock, stream outputs from clk alone'
+    timed = [name for name in clamped + scan if arcs[name]]
+    expect(not timed, 'clamped or scan ports with arcs: %s' % ' '.join(timed[:5]))
+    strip = sorted(name for name in arcs if STRIP_OUTPUTS.match(name))
+    untimed = [name for name in strip if ('hclk', 'rising_edge') not in arcs[name]]
+    expect(not untimed, 'strip outputs without an arc from hclk: %s' % ' '.join(untimed[:5]))
+    expect(('hclk', 'setup_rising') in arcs.get('pwr_req', set()), 'pwr_req has no setup against hclk')
+    return 'clamped and scan ports without arcs, %d strip outputs from hclk' % len(strip)
+
+
+def check_liberty(path, corner, signals, mode='func'):
+    name = '_'.join([TOP] + ([mode] if mode != 'func' else []) + [corner])
     library = read_liberty(path)
-    expect(library['args'] == '%s_%s' % (TOP, corner), 'library %s, not %s_%s' % (library['args'], TOP, corner))
+    expect(library['args'] == name, 'library %s, not %s' % (library['args'], name))
     voltage, temperature = CORNERS[corner]
     found = (float(library['attrs'].get('nom_voltage', 'nan')), float(library['attrs'].get('nom_temperature', 'nan')))
     expect(found == (voltage, temperature), 'made at %s V %s C, not at the %s corner' % (found[0], found[1], corner.upper()))
@@ -357,10 +411,14 @@ def check_liberty(path, corner, signals):
     supplies = {group['args']: group['attrs'].get('pg_type') for group in cell['groups'] if group['kind'] == 'pg_pin'}
     wanted = {name: 'primary_' + use.lower() for name, use in SUPPLIES.items()}
     expect(supplies == wanted, 'supply pins %s, not %s' % (supplies, wanted))
-    arcs = sum(1 for pin in pins.values() for group in pin['groups'] if group['kind'] == 'timing')
-    expect(arcs, 'no timing arcs')
-    return '%s at %.2f V %.0f C, cell %s with %d pins and %d supplies as the layout, %d arcs' \
-        % (library['args'], voltage, temperature, TOP, len(pins), len(supplies), arcs)
+    count = sum(1 for pin in pins.values() for group in pin['groups'] if group['kind'] == 'timing')
+    expect(count, 'no timing arcs')
+    arcs = arcs_of(pins)
+    line = '%s at %.2f V %.0f C, cell %s with %d pins and %d supplies as the layout, %d arcs, %s' \
+        % (library['args'], voltage, temperature, TOP, len(pins), len(supplies), count, check_clocks(pins, mode))
+    if mode != 'func':
+        line += ', ' + check_mode_arcs(arcs, mode)
+    return line
 
 
 # ----------------------------------------------------------------------------
@@ -450,9 +508,13 @@ def check_upf(path, committed):
 # Checks
 # ----------------------------------------------------------------------------
 
-if len(sys.argv) != 4:
-    fail('usage: check_views.py VIEWS_DIR DEF UPF')
-views_dir, def_path, upf_path = sys.argv[1:]
+if len(sys.argv) < 4:
+    fail('usage: check_views.py VIEWS_DIR DEF UPF [MODE ...]')
+views_dir, def_path, upf_path = sys.argv[1:4]
+model_modes = sys.argv[4:]
+odd = [mode for mode in model_modes if mode not in MODES or mode == 'func']
+if odd or len(set(model_modes)) != len(model_modes):
+    fail('models of modes %s: only off and shift, each once' % ' '.join(model_modes))
 
 try:
     width, height, ports, nets = read_def(def_path)
@@ -462,6 +524,7 @@ signals = {name: direction for name, (direction, use) in ports.items() if use no
 
 views = [('gds', TOP + '.gds'), ('lef', TOP + '.lef'), ('netlist', TOP + '.v'), ('spef', TOP + '.spef')]
 views += [('liberty ' + corner, '%s_%s.lib' % (TOP, corner)) for corner in CORNERS]
+views += [('liberty %s %s' % (mode, corner), '%s_%s_%s.lib' % (TOP, mode, corner)) for mode in model_modes for corner in CORNERS]
 views += [('sdc %s %s' % (mode, corner), '%s_%s_%s.sdc' % (TOP, mode, corner)) for mode in MODES for corner in CORNERS]
 views += [('upf', TOP + '.upf')]
 
@@ -483,13 +546,14 @@ for label, name in views:
         elif kind == 'spef':
             line = check_spef(path, signals, nets)
         elif kind == 'liberty':
-            line = check_liberty(path, label.split()[1], signals)
+            words = label.split()
+            line = check_liberty(path, words[-1], signals, words[1] if len(words) == 3 else 'func')
         elif kind == 'sdc':
             expect(netlist is not None, 'no netlist to find the reference registers in')
             line = check_sdc(path, label.split()[1], label.split()[2], views_dir, netlist[2], signals)
         else:
             line = check_upf(path, upf_path)
-        print('%-16s %s' % (label + ':', line))
+        print('%-18s %s' % (label + ':', line))
     except ViewFault as fault:
         faults.append('%s (%s): %s' % (label, path, fault))
     except (OSError, IndexError, KeyError, ValueError, UnicodeDecodeError, struct.error) as error:
