@@ -162,7 +162,7 @@ signoff: gds views power_sources
 
 ci:
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci lps_ci eco2_function eco2_clear windows; do \
+	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci lps_ci eco2_function eco2_clear windows test_ci; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
@@ -216,3 +216,9 @@ include flow/windows.mk
 # -----------------------------------------------------------------------------
 
 include flow/eco2.mk
+
+# -----------------------------------------------------------------------------
+# Test hand-off of release 1.4.1: scan patterns and memory test
+# -----------------------------------------------------------------------------
+
+include flow/test.mk

@@ -80,7 +80,7 @@ eco2_gds: eco2_layout
 # -----------------------------------------------------------------------------
 
 eco2_views: eco2_gds
-	@$(MAKE) --no-print-directory -C $(ECO2_DIR) -o gds views PIN_SOURCE=$(LPS_PINS)
+	@$(MAKE) --no-print-directory -C $(ECO2_DIR) -o gds views PIN_SOURCE=$(LPS_PINS) MODE_LIBS='shift off'
 
 # Every cell of release 1.4 keeps its master, place, orientation and status,
 # which the sign-off command's frozen check does not compare in full.
@@ -107,5 +107,6 @@ eco2: eco2_views eco2_synth
 eco2_signoff: eco2 eco2_power_sources
 	$(MAKE) --no-print-directory eco2_check
 	$(MAKE) --no-print-directory eco2_sims
+	$(MAKE) --no-print-directory eco2_test
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP)_eco2_workload.toml $(SIGNOFF_FLAGS)

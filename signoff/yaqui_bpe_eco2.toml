@@ -18,3 +18,35 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = 23028.439
 to_ns    = 23276.587
+
+# ----------------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------------
+
+# The committed LEF and UPF start with a line of their own, so they are
+# compared with the copies that make handoff_stage writes from the views.
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe.lef"
+built     = "build/handoff/1.4.1/yaqui_bpe.lef"
+
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe.upf"
+built     = "build/handoff/1.4.1/yaqui_bpe.upf"
+
+# Functional, shift and off models at SS, TT and FF
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe_*.lib"
+built     = "build/eco2/build/views/yaqui_bpe_*.lib"
+
+# Scan patterns, their coverage and the memory test
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe_stuck.pat"
+built     = "build/atpg/eco2/yaqui_bpe_stuck.pat"
+
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe_stuck_coverage.rpt"
+built     = "build/atpg/eco2/yaqui_bpe_stuck_coverage.rpt"
+
+[[rebuilt]]
+committed = "handoff/1.4.1/yaqui_bpe_march.txt"
+built     = "build/memtest/yaqui_bpe_march.txt"
