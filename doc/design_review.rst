@@ -25,11 +25,20 @@ a clip and a clear in one cycle, an ``ERROR`` write while running, the
 error status already high from a bank, a power-down with the flag set, a
 spare flop's chain, hold repair from spares, ties and spares in scan
 shift and in the power-down run, and the strip's spares, and gave cases
-S1 to S18. Every finding below was fixed in the plan or
+S1 to S18. The test section of release 1.4.1 (plan section 15) was
+reviewed from the requirements and the plan alone, through a capture
+across the ``clk`` to ``hclk`` crossing, the memory clock gates in
+capture, the synchronizers' first stages, the clamps and the
+power-state controller out of the chains, spare flops with D tied, macro
+outputs in capture, the chains' inversion and a synchronous reset driven
+from a scanned flop, and gave cases T1 to T12. The crossing, the
+synchronizers, the inversion and the reset gave no finding. Every finding below was fixed in the plan or
 the specification before the affected RTL was written, or, for L1 to
 L10, before the part's release run, or, for P1, in the sign-off
 configurations of run 013, or, for S1 to S18, in the plan before ECO 2's
-layout and in the release runs 014 to 016. The
+layout and in the release runs 014 to 016, or, for T1 to T12, in the
+plan, the pattern generator and run 017, or planned for a later release
+(plan section 15.8) where the fix needs a change of design or protocol. The
 last column names the testbench run (``+test=NAME``), check or flow run
 that covers the case. The runs are described in the verification plan.
 
@@ -568,3 +577,109 @@ and coverage.
        1.3's reports twice.
      - ``build/lps/build/flow/pdn.log`` (run 014); the sign-off ``grid``
        and ``ir`` checks
+   * - T1
+     - The clamp enable stuck at its release value, and the controller's
+       power-down path, are held by the test's constant ON state. Scan
+       cannot see them, the March runs with the clamps released, and a
+       power-down shows nothing because every clamped output is already
+       0, so a part with floating outputs when off passes every step.
+     - serious
+     - Counted as uncovered in the out-of-chain group, with the count in
+       the coverage report. A clamp pattern (chains loaded with ones on
+       the clamped outputs, ``pwr_req`` dropped, every clamped port
+       strobed at 0) is planned for a later release.
+     - plan sections 15.1, 15.7 and 15.8; coverage report of run 017
+   * - T2
+     - ``engine_available`` samples the scanned ready synchronizer in every
+       shift cycle, so it is not constant, and every fault that needs it
+       known is lost.
+     - minor
+     - The generator proves each controller value and takes
+       ``engine_available`` as unknown. Its value could be derived from
+       the load, which is listed as open.
+     - ``make atpg``: 20 of 21 values proven (run 017)
+   * - T3
+     - The classes had no precedence, ``scan_en`` faults were listed as
+       blocked although the chain test fails on them, and a held input
+       stuck at the other value was called untestable.
+     - minor
+     - Precedence DT, DI, UT_TIED, UT_UNUSED, UT_BLOCKED, UT_REDUNDANT,
+       AU, AB, ND. ``scan_en`` faults are never UT. A held input stuck
+       at its held value is UT_TIED, and at the other value AU.
+     - plan section 15.1; ``make atpg_selftest`` expectations for
+       ``pwr_req``
+   * - T4
+     - A memory clock gate's output stuck at 0 reaches only a macro, so it
+       fell in UT_UNUSED and left the denominator, while the shadow's
+       other side counted as AU.
+     - moderate
+     - UT_UNUSED only where no path reaches an observation point or a
+       macro pin. Every shadow fault is AU and counts against test
+       coverage.
+     - plan section 15.1; coverage report of run 017 (shadow group)
+   * - T5
+     - A stuck-at on the engine's own path into or out of a macro needs a
+       macro output in scan, and the March goes through the load port,
+       so no step covers it.
+     - moderate
+     - Listed as the shadow group's uncovered faults. RAM-sequential
+       patterns or a macro bypass are planned for a later release.
+     - plan sections 15.2 and 15.8; coverage report of run 017
+   * - T6
+     - A memory clock gate's enable stuck at 1 clocks its macro in every
+       cycle and changes only power.
+     - minor
+     - Stated as untested; it lies in the shadow group.
+     - plan section 15.2
+   * - T7
+     - The spares that ECO 2 wired in keep their names, so a group drawn
+       by name left the patch's faults out of the figures, and the spare
+       flops' chain pins are not open.
+     - moderate
+     - The unused spares are read from the netlist: cells whose inputs
+       are all still on a tie net, and the tie cells. Wired-in spares
+       and the spare flops' pins other than D count with the design.
+     - plan section 15.1; coverage report of run 017 (404 unused spares)
+   * - T8
+     - The bar named no figure, test coverage dropped blocked faults that
+       are real defects, and a miss had no stated outcome.
+     - moderate
+     - The bar is test coverage of the design without unused spares. The
+       report adds a figure that counts UT_BLOCKED as uncovered, lists the
+       uncovered faults of each group with the step that would cover
+       them, and a miss is recorded and planned for.
+     - plan section 15.7; coverage report of run 017
+   * - T9
+     - Stuck-at patterns with a slow capture miss a delay defect on the
+       accumulator loop, which has tens of picoseconds of slack.
+     - moderate
+     - Launch-on-capture transition patterns at the ``clk`` period are
+       planned for a later release.
+     - plan section 15.8
+   * - T10
+     - After scan every register holds fill bits, so the engine may be
+       running when the March starts, and its accesses are refused.
+     - moderate
+     - Every test step starts with the power-up. The March program first
+       reads ``PWR`` and ``STATUS`` to check that the engine is on and
+       halted.
+     - plan section 15.2; integration notes section 12.1; ``make
+       memory_test``
+   * - T11
+     - With solid and checkerboard backgrounds, bits 0 and 2 of a word
+       always hold equal values, so a coupling fault between them is
+       missed.
+     - minor
+     - The claim is narrowed to neighbouring bits of opposite value. The
+       further backgrounds are listed as open.
+     - plan section 15.5; ``make memory_faults`` (bridged bits found by
+       the checkerboard only)
+   * - T12
+     - Sections 15.7 and 15.8 were cited but empty or missing, the
+       out-of-chain group differed from section 8's, and the test time
+       left out the chain test and the March.
+     - minor
+     - Sections 15.7 and 15.8 written, the group aligned with section 8,
+       and the test time counts the chain tests in N and gives the
+       March's own time.
+     - plan sections 15.1, 15.6 and 15.7

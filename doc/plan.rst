@@ -1105,3 +1105,261 @@ RTL register by register. The chains are release 1.4's, spare flops
 included, and the scan shift simulation runs them with release 1.4's
 chain report. The gate-level power-down and wake simulation on the final
 netlist sets the flag before the power-down.
+
+15. Test
+========
+
+Release 1.4.1 is the part handed to production test. It is tested in
+three steps: a chain test and stuck-at patterns through the nine scan
+chains of section 8, a March test of each of the 12 macros over AHB-Lite,
+and the functional checks of the tester's own program. This section
+states the fault model, the protocol and the bar that the first two are
+released at. No layout or RTL of a released line changes for test, so
+every gap found here is planned for a later release (section 15.8).
+
+15.1 Fault Model
+----------------
+
+The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of
+every standard cell of the final netlist that the sign-off command reads,
+which holds no fill or tap cells. The clock, scan-enable and scan-input
+pins of the scan flops, the pins of the clock gates and of the tie cells
+are included. Faults are collapsed by structural equivalence: the input
+and output of a buffer or inverter, a controlling value on an input with
+the matching output fault, and the driver and load pins of a net with one
+load. Coverage is counted on the collapsed list, and the report gives the
+counts before and after collapsing.
+
+Each fault falls in exactly one class, named as test tools name them. A
+fault that fits several takes the first in the table's order.
+
+=================  =========================================================
+Class              Meaning
+=================  =========================================================
+DT                 detected by a capture pattern
+DI                 detected by implication: the chain test fails with it
+UT_TIED            a tie cell or a held input (``pwr_req``, ``hresetn``)
+                   holds the pin at the stuck value
+UT_UNUSED          no structural path to any observation point or macro pin
+UT_BLOCKED         every path is blocked by a held input or by the
+                   controller's constant state
+UT_REDUNDANT       a complete search, with no unknown value involved, finds
+                   no test
+AU                 no test in the one-capture model: every test needs a
+                   macro output, another unknown value or a sequence
+                   through a non-scan flip-flop
+AB                 the search reached its backtrack limit
+ND                 none of the above: not detected
+=================  =========================================================
+
+Fault coverage is (DT + DI) / all faults. Test coverage is
+(DT + DI) / (all faults - UT), so it counts AU, AB and ND against the
+design. Both are given over the design without its unused spare cells,
+and for three groups:
+
+- Unused spares: the spare gates whose inputs are all still on their
+  group's tie net, and the tie cells. They are read from the final
+  netlist, so the spares that ECO 2 wired in count with the design, and so
+  do the spare flops, which are on the chains.
+- The shadow of the macros: faults whose every path ends at a macro
+  input, or whose every test needs a macro output. They are AU and count
+  against test coverage.
+- Logic out of the chains: the power-state controller with its ``pwr_req``
+  synchronizer and its settling counter (section 8), and the clamps'
+  enable.
+
+15.2 Protocol
+-------------
+
+Every test step starts from the power-up of the interface specification,
+section 9.1: both clocks at 10 ns, ``hresetn``, ``rst_n`` and ``pwr_req``
+low for 32 ``hclk`` cycles, then ``hresetn`` and ``rst_n`` high, then
+``pwr_req`` high until ``pwr_ack`` rises. The engine is then awake and
+halted. Scan leaves every register holding fill bits, so the memory test
+and the functional program each start with the power-up again.
+
+In scan, ``pwr_req`` and ``hresetn`` are held high, and ``pwr_ack`` must
+stay high. The controller is then in ON. In ON its state, ``pwr_ack``,
+the engine reset request, the clamp enable and its counters depend only
+on the synchronized ``pwr_req``, so no shift or capture can move them
+(section 8). Only ``engine_available`` follows the synchronized engine
+ready, whose synchronizer is scanned, so it can change while the chains
+shift. The pattern generator reads the ON state from a file of its own
+(``atpg/test_mode.txt``), proves with every scan flop unknown that each
+of those flip-flops keeps its value, and treats any that it cannot prove
+as unknown.
+
+Each pattern is a shift phase, a capture and the next shift phase. Both
+clocks shift together at 100 MHz with ``scan_en`` high, and the phase is
+as long as the longest chain, 997 cycles. The shorter chain 8 takes its
+116 bits in the last cycles of the phase. The shift phase that loads one
+pattern unloads the one before it. For the capture, ``scan_en`` falls,
+the inputs are applied and the outputs strobed, and then exactly one
+rising edge of exactly one clock is given: ``clk`` or ``hclk``, named by
+the pattern. The other clock stays low, so its domain's flip-flops hold
+their loaded values. Every signal between the domains is a level from a
+flip-flop of the other domain (section 4.3), so in a capture of either
+clock every crossing path is static, and no capture can race across the
+crossing. A pattern therefore observes one domain. Faults on a crossing
+path are observed in the domain that receives it. The synchronizers'
+first stages are scanned and capture like any other flip-flop of their
+domain. Their inputs come from the other domain, which is static in the
+capture, so a metastable first stage cannot occur on the tester.
+
+Every clock gate has its test enable on ``scan_en``, so in shift every
+gate passes its clock and every chain shifts whole. In capture the gates
+follow their functional enables, as latched before the edge. A flip-flop
+behind a gate whose enable is low keeps its loaded value, and the pattern
+generator models exactly that, so the enable faults of the gates in
+front of flip-flops are tested. The memory clock gates of section 13.3
+clock only the macros, so their faults are in the shadow. An enable stuck
+at 1 there changes only power, and no step of the test sees it.
+
+The macros have no bypass and no scan collar. In shift they are clocked
+with whatever enables the chains hold, so their contents are lost, which
+the memory test's own writes make harmless. Their outputs are unknown in
+a capture, because a pattern loads no macro, and their inputs are
+observed by nothing. The pattern file masks every bit that depends on a
+macro output.
+
+Resets are synchronous (section 4.3). The engine's reset is the OR of
+its registered ``rst_n`` and its synchronized reset request, both from
+scanned flip-flops, and is ordinary logic in capture, tested as any other
+input of a flip-flop's next-state function. In shift, ``scan_en`` selects
+the scan input, so no reset can disturb the chains.
+
+15.3 Pattern Generation
+-----------------------
+
+The machine has no pattern generator, so the project has its own
+(``atpg/``), written for this full-scan netlist. It reads the cell
+functions from the kit's Liberty files and the netlist as the router
+writes it, and traces the chains, their inversions and the clock trees
+from the netlist itself. It first applies a chain test, then random
+patterns with parallel-pattern fault simulation and fault dropping, and
+then a deterministic top-up by PODEM for each fault left, with a stated
+backtrack limit. Bits that no fault needs are filled from a fixed seed.
+The seed and the thread count are fixed, so the same netlist gives the
+same patterns, byte for byte. The self-test runs small netlists of the
+kit's cells, in one of which a fault is redundant by construction.
+
+15.4 Pattern File
+-----------------
+
+The pattern file is plain text. Each pattern names its capture clock and
+gives each chain's load as the bits at its ``scan_in`` port, the input
+values, the expected outputs and each chain's expected unload at its
+``scan_out`` port, with a care mask for every unknown bit. The chains'
+inversions are therefore inside the load and unload values, and the
+tester needs no chain order. The integration notes, section 12, give the
+format.
+
+The patterns are simulated on the final netlist with the kit's cell
+models and the macro models, through the chains at the shift clock, and
+every bit that the mask keeps must match. Two checks prove the
+simulation: a copy of the file with one expected bit flipped fails, and
+faults drawn at random from the detected list, each planted in a copy of
+the netlist, fail the pattern that the generator says detects them.
+
+15.5 Memory Test
+----------------
+
+Every macro is readable and writable over AHB-Lite (interface
+specification, section 7.2), so the memory test is a March C- program of
+AHB-Lite transfers at the ``hclk`` rate, applied after the power-up with
+the engine halted. March C- detects stuck-at, transition and
+address-decoder faults, and coupling faults between cells of different
+words. A word of a 64-bit macro is written as two halves, since the load
+port holds the low half, and read as both halves, which each read the
+whole word. The test runs with solid backgrounds and again with a
+checkerboard, which reaches coupling between neighbouring bits of one
+word only where the checkerboard gives them opposite values. It does not
+test the engine's own read and write paths at 983.04 MHz.
+
+15.6 Test Time
+--------------
+
+At 100 MHz a pattern costs one shift phase of 997 cycles and a capture of
+three cycles. For N patterns, the chain tests included, the scan time is
+(N + 1) x 997 x 10 ns + N x 3 x 10 ns, plus the power-up, which the
+generator bounds at 448 cycles and the simulation takes in 75. The
+memory test's time is its transfer count times the ``hclk`` cycles that
+each takes, as measured in its simulation. The table below gives the
+figures of release 1.4.1 (run 017).
+
+========================  ==========  ==================================
+Step                      Count       Time
+========================  ==========  ==================================
+Scan, stuck-at            1,112       11.13 ms at 100 MHz
+                          patterns
+March C-, two             69,122      1.32 ms at 400 MHz (7.6 cycles a
+backgrounds               transfers   transfer, at most 9 wait cycles)
+========================  ==========  ==================================
+
+
+15.7 Coverage Bar
+-----------------
+
+A production handset part is released at a test coverage of at least
+98% of the stuck-at faults of the design without its unused spares. The
+escape rate grows with the uncovered share, and at 2% it stays within
+what such parts allow. The faults that UT_BLOCKED takes out of the
+denominator, and the shadow's AU faults, are listed with the step that
+would cover each, since they are real defects that scan does not see.
+A miss of the bar is recorded with its figure and cause, the part is
+handed off with its measured coverage, and the changes of section 15.8
+are planned for the next release.
+
+Release 1.4.1 misses the bar. Three attempts on its final netlist (run
+017) gave the test coverages below, on 311,209 collapsed faults of the
+design without its unused spares.
+
+=======  ================================================  ========  ========
+Attempt  Method                                            TC        FC
+=======  ================================================  ========  ========
+A        random patterns, PODEM at 256 backtracks and a    91.09%    84.17%
+         retry at 2,048 (classes of section 15.1)
+B        A, with four reordered searches of every aborted  91.25%    84.32%
+         fault before the retry
+C        B, with a shift-mode proof of the scan-enable     92.02%    85.02%
+         faults, from random chain loads
+=======  ================================================  ========  ========
+
+The figures by group, from attempt C, are given below.
+
+====================  ========  ========  ========  ===================================
+Group                 Faults    TC        FC        Uncovered, and the step for them
+====================  ========  ========  ========  ===================================
+Design without        311,209   92.02%    85.02%    see the rows below
+unused spares
+Other                 293,679   97.83%    90.05%    5,126 aborted (test points), 743 AU
+Shadow of the macros  16,860    0%        0%        16,860 AU (macro bypass or
+                                                    RAM-sequential patterns)
+Out of the chains     670       36.96%    20.30%    280 blocked, 232 AU (clamp pattern,
+                                                    controller on a chain)
+Unused spares         2,146     --        --        counted apart
+====================  ========  ========  ========  ===================================
+
+The shadow alone costs 5.86 of the 5.98 points missing, and no pattern
+can reach it without a change of design or protocol. Without the shadow
+the figure would be 97.75%, short of the bar by the aborted faults. Counting the blocked
+faults as uncovered gives 91.92%. Of the faults that test coverage leaves
+out, 22,985 are redundant, most of them pins of complex cells that
+synthesis joins to one net.
+
+15.8 Planned for a Later Release
+--------------------------------
+
+The following are not made in release 1.4.1, whose RTL and layout do not
+change for test:
+
+- A clamp pattern, so that the clamps' enable and the controller's
+  power-down path are tested: ``pwr_req`` is dropped with chains loaded
+  with ones on the clamped outputs, and every clamped port is strobed at
+  0.
+- RAM-sequential patterns with the macros modelled, or a bypass from each
+  macro's inputs to its outputs in test, for the shadow.
+- Launch-on-capture transition patterns at the ``clk`` period, for delay
+  defects that stuck-at patterns do not reach.
+- The controller on a chain of its own, shifted only with the engine
+  held, for the logic out of the chains.
