@@ -22,7 +22,8 @@ die is 146.772 um by 122.310 um.
 The Makefile builds the views below from the committed sources, under
 ``build/views``. ``make views`` builds them all and ends with the view
 check, and ``make signoff`` builds them before the sign-off run. None of
-them is committed.
+them is committed, except release 1.4.1's hand-off set, which adds timing
+models of the shift and off modes (section 12).
 
 =============  ==============================================  ======================  ==============
 View           File under ``build/views``                      Contents                Target
@@ -70,9 +71,11 @@ must constrain them at the top instead:
 
 - The off and shift modes. Scan is timed at the top from the shift-mode
   SDC, and the off mode needs no model beyond the clamped outputs at 0.
+  Release 1.4.1 has models of both modes (section 12.4).
 - The scan ports. ``scan_in[8:0]``, ``scan_out[8:0]`` and ``scan_en``
   carry no arc, so the top must time the chains with the netlist or leave
-  them to its own test constraints.
+  them to its own test constraints. Release 1.4.1's shift models give the
+  chains' arcs.
 - The ``pwr_req`` bound. The model has only a setup check of the first
   synchronizer flop against ``hclk``. The top must keep ``pwr_req``
   asynchronous, with ``set_max_delay 1000`` ps from the power manager's
@@ -215,7 +218,9 @@ engine's, on ``clk``, and chain 8 is the strip's AHB slave, on ``hclk``.
 Chains invert from input to output. The power-state controller is on no
 chain. Scan must be run with the engine awake (after a wake, ``pwr_ack``
 high) and with ``pwr_req`` and ``hresetn`` held high, so that the clamps
-stay released. Outside shift, ``scan_out`` is held at 0.
+stay released. Outside shift, ``scan_out`` is held at 0. Release 1.4.1
+is handed to test with patterns, their coverage and a memory test
+(section 12).
 
 8. Revision 1.1
 ===============
@@ -441,3 +446,161 @@ over release 1.3. Release 1.2's 0.04% stays the smallest share. Releases 1.4 and
 1.3 at 983.04 MHz, with the same abstract and pins. Release 1.4.1 is the
 part to take where firmware needs to learn of a clip while a kernel runs
 on.
+
+12. Test Hand-off of Release 1.4.1
+==================================
+
+Release 1.4.1 is handed to production test with a stuck-at pattern set,
+its coverage report, a March program for the 12 macros and timing models
+of every mode. The set is committed under ``handoff/1.4.1`` (section
+12.5). The plan, section 15, gives the fault model, the classes and the
+coverage bar.
+
+12.1 Protocol and Pins
+----------------------
+
+Every test step starts with the power-up below, with both clocks at
+10 ns and every other input low. Scan, the March program and the
+functional program each start with it again, because scan leaves every
+register holding fill bits.
+
+===========  ==================================================================
+Step         Pins
+===========  ==================================================================
+Reset        ``hresetn``, ``rst_n``, ``pwr_req`` and ``scan_en`` low for 32
+             ``hclk`` cycles
+Release      ``hresetn`` and ``rst_n`` high
+Wake         ``pwr_req`` high until ``pwr_ack`` rises (26 cycles in the
+             simulation), then 16 more cycles
+Scan         ``pwr_req`` and ``hresetn`` held high, ``pwr_ack`` high
+             throughout
+===========  ==================================================================
+
+In scan, both clocks pulse once in each shift cycle with ``scan_en``
+high. A capture takes three 10 ns cycles: ``scan_en`` falls and the
+inputs are applied in the first, the outputs are strobed at 4 ns and the
+pattern's capture clock rises at 5 ns in the second, and ``scan_en``
+rises in the third. The other clock stays low through the capture. A
+pattern whose capture is ``none`` (a chain test) keeps ``scan_en`` high
+and gives no edge.
+
+12.2 Pattern File
+-----------------
+
+The pattern file (``yaqui_bpe_stuck.pat``) is plain text, one record a
+line. Lines that begin with ``#`` are comments, and the file opens with a
+header that says it is generated. Hex values hold element t in bit t,
+with exactly as many digits as the width needs.
+
+=========================================  ===================================================
+Record                                     Meaning
+=========================================  ===================================================
+``format 1``                               format version
+``design yaqui_bpe``                       block name
+``netlist_sha256 HASH``                    SHA-256 of the netlist the patterns were made for
+``shift_cycles 997``                       cycles of each shift phase, the longest chain
+``chain K CLOCK LENGTH``                   one line per chain, K from 0 to 8
+``inputs N NAME ...``                      bit-blasted data inputs, bit j of ``pi`` drives the
+                                           j-th; every input but the clocks, ``scan_en``,
+                                           ``scan_in``, ``pwr_req`` and ``hresetn``
+``outputs M NAME ...``                     every output but ``scan_out``, bit j of ``po``
+``hold pwr_req=1 hresetn=1``               inputs held for the whole test after power-up
+``patterns N``                             pattern count
+``pattern I CAPTURE``                      start of pattern I; CAPTURE is ``none``, ``clk`` or
+                                           ``hclk``
+``load K HEX``                             bits applied at ``scan_in[K]``
+``pi HEX``                                 input values, applied after the shift phase
+``po HEX CARE``                            expected outputs before the capture edge, compared
+                                           where CARE is 1
+``unload K HEX CARE``                      bits expected at ``scan_out[K]``, compared where CARE
+                                           is 1
+``end``                                    end of pattern I
+=========================================  ===================================================
+
+Each pattern begins with a shift phase of exactly ``shift_cycles``
+cycles. A chain of length L takes load bit t in shift cycle
+997 - L + t and 0 before that, so chain 8 (116 flops) loads in the last
+116 cycles. The same phase unloads the previous pattern: ``scan_out[K]``
+is sampled in each cycle before its clock edge, and the sample of cycle t
+is compared with unload bit t for t below L. After the last pattern, one
+more shift phase with zero loads unloads it. Load and unload bits are
+values at the ports, so the chains' inversions are already in them and
+no chain order is needed.
+
+12.3 Memory Test
+----------------
+
+The March program (``yaqui_bpe_march.txt``) is one AHB-Lite transfer a
+line, applied in order after the power-up with ``scan_en`` low and
+``clk`` running. ``W AAAA DDDDDDDD`` writes a word and ``R AAAA EEEEEEEE
+MMMMMMMM`` reads one and compares the bits of mask M with E. Every
+transfer is a single word NONSEQ and must end OKAY. Engine memory
+accesses cross to ``clk`` and take wait states, so the tester must wait
+on ``hreadyout``. The simulation saw at most 9 wait cycles.
+
+12.4 Timing Models of Every Mode
+--------------------------------
+
+Release 1.4.1 has timing models of the ``shift`` and ``off`` modes at SS,
+TT and FF beside the functional ones, written as those are (section 3).
+The table below lists the arcs that each mode's model holds.
+
+=========================  ===========================  ===========================  ==========
+Ports                      ``func``                     ``shift``                    ``off``
+=========================  ===========================  ===========================  ==========
+``clk``, ``hclk``          pulse width, least period,   as ``func``                  as ``func``
+                           clock latency
+Stream and reset inputs    setup and hold to ``clk``    as ``func``                  as ``func``
+Stream outputs (67)        from ``clk``, and from       from ``clk`` only            none
+                           ``hclk`` through the clamp
+                           enable
+AHB-Lite, ``irq``,         to and from ``hclk``         as ``func``                  as ``func``
+``pwr_ack``
+``pwr_req``                setup to ``hclk``            as ``func``                  as ``func``
+``scan_in``, ``scan_out``  none                         chains 0 to 7 on ``clk``,    none
+                                                        chain 8 on ``hclk``
+``scan_en``                none                         none                         none
+=========================  ===========================  ===========================  ==========
+
+No model times ``scan_en``, which every mode's constraints hold at a
+constant, so the top must time its tree from the shift-mode SDC. The
+models leave out the exceptions that name ``-through`` or ``-to`` pins,
+as the functional ones do (section 3), so the ``pwr_ack`` bound and the
+limits between the two clocks must be set at the top.
+
+12.5 Committed Set
+------------------
+
+``make handoff`` copies the set below from the build into
+``handoff/1.4.1``, and the sign-off run of release 1.4.1 compares each
+committed file with the one just built (``[[rebuilt]]`` in
+``signoff/yaqui_bpe_eco2.toml``). The LEF, the models and the UPF gain a
+first line that says they are generated. The GDS (79 MB), the SPEF
+(38 MB), the netlist (8.6 MB) and the SDCs are not committed because of
+their size, and ``make eco2_views`` builds them.
+
+12.6 Coverage and Test Time
+---------------------------
+
+The coverage report (``yaqui_bpe_stuck_coverage.rpt``) gives the fault
+counts by class and group with their formulas. The table below gives the
+main figures of run 017, which the plan, section 15.7, explains.
+
+==============================  ===========================================
+Figure                          Release 1.4.1
+==============================  ===========================================
+Faults                          399,596 before collapsing, 313,355 after
+Test coverage                   92.02% of the design without unused
+                                spares, against a bar of 98%
+Fault coverage                  85.02%
+Shadow of the macros            16,860 faults, none covered
+Patterns                        1,112: 4 chain tests, 294 random, 814
+                                top-up; 1,054 capture on ``clk``, 54 on
+                                ``hclk``
+Scan test time                  11.13 ms at 100 MHz
+March test                      69,122 transfers, 1.32 ms at 400 MHz
+==============================  ===========================================
+
+The bar is missed by the macros' shadow, which no pattern reaches without
+a change of design. The plan, section 15.8, lists the changes planned for
+a later release.

@@ -523,3 +523,57 @@ chain. ECO 2's base check (``make eco2_base``) compares every cell of
 release 1.4.1's final DEF with release 1.4's: name, master, status, place
 and orientation.
 
+
+8. Test Hand-off of Release 1.4.1
+=================================
+
+Release 1.4.1's test set is checked on its final netlist
+(``build/eco2/build/views/yaqui_bpe.v``) by the runs below, which ``make
+eco2_test`` runs and ``make signoff`` includes. The sign-off command then
+compares the committed hand-off set with the one just built.
+
+============================  =====================================================
+Check                         Pass condition
+============================  =====================================================
+``make atpg_selftest``        small netlists of the kit's cells: the consensus
+                              gate of ab + a'c + bc stuck-at-0 is UT_REDUNDANT,
+                              the ab gate stuck-at-0 is DT, every class of the
+                              expectation file is met, a chain report with a wrong
+                              parity stops the run, and an independent simulator
+                              (``atpg/check_patterns.py``) sees every DT fault
+                              fail first at its listed pattern
+``make atpg``                 the chains traced from the netlist match the chain
+                              report in length, clock and parity, and 20 of the
+                              21 controller flops are proven constant
+``make patterns_sim``         every pattern, through the chains at 100 MHz, with
+                              the kit's cell models and the macro models: no
+                              mismatch on a care bit, and ``pwr_ack`` high from
+                              the power-up on
+``make patterns_flip``        a copy of the file with one care bit flipped, drawn
+                              with seed 1, fails on that bit alone
+``make patterns_faults``      20 detected faults drawn with seed 20 are planted in
+                              one copy of the netlist behind a select; each fails
+                              its first detecting pattern, which passes without
+                              it
+``make memory_test``          the March program passes on the netlist with the
+                              macro models
+``make memory_faults``        copies of the macro models with a stuck cell (bank
+                              0, address table), an ignored address bit (bank 1),
+                              a write that also writes another row (stream table)
+                              and two bridged bits (MAC table, which only the
+                              checkerboard finds) each stand in for one macro and
+                              fail
+``make memory_cases``         a line that does not parse, an unmapped address and
+                              a word never written each fail the testbench
+============================  =====================================================
+
+``make ci`` runs the self-test, a whole pattern set on release 1.0's placed
+netlist with its simulation, and the March program on that netlist
+(``make test_ci``).
+
+The pattern simulation runs with zero delay, so it proves the logic of
+shift and capture, not their timing, which the shift-mode constraints and
+the sign-off timing check cover. The faults planted by ``make
+patterns_faults`` are drawn from the DT class only, so the DI class (the
+chain test and the shift proof of scan-enable faults) rests on the
+generator's own shift simulation and on the self-test's small netlist.
