@@ -2,41 +2,132 @@
 # spare_faults.tcl  Faulty copies of a layout with spare cells
 ###############################################################################
 
-# Run in the copy that built the layout, with the layout tool:
-#   REMOVE="07 12" UNTIE="u_engine\/spare_05_nand2_0:A" BAD_DEF=FILE
-# REMOVE takes out whole engine groups and closes their chains around the
-# flop; UNTIE disconnects single pins. The floorplan check must fail on
-# each copy written here.
+# Run in the copy that built the layout, with the layout tool, BAD_DEF=FILE
+# and any of the changes below. Cells are named as in the netlist
+# (u_engine/spare_05_nand2_0), with or without escaped slashes.
+#   REMOVE="07 12"                                engine groups taken out
+#   UNTIE="u_engine/spare_05_nand2_0:A"           pins disconnected
+#   MOVE="u_engine/spare_01_nand2_0:43.254:6.21"  cells moved to X:Y um
+#   CONNECT="CELL:PIN=CELL:PIN"                   pins onto another's net
+#   UNCHAIN="u_engine/spare_01_flop"              flops taken off a chain
+# The floorplan check must fail on each copy written here.
 
 source flow/common.tcl
 read_libraries
 read_db build/flow/final.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
-# Groups removed
-foreach group [expr {[info exists ::env(REMOVE)] ? $::env(REMOVE) : ""}] {
-    set flop [$block findInst "u_engine\\/spare_${group}_flop"]
-    if {$flop eq "NULL"} { error "spare_faults: no group $group" }
+proc changes {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
+proc cell_named {name} {
+    set escaped [string map {/ \\/ [ \\[ ] \\]} [string map {\\ {}} $name]]
+    set inst [[ord::get_db_block] findInst $escaped]
+    if {$inst eq "NULL"} { error "spare_faults: no cell $name" }
+    return $inst
+}
+
+proc pin_named {text} {
+    lassign [split $text :] name term
+    set iterm [[cell_named $name] findITerm $term]
+    if {$iterm eq "NULL"} { error "spare_faults: no pin $text" }
+    return $iterm
+}
+
+# The flop's scan output loads moved onto its scan input's net, which joins
+# its neighbours on the chain.
+proc close_chain {flop} {
     set previous [[$flop findITerm SI] getNet]
     foreach load [[[$flop findITerm QN] getNet] getITerms] {
         if {[$load getInst] eq $flop} continue
         $load disconnect
         $load connect $previous
     }
+}
+
+# -----------------------------------------------------------------------------
+# Groups removed
+# -----------------------------------------------------------------------------
+
+foreach group [changes REMOVE] {
+    set flop [$block findInst "u_engine\\/spare_${group}_flop"]
+    if {$flop eq "NULL"} { error "spare_faults: no group $group" }
+    close_chain $flop
     foreach inst [$block getInsts] {
         if {[string match "u_engine\\\\/spare_${group}_*" [$inst getName]]} { odb::dbInst_destroy $inst }
     }
 }
 
+# -----------------------------------------------------------------------------
 # Pins untied
-foreach pin [expr {[info exists ::env(UNTIE)] ? $::env(UNTIE) : ""}] {
-    lassign [split $pin :] name term
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "spare_faults: no cell $name" }
-    [$inst findITerm $term] disconnect
+# -----------------------------------------------------------------------------
+
+foreach pin [changes UNTIE] {
+    [pin_named $pin] disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Cells moved
+# -----------------------------------------------------------------------------
+
+# The cell takes the orientation of the row that it lands in. A FIRM cell
+# refuses a new origin, so it is moved as PLACED and then given its status
+# back, which keeps a spare fixed.
+foreach move [changes MOVE] {
+    lassign [split $move :] name x y
+    set inst [cell_named $name]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set target NULL
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} { set target $row }
+    }
+    if {$target eq "NULL"} { error "spare_faults: no row starts at $y" }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$target getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+
+# -----------------------------------------------------------------------------
+# Pins reconnected
+# -----------------------------------------------------------------------------
+
+# A source pin without a net, such as a free spare's output, gets a new one.
+# A pin moved onto a supply net is marked special, so that the DEF lists it
+# with that net's connections.
+set added 0
+foreach pair [changes CONNECT] {
+    lassign [split $pair =] target source
+    set pin  [pin_named $target]
+    set from [pin_named $source]
+    set net  [$from getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block spare_fault_[incr added]]
+        $from connect $net
+    }
+    $pin disconnect
+    $pin connect $net
+    if {[$net isSpecial]} { $pin setSpecial }
+}
+
+# -----------------------------------------------------------------------------
+# Flops taken off their chain
+# -----------------------------------------------------------------------------
+
+foreach name [changes UNCHAIN] {
+    set flop [cell_named $name]
+    close_chain $flop
+    set output [[$flop findITerm QN] getNet]
+    [$flop findITerm SI] disconnect
+    [$flop findITerm QN] disconnect
+    odb::dbNet_destroy $output
 }
 
 write_def $::env(BAD_DEF)
