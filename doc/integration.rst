@@ -439,7 +439,10 @@ peak                   chip's grid
 UPF                    unchanged                        unchanged
 =====================  ===============================  ===============================
 
-The figures are those of runs 014 and 015. Release 1.4's own drop at
+The figures are those of runs 014 and 015. Release 1.4's kernel survey
+(run 017d) found no window above the peak window in power or in drop on
+VDD_SW and VSS, and the strip's highest drop, 0.52%, in the 1,044.5 ns
+kernel of the ``reset_core`` run, as on release 1.1. Release 1.4's own drop at
 1.25 times its peak is 0.05% above release 1.3's, so the chip's grid may
 add at most 0.11% over a block of release 1.4 or 1.4.1, against 0.16%
 over release 1.3. Release 1.2's 0.04% stays the smallest share. Releases 1.4 and 1.4.1 replace release

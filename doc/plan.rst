@@ -397,7 +397,10 @@ Release     Bench run     Peak window                   Cycles of clk
 Releases 1.4 and 1.4.1 run release 1.3's RTL and bench, revision 1.2
 adding only the flag's clear and read, so their peak is taken to be
 release 1.3's kernel, and ``make windows`` finds it in their own runs at
-the same times. Their kernels were not surveyed.
+the same times. Release 1.4's 47 kernels were surveyed in run 017d, and
+its peak window is the highest in power (71.66 mW, against 66.51 mW for
+the matrix product's kernel) and in drop on VDD_SW and VSS. Release
+1.4.1's were not surveyed.
 
 The testbench prints no time, so each configuration states its window as
 ``[power]`` ``from_ns`` and ``to_ns``. ``make windows``, in ``make ci``
@@ -411,7 +414,8 @@ second configuration of the same layout.
 On releases 1.1 and 1.3 no other kernel has a higher drop on VDD_SW or
 VSS than the peak window, and none exceeds 2.4% on any supply. The
 strip's highest drop does not come from the peak window: it is 0.52% on
-release 1.1 and 0.48% on release 1.3, in the 1,044.5 ns kernel that the
+release 1.1, 0.48% on release 1.3 and 0.52% on release 1.4, in the
+1,044.5 ns kernel that the
 ``power``, ``reset_core`` and ``reset_fabric`` runs share. On the whole
 ``workload`` run, mostly loading over AHB-Lite, the strip's drop is 0.42%
 (release 1.1, run 012) and 0.36% (release 1.3). The

@@ -60,4 +60,8 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 015e   ECO 2, slack-aware copies   routed          +26.1 LT   0 LT       +6.0 LT     --        --     --           ``015_eco2.rst``
 015f   release 1.4.1, ECO 2        signed off      +35.2      0          +2.5        --        0      7,052        ``015_eco2.rst``
 016    1.4 and 1.4.1, clean clone  signed off      +35.2      0          +2.5        --        0      7,052        ``016_release_1_4_1.rst``
+017a   1.4.1 patterns, PODEM       TC 91.09%       --         --         --          --        --     --           ``017_test_handoff.rst``
+017b   aborted faults reordered    TC 91.25%       --         --         --          --        --     --           ``017_test_handoff.rst``
+017c   scan-enable shift proof     TC 92.02%       --         --         --          --        --     --           ``017_test_handoff.rst``
+017d   kernel survey of 1.4        power and drop  --         --         --          --        --     --           ``017_test_handoff.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
