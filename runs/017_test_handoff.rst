@@ -56,6 +56,20 @@ report::
     shadow                    16860        0        0     0.00%     0.00%        0.00%
     out_of_chain                670      136      302    20.30%    36.96%       20.99%
 
+The collapsed faults by class and group, from the same report::
+
+    class              other    shadow  out_of_chain     spare     total
+    DT                206304         0           126        66    206496
+    DI                 58156         0            10         0     58166
+    UT_TIED               43         0            17      1074      1134
+    UT_UNUSED            298         0             0      1006      1304
+    UT_BLOCKED            29         0           280         0       309
+    UT_REDUNDANT       22980         0             5         0     22985
+    AU                   743     16860           232         0     17835
+    AB                  5126         0             0         0      5126
+    ND                     0         0             0         0         0
+    total             293679     16860           670      2146    313355
+
 The macros' shadow costs 5.86 of the 5.98 missing points. Its 16,860
 faults are seen only at macro inputs (6,725) or need a macro output
 (10,135), so only a macro bypass or RAM-sequential patterns reach them.
@@ -97,6 +111,31 @@ MAC table, row 0x11 bits 4 and 5 bridged   0x4044 gave 0x0aaaaa8a (checkerboard 
 14 committed hand-off files with those just built::
 
     PASS  rebuilt      14 of 14 items passed, 3 s
+
+Each new check was seen to fail once on a bad input:
+
+=========================  =================================================
+Check                      Bad input and result
+=========================  =================================================
+``make atpg_selftest``     the redundant consensus gate expected detected:
+                           "u_bc/Y sa0 is UT_REDUNDANT other, expected DT
+                           other"; a chain report with a wrong parity
+``make patterns_sim``      a chain-flush file with one bit flipped:
+                           "MISMATCH pattern 1 chain 3 bit 500"; a ``po``
+                           line without its care field
+``make patterns_flip``     the committed patterns with bit 208 of chain 0's
+                           unload of pattern 282 flipped: the run failed on
+                           that bit alone
+``make patterns_faults``   a fault on a spare gate among 20: "FAULTS FAIL 19
+                           of 20"
+``make memory_faults``     five faulty macro models, each failing (above)
+``make memory_cases``      a line that does not parse, an unmapped address
+                           and a word never written
+``check_views.py``         the off model replaced by the functional one, the
+                           shift model without ``scan_in[8]``'s arcs, and a
+                           least ``clk`` period over 10 ns
+``make handoff_stage``     a missing view or test file
+=========================  =================================================
 
 4. Spares Check and Kernel Survey of Release 1.4
 =================================================
