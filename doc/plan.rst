@@ -1278,7 +1278,11 @@ port holds the low half, and read as both halves, which each read the
 whole word. The test runs with solid backgrounds and again with a
 checkerboard, which reaches coupling between neighbouring bits of one
 word only where the checkerboard gives them opposite values. It does not
-test the engine's own read and write paths at 983.04 MHz.
+test the engine's own read and write paths at 983.04 MHz. Every bit of
+the 12 macros is written and read as 0 and 1 over AHB-Lite, so no macro
+or bit needs another route. A bank's even words are in its first macro
+and its odd words in its second, and the firmware's words 0 to 255 in
+its first macro and 256 to 511 in its second.
 
 15.6 Test Time
 --------------
