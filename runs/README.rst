@@ -64,4 +64,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 017b   aborted faults reordered    TC 91.25%       --         --         --          --        --     --           ``017_test_handoff.rst``
 017c   scan-enable shift proof     TC 92.02%       --         --         --          --        --     --           ``017_test_handoff.rst``
 017d   kernel survey of 1.4        power and drop  --         --         --          --        --     --           ``017_test_handoff.rst``
+018    1.0 to 1.4.1, test set      signed off      +35.2      0          +2.5        --        0      7,052        ``018_release_1_4_1_test.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
