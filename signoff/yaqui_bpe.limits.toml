@@ -34,8 +34,8 @@ uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
-period_ns = 10.0                    # scan shift, 100 MHz
+modes = ["shift", "capture"]
+period_ns = 10.0                    # scan shift and stuck-at capture, 100 MHz
 uncertainty_ns = [0.010, 0.030]
 
 # Port budgets
@@ -54,13 +54,13 @@ output_ns = [0.0, 1.250]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]               # tester, 25% of the shift period
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]               # tester, 25% of the test clock period
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "*"
-modes = ["func", "off", "shift"]
+modes = ["func", "off", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
