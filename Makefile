@@ -73,7 +73,7 @@ place: detail_place
 # Checks
 # -----------------------------------------------------------------------------
 
-MODES := func off shift
+MODES := func off shift capture
 
 equivalence: detail_place
 	@$(call run_if_changed,equivalence,$(FLOW_DIR)/rtl.f $$(cat $(FLOW_DIR)/rtl.f) $(FLOW_DIR)/detail_place.v tools/equivalence.sh,$(FLOW_DIR)/equivalence/passed,\

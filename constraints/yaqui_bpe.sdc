@@ -2,7 +2,8 @@
 # yaqui_bpe.sdc  Clocks, ports and crossings for every mode
 ###############################################################################
 
-# The mode file sets sdc_mode (func, off or shift) before it sources this one.
+# The mode file sets sdc_mode (func, off, shift or capture) before it sources
+# this one.
 # Times are in ps and loads in fF, the units of the kit's Liberty.
 
 source /opt/signoff/sdc.tcl
@@ -11,7 +12,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # -----------------------------------------------------------------------------
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
     set core_period   10000.0
     set fabric_period 10000.0
 } else {
@@ -54,7 +55,7 @@ if {$sdc_mode eq "off"} {
     # Engine off: the power-state controller holds every clamp's pass input
     # low, so the strip's outputs from the engine are constant 0.
     set_case_analysis 0 [get_pins u_aon/u_iso/*/B]
-} elseif {$sdc_mode eq "shift"} {
+} elseif {$sdc_mode in {shift capture}} {
     # Scan runs with the engine awake and pwr_req and hresetn held high, and
     # the controller is on no chain, so it holds every clamp open.
     set_case_analysis 1 [get_pins u_aon/u_iso/*/B]
@@ -80,7 +81,7 @@ set_load 5.0 [all_outputs]
 # Core clock interfaces: stream in, stream out, core reset
 # -----------------------------------------------------------------------------
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
     set stream_budget 2500.0
 } else {
     set stream_budget 410.0
@@ -96,7 +97,7 @@ set_output_delay {*}$core_outside -min 0.0            $stream_outputs
 # Fabric clock interfaces: AHB-Lite slave, fabric reset, interrupt
 # -----------------------------------------------------------------------------
 
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift capture}} {
     set ahb_budget 2500.0
 } else {
     set ahb_budget 1250.0

@@ -26,6 +26,10 @@ sdc  = ["constraints/off.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -37,6 +37,10 @@ sdc  = ["build/eco1/constraints/off.sdc"]
 name = "shift"
 sdc  = ["build/eco1/constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["build/eco1/constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

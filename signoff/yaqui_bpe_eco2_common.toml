@@ -46,6 +46,11 @@ name = "shift"
 sdc  = ["build/eco2/constraints/yaqui_bpe.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc  = ["build/eco2/constraints/yaqui_bpe.sdc"]
+vars = { sdc_mode = "capture" }
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

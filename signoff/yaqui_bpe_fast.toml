@@ -44,6 +44,11 @@ name = "shift"
 sdc  = ["build/fast/constraints/yaqui_bpe.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc  = ["build/fast/constraints/yaqui_bpe.sdc"]
+vars = { sdc_mode = "capture" }
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -47,6 +47,11 @@ name = "shift"
 sdc  = ["build/lp/constraints/yaqui_bpe.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc  = ["build/lp/constraints/yaqui_bpe.sdc"]
+vars = { sdc_mode = "capture" }
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

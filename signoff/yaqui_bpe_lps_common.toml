@@ -48,6 +48,11 @@ name = "shift"
 sdc  = ["build/lps/constraints/yaqui_bpe.sdc"]
 vars = { sdc_mode = "shift" }
 
+[[mode]]
+name = "capture"
+sdc  = ["build/lps/constraints/yaqui_bpe.sdc"]
+vars = { sdc_mode = "capture" }
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
