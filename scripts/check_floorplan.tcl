@@ -129,6 +129,11 @@ proc supply_of {inst} {
     expr {$power eq "NULL" || [$power getNet] eq "NULL" ? "open" : [[$power getNet] getName]}
 }
 
+proc ground_of {inst} {
+    set ground [$inst findITerm VSS]
+    expr {$ground eq "NULL" || [$ground getNet] eq "NULL" ? "open" : [[$ground getNet] getName]}
+}
+
 proc is_clamp_input {iterm} {
     expr {[regexp {^u_aon/u_iso/u_clamp_[a-z_]+/bits\[[0-9]+\]\.u_and$} [plain_name [$iterm getInst]]] && [[$iterm getMTerm] getName] eq "A"}
 }
@@ -276,6 +281,10 @@ proc clock_port {iterm} {
     return ""
 }
 
+proc scan_gate_input {iterm} {
+    expr {[regexp {^(u_aon/u_iso/u_clamp_scan|u_engine/u_scan_gate|u_aon/u_scan_gate)/} [plain_name [$iterm getInst]]] && [[$iterm getMTerm] getName] eq "A"}
+}
+
 # The next scan input on a net, searched breadth first through buffers,
 # inverters, delay cells, the scan gates and the scan clamps; else the scan
 # output port that it reaches. Repair and hold fixing add cells on a link,
@@ -297,7 +306,7 @@ proc chain_next {net} {
                 if {![$load isInputSignal]} continue
                 set cell [$load getInst]
                 set buffer [expr {[passthrough_input $cell] ne "NULL"}]
-                set clamp  [expr {[regexp {^(u_aon/u_iso/u_clamp_scan|u_engine/u_scan_gate|u_aon/u_scan_gate)/} [plain_name $cell]] && [[$load getMTerm] getName] eq "A"}]
+                set clamp  [scan_gate_input $load]
                 if {!$buffer && !$clamp} continue
                 foreach out [$cell getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
@@ -375,6 +384,43 @@ foreach inst [$block getInsts] {
     if {[regexp {^(u_engine|u_aon)/spare_([0-9]+)_([a-z]+[0-9]*)(_[0-9]+)?$} [plain_name $inst] -> scope number kind index]} {
         dict lappend spare_groups $number [list $inst $scope $kind]
     }
+}
+
+# Loads of a flop's scan output that are not on the way to the next scan
+# input or a scan output: a buffer, inverter or delay cell counts as a link
+# of the chain only if some path through it reaches one.
+proc off_chain_loads {net {depth 0}} {
+    set reaches 0
+    set off {}
+    if {$depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { set reaches 1 } else { lappend off "port [$bterm getName]" }
+        }
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] eq "SI" || [scan_gate_input $load]} {
+            set reaches 1
+            continue
+        }
+        set cell [$load getInst]
+        set output NULL
+        if {$depth < 32 && [passthrough_input $cell] ne "NULL"} {
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+            }
+        }
+        if {$output ne "NULL"} {
+            lassign [off_chain_loads [$output getNet] [expr {$depth + 1}]] further beyond
+            if {$further} {
+                set reaches 1
+                lappend off {*}$beyond
+                continue
+            }
+        }
+        lappend off "[plain_name $cell]/[[$load getMTerm] getName]"
+    }
+    list $reaches $off
 }
 
 # The net's driver through buffers, inverters and delay cells
@@ -501,17 +547,20 @@ if {[dict size $spare_groups] && ![info exists spare_rows]} {
         if {$worst > $limit} { fault [format "a row point of the %s is %.1f um from its nearest group, over %.1f um" $part $worst $limit] }
     }
 
-    # Domain, ties, outputs and flops, cell by cell. A spare is free with
-    # every data input on its group's tie net and no load, or taken by a
+    # Domain, ground, ties, outputs and flops, cell by cell. A spare is free
+    # with every data input on its group's tie net and no load, or taken by a
     # metal fix with none of them there and a load; anything between fails.
+    # A free flop's scan output may reach only the next scan input or scan
+    # output, through the buffers and inverters of its chain link.
     set tied 0
     set used 0
     set flops 0
     dict for {number members} $spare_groups {
         foreach member $members {
             lassign $member inst scope kind
-            if {$kind eq "tielo"} continue
             set name [plain_name $inst]
+            if {[ground_of $inst] ne "VSS"} { fault "spare $name has its ground on [ground_of $inst], not VSS" }
+            if {$kind eq "tielo"} continue
             set own_tie [format "%s/spare_%s_tielo" $scope $number]
             set part [expr {$scope eq "u_aon" ? "strip" : "engine"}]
             set wanted_supply [expr {$scope eq "u_aon" ? "VDD_AON" : "VDD_SW"}]
@@ -528,11 +577,12 @@ if {[dict size $spare_groups] && ![info exists spare_rows]} {
                 set net [$iterm getNet]
                 if {[$iterm isOutputSignal]} {
                     if {$net eq "NULL"} continue
-                    foreach load [$net getITerms] {
-                        if {![$load isInputSignal]} continue
-                        set load_pin [[$load getMTerm] getName]
-                        if {$kind eq "flop" && ($load_pin eq "SI" || [passthrough_input [$load getInst]] ne "NULL")} continue
-                        lappend loads "$name/$pin drives [plain_name [$load getInst]]/$load_pin"
+                    if {$kind eq "flop"} {
+                        foreach load [lindex [off_chain_loads $net] 1] { lappend loads "$name/$pin drives $load" }
+                    } else {
+                        foreach load [$net getITerms] {
+                            if {[$load isInputSignal]} { lappend loads "$name/$pin drives [plain_name [$load getInst]]/[[$load getMTerm] getName]" }
+                        }
                     }
                     if {[llength [$net getBTerms]]} { lappend loads "$name/$pin drives a port" }
                     continue
@@ -540,7 +590,8 @@ if {[dict size $spare_groups] && ![info exists spare_rows]} {
                 if {$kind eq "flop" && $pin eq "SI"} continue
                 if {$kind eq "flop" && $pin in {CLK SE}} {
                     set wanted [expr {$pin eq "SE" ? "scan_en" : ($scope eq "u_aon" ? "hclk" : "clk")}]
-                    set traced [expr {$pin eq "CLK" ? [clock_port $iterm] : [lindex [source_of $net] 1]}]
+                    lassign [source_of $net] source_kind source
+                    set traced [expr {$pin eq "CLK" ? [clock_port $iterm] : $source_kind eq "cell" ? [plain_name $source] : $source}]
                     if {$traced ne $wanted} { fault "spare flop $name/$pin is on '$traced', not $wanted" }
                     continue
                 }

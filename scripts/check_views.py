@@ -20,10 +20,19 @@ CORNERS = {'ss': (0.63, 100.0), 'ff': (0.77, 0.0), 'tt': (0.70, 25.0)}
 PERIODS = {clock['port']: round(1000.0 * clock['period_ns'], 2)
            for clock in json.load(open('design.json'))['clocks']}
 MODES = {
-    'func':  {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': None},
-    'off':   {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': '0'},
-    'shift': {'clk': 10000.0, 'hclk': 10000.0, 'scan_en': '1', 'clamps': '1'},
+    'func':    {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': None},
+    'off':     {'clk': PERIODS['clk'], 'hclk': PERIODS['hclk'], 'scan_en': '0', 'clamps': '0'},
+    'shift':   {'clk': 10000.0, 'hclk': 10000.0, 'scan_en': '1', 'clamps': '1'},
+    'capture': {'clk': 10000.0, 'hclk': 10000.0, 'scan_en': '0', 'clamps': '1'},
 }
+
+# The capture mode's SDC views exist only where the constraints define it.
+SDC_MODES = [mode for mode in MODES if mode != 'capture' or os.path.isfile('constraints/capture.sdc')]
+
+# The capture model always carries setup and hold of scan_en against both
+# clocks, and the shift model only where the views were made with
+# SCAN_EN_ARCS=1. Release 1.4.1's committed shift models have none.
+SCAN_EN_ARCS = {'off': False, 'shift': os.environ.get('SCAN_EN_ARCS') == '1', 'capture': True}
 
 # Ports that the constraints give no input or output delay: the clocks, the
 # mode pin and the power handshake, which has its own bounds.
@@ -371,10 +380,23 @@ def check_clocks(pins, mode):
     return ', '.join(found)
 
 
+def check_scan_en(arcs, mode):
+    found = arcs.get('scan_en', set())
+    if not SCAN_EN_ARCS[mode]:
+        expect(not found, 'scan_en has arcs in the %s model, which has it held' % mode)
+        return None
+    missing = [clock for clock in ('clk', 'hclk') if not {(clock, 'setup_rising'), (clock, 'hold_rising')} <= found]
+    expect(not missing, 'scan_en has no setup and hold against %s' % ' and '.join(missing))
+    other = {related for related, _ in found} - {'clk', 'hclk'}
+    expect(not other, 'scan_en has arcs from %s' % ' '.join(sorted(other)))
+    return 'scan_en setup and hold against clk and hclk'
+
+
 def check_mode_arcs(arcs, mode):
     clamped = sorted(name for name in arcs if CLAMPED.match(name))
-    scan = sorted(name for name in arcs if name.startswith('scan_'))
+    scan = sorted(name for name in arcs if name.startswith(('scan_in', 'scan_out')))
     expect(clamped, 'no clamped stream outputs')
+    notes = []
     if mode == 'shift':
         for index, clock in enumerate(CHAIN_CLOCKS):
             data_in, data_out = 'scan_in[%d]' % index, 'scan_out[%d]' % index
@@ -383,17 +405,24 @@ def check_mode_arcs(arcs, mode):
             expect((clock, 'rising_edge') in arcs.get(data_out, set()), '%s has no arc from %s' % (data_out, clock))
             other = {related for related, _ in arcs[data_in] | arcs[data_out]} - {clock}
             expect(not other, 'chain %d has arcs from %s' % (index, ' '.join(sorted(other))))
+        notes.append('every chain timed against its clock')
+    else:
+        # Outside shift the chain inputs are false paths and the scan gates
+        # hold the chain outputs low; the off mode also closes the clamps.
+        timed = [name for name in (clamped if mode == 'off' else []) + scan if arcs[name]]
+        expect(not timed, 'clamped or scan ports with arcs: %s' % ' '.join(timed[:5]))
+        strip = sorted(name for name in arcs if STRIP_OUTPUTS.match(name))
+        untimed = [name for name in strip if ('hclk', 'rising_edge') not in arcs[name]]
+        expect(not untimed, 'strip outputs without an arc from hclk: %s' % ' '.join(untimed[:5]))
+        expect(('hclk', 'setup_rising') in arcs.get('pwr_req', set()), 'pwr_req has no setup against hclk')
+        notes.append('%s ports without arcs, %d strip outputs from hclk' % ('clamped and scan' if mode == 'off' else 'scan', len(strip)))
+    if mode != 'off':
         # Open clamps: the stream outputs follow clk alone.
         stray = [name for name in clamped if {related for related, _ in arcs[name]} != {'clk'}]
         expect(not stray, 'stream outputs with arcs other than from clk alone: %s' % ' '.join(stray[:5]))
-        return 'every chain timed against its clock, stream outputs from clk alone'
-    timed = [name for name in clamped + scan if arcs[name]]
-    expect(not timed, 'clamped or scan ports with arcs: %s' % ' '.join(timed[:5]))
-    strip = sorted(name for name in arcs if STRIP_OUTPUTS.match(name))
-    untimed = [name for name in strip if ('hclk', 'rising_edge') not in arcs[name]]
-    expect(not untimed, 'strip outputs without an arc from hclk: %s' % ' '.join(untimed[:5]))
-    expect(('hclk', 'setup_rising') in arcs.get('pwr_req', set()), 'pwr_req has no setup against hclk')
-    return 'clamped and scan ports without arcs, %d strip outputs from hclk' % len(strip)
+        notes.append('stream outputs from clk alone')
+    notes.append(check_scan_en(arcs, mode))
+    return ', '.join(note for note in notes if note)
 
 
 def check_liberty(path, corner, signals, mode='func'):
@@ -514,7 +543,7 @@ views_dir, def_path, upf_path = sys.argv[1:4]
 model_modes = sys.argv[4:]
 odd = [mode for mode in model_modes if mode not in MODES or mode == 'func']
 if odd or len(set(model_modes)) != len(model_modes):
-    fail('models of modes %s: only off and shift, each once' % ' '.join(model_modes))
+    fail('models of modes %s: only off, shift and capture, each once' % ' '.join(model_modes))
 
 try:
     width, height, ports, nets = read_def(def_path)
@@ -525,7 +554,7 @@ signals = {name: direction for name, (direction, use) in ports.items() if use no
 views = [('gds', TOP + '.gds'), ('lef', TOP + '.lef'), ('netlist', TOP + '.v'), ('spef', TOP + '.spef')]
 views += [('liberty ' + corner, '%s_%s.lib' % (TOP, corner)) for corner in CORNERS]
 views += [('liberty %s %s' % (mode, corner), '%s_%s_%s.lib' % (TOP, mode, corner)) for mode in model_modes for corner in CORNERS]
-views += [('sdc %s %s' % (mode, corner), '%s_%s_%s.sdc' % (TOP, mode, corner)) for mode in MODES for corner in CORNERS]
+views += [('sdc %s %s' % (mode, corner), '%s_%s_%s.sdc' % (TOP, mode, corner)) for mode in SDC_MODES for corner in CORNERS]
 views += [('upf', TOP + '.upf')]
 
 faults = []

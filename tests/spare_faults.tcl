@@ -9,6 +9,9 @@
 #   UNTIE="u_engine/spare_05_nand2_0:A"           pins disconnected
 #   MOVE="u_engine/spare_01_nand2_0:43.254:6.21"  cells moved to X:Y um
 #   CONNECT="CELL:PIN=CELL:PIN"                   pins onto another's net
+#   GROUND="u_engine/spare_05_nand2_0:VDD_SW"     ground pins onto a supply net
+#   LOAD="u_engine/spare_01_flop"                 the nearest ordinary inverter
+#                                                 moved onto each flop's QN
 #   UNCHAIN="u_engine/spare_01_flop"              flops taken off a chain
 # The floorplan check must fail on each copy written here.
 
@@ -115,6 +118,50 @@ foreach pair [changes CONNECT] {
     $pin disconnect
     $pin connect $net
     if {[$net isSpecial]} { $pin setSpecial }
+}
+
+# -----------------------------------------------------------------------------
+# Ground pins moved
+# -----------------------------------------------------------------------------
+
+foreach move [changes GROUND] {
+    lassign [split $move :] name supply
+    set pin [pin_named $name:VSS]
+    set net [$block findNet $supply]
+    if {$net eq "NULL" || ![$net isSpecial]} { error "spare_faults: no supply net $supply" }
+    $pin disconnect
+    $pin connect $net
+    $pin setSpecial
+}
+
+# -----------------------------------------------------------------------------
+# Flop outputs given a load
+# -----------------------------------------------------------------------------
+
+# The inverter is a plain one of the logic: no spare, and neither on a clock
+# net nor on a chain link, so that the check cannot take it for part of the
+# flop's own link.
+foreach name [changes LOAD] {
+    set flop [cell_named $name]
+    set output [[$flop findITerm QN] getNet]
+    set place [$flop getBBox]
+    set nearest {}
+    foreach inst [$block getInsts] {
+        if {![string match INV* [[$inst getMaster] getName]] || [string match *spare_* [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set driven [$inst findITerm Y]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "SIGNAL"} continue
+        if {$driven eq "NULL" || [$driven getNet] eq "NULL"} continue
+        if {"SI" in [lmap load [[$driven getNet] getITerms] { [$load getMTerm] getName }]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - [$place xMin]) + abs([$box yMin] - [$place yMin])}]
+        if {![llength $nearest] || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance] }
+    }
+    if {![llength $nearest]} { error "spare_faults: no inverter to load $name" }
+    set input [[lindex $nearest 0] findITerm A]
+    $input disconnect
+    $input connect $output
+    puts "spare_faults: [string map {\\ {}} [[lindex $nearest 0] getName]]/A moved onto $name/QN"
 }
 
 # -----------------------------------------------------------------------------
