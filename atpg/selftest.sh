@@ -8,6 +8,8 @@ set -u
 cases=$1
 work=$2
 expect=${ATPG_EXPECT:-$cases/tiny_expect.txt}
+search_expect=${ATPG_SEARCH_EXPECT:-$cases/tiny_search_expect.txt}
+dft_modes=${ATPG_DFT_MODES:-atpg/test_mode_dft.txt}
 passed=0
 failed=0
 
@@ -29,15 +31,18 @@ fail() {
 libs=()
 for lib in ${ATPG_LIBS:-}; do libs+=(--lib "$lib"); done
 [ ${#libs[@]} -gt 0 ] || { echo "FAIL no Liberty files"; echo "0 passed, 1 failed"; exit 1; }
-for file in tiny.v tiny_chains.txt tiny_chains_bad.txt tiny_test_mode.txt; do
+for file in tiny.v tiny_chains.txt tiny_chains_bad.txt tiny_test_mode.txt tiny_search.v tiny_dft.v \
+    tiny_dft_entry_faults.txt; do
     [ -s "$cases/$file" ] || { echo "FAIL $cases/$file missing"; echo "0 passed, 1 failed"; exit 1; }
 done
-[ -s "$expect" ] || { echo "FAIL $expect missing"; echo "0 passed, 1 failed"; exit 1; }
+for file in "$expect" "$search_expect" "$dft_modes"; do
+    [ -s "$file" ] || { echo "FAIL $file missing"; echo "0 passed, 1 failed"; exit 1; }
+done
 rm -rf "$work"
 mkdir -p "$work"
 
 design=(--netlist "$cases/tiny.v" --top tiny --test-mode "$cases/tiny_test_mode.txt" "${libs[@]}"
-        --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1 --setup rst_n=1)
+        --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1 --setup rst_n=1 --power-up-ack none)
 check=(--netlist "$cases/tiny.v" --top tiny --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1
        --setup rst_n=1)
 for lib in ${ATPG_LIBS}; do check+=(--lib "$lib"); done
@@ -112,6 +117,100 @@ elif grep -q "parity" "$work/bad_chains.log"; then
     pass "a chain report with a wrong parity stops the run"
 else
     fail "the run with a wrong chain report failed for another reason ($work/bad_chains.log)"
+fi
+
+# -----------------------------------------------------------------------------
+# Complete search: PODEM with no backtrack and no retry, with and without it
+# -----------------------------------------------------------------------------
+
+class_of() {
+    awk -v s="$2" -v k="$3" '$1 == "fault" && $3 == s && $4 == k { print $5 }' "$1"
+}
+
+search_design=(--netlist "$cases/tiny_search.v" --top tiny_search --test-mode "$cases/tiny_test_mode.txt" "${libs[@]}"
+               --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1 --setup rst_n=1 --power-up-ack none
+               --chains "$cases/tiny_chains.txt" --prefix tiny --random-patterns 0 --backtrack-limit 0 --retry-limit 0)
+for mode in search no_search; do
+    out=$work/$mode
+    extra=()
+    [ "$mode" = no_search ] && extra=(--no-search)
+    if ! "$ATPG_BIN" "${search_design[@]}" --out "$out" "${extra[@]}" > "$out.log" 2>&1; then
+        fail "$mode: ATPG run ($out.log)"
+        continue
+    fi
+    while read -r site stuck with without; do
+        case "$site" in ''|'#'*) continue ;; esac
+        want=$with
+        [ "$mode" = no_search ] && want=$without
+        found=$(class_of "$out/tiny_faults.txt" "$site" "$stuck")
+        if [ "$found" = "$want" ]; then
+            pass "$mode: $site $stuck is $want"
+        else
+            fail "$mode: $site $stuck is ${found:-missing}, expected $want"
+        fi
+    done < "$search_expect"
+done
+search_check=(--netlist "$cases/tiny_search.v" --top tiny_search --clock clk --clock hclk --hold pwr_req=1
+              --hold hresetn=1 --setup rst_n=1)
+for lib in ${ATPG_LIBS}; do search_check+=(--lib "$lib"); done
+if [ -s "$work/search/tiny.pat" ] && python3 atpg/check_patterns.py "${search_check[@]}" --patterns "$work/search/tiny.pat" \
+    --faults "$work/search/tiny_faults.txt" > "$work/search.check" 2>&1; then
+    pass "search: cycle simulation agrees ($(tail -1 "$work/search.check"))"
+else
+    fail "search: cycle simulation ($work/search.check)"
+fi
+
+# -----------------------------------------------------------------------------
+# Test-mode power-up: scan_en high at the release edge sets test_mode
+# -----------------------------------------------------------------------------
+
+dft_design=(--netlist "$cases/tiny_dft.v" --top tiny_dft --test-mode "$cases/tiny_test_mode.txt" --test-mode "$dft_modes"
+            "${libs[@]}" --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1 --setup rst_n=1
+            --power-up-ack none --chains "$cases/tiny_chains.txt" --prefix tiny)
+dft_check=(--netlist "$cases/tiny_dft.v" --top tiny_dft --clock clk --clock hclk --hold pwr_req=1 --hold hresetn=1
+           --setup rst_n=1)
+for lib in ${ATPG_LIBS}; do dft_check+=(--lib "$lib"); done
+out=$work/dft
+if "$ATPG_BIN" "${dft_design[@]}" --power-up test-mode --out "$out" > "$out.log" 2>&1; then
+    for flop in 'test_mode_q\S* +1' 'entry_open_q\S* +0'; do
+        if grep -Eq "^u_aon/$flop +proven" "$out/tiny_coverage.rpt"; then
+            pass "test mode: u_aon/${flop%%\\*} proven"
+        else
+            fail "test mode: u_aon/${flop%%\\*} not reported as proven"
+        fi
+    done
+    if [ "$(awk '$1 == "patterns" { exit } $1 == "power_up" { print $2 }' "$out/tiny.pat")" = test_mode ]; then
+        pass "test mode: the pattern file names the test-mode power-up"
+    else
+        fail "test mode: no power_up line in $out/tiny.pat"
+    fi
+
+    # The checker has no test-mode power-up: scan_en set with the held inputs
+    # is high at the release edge, and at the following setup edges too.
+    awk 'NR == FNR { if ($1 !~ /^#/ && NF == 2) skip[$1 " " $2] = 1; next }
+         !($1 == "fault" && ($3 " " $4) in skip)' "$cases/tiny_dft_entry_faults.txt" "$out/tiny_faults.txt" \
+        > "$out/faults_checked.txt"
+    if python3 atpg/check_patterns.py "${dft_check[@]}" --setup scan_en=1 --patterns "$out/tiny.pat" \
+        --faults "$out/faults_checked.txt" > "$out.check" 2>&1; then
+        pass "test mode: cycle simulation with the entry agrees ($(tail -1 "$out.check"))"
+    else
+        fail "test mode: cycle simulation with the entry ($out.check)"
+    fi
+    if python3 atpg/check_patterns.py "${dft_check[@]}" --patterns "$out/tiny.pat" --faults "$out/faults_checked.txt" \
+        > "$out.no_entry" 2>&1; then
+        fail "test mode: the patterns pass without the entry ($out.no_entry)"
+    elif grep -q "fault-free netlist fails" "$out.no_entry"; then
+        pass "test mode: without the entry the fault-free netlist fails"
+    else
+        fail "test mode: the check without the entry failed for another reason ($out.no_entry)"
+    fi
+else
+    fail "test mode: ATPG run ($out.log)"
+fi
+if [ -s "$work/flow/tiny.pat" ] && ! grep -q '^power_up' "$work/flow/tiny.pat"; then
+    pass "functional power-up: no power_up line in the pattern file"
+else
+    fail "functional power-up: $work/flow/tiny.pat missing or with a power_up line"
 fi
 
 echo "$passed passed, $failed failed"

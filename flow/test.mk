@@ -14,10 +14,12 @@ include flow/handoff.mk
 # -----------------------------------------------------------------------------
 
 # The patterns are made again only when the final netlist, the chains, the
-# test mode or the generator change.
+# test mode or the generator change. Release 1.4.1's set is made as in
+# run 017: functional power-up, and no complete search of the aborted faults,
+# so that its patterns stay the hand-off's.
 atpg: eco2_views atpg_tool
 	@$(call eco2_if_changed,atpg,$(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_TEST_MODE) $(ATPG_SOURCES) $(ATPG_HEADERS) atpg/atpg.mk,$(ATPG_OUT)/$(TOP)_stuck.pat,\
-	    $(MAKE) --no-print-directory atpg_run)
+	    $(MAKE) --no-print-directory atpg_run ATPG_POWER_UP=functional ATPG_SEARCH=0)
 
 patterns_sim patterns_flip patterns_faults: atpg
 

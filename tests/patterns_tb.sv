@@ -182,6 +182,7 @@ module patterns_tb;
   int       input_map   [];       // file input j drives data_in[input_map[j]]
   int       output_map  [];       // file output j is data_out[output_map[j]]
   int       pattern_count;
+  bit       test_mode_entry = 1'b0;
   pattern_t patterns    [int];    // the patterns that are run, by index
 
   // Only the patterns of the subsets are kept, but every line is parsed.
@@ -329,7 +330,16 @@ module patterns_tb;
     if (tokens[1] != "pwr_req=1" || tokens[2] != "hresetn=1")
       parse_error("hold line is not \"hold pwr_req=1 hresetn=1\"");
 
-    expect_line(tokens, "patterns", 2);
+    // The test-mode power-up holds scan_en high at the release edge.
+    next_line(tokens);
+    if (tokens.size() > 0 && tokens[0] == "power_up") begin
+      if (tokens.size() != 2 || tokens[1] != "test_mode") parse_error("power_up line is not \"power_up test_mode\"");
+      test_mode_entry = 1'b1;
+      next_line(tokens);
+    end
+    if (tokens.size() == 0) parse_error("file ends where \"patterns\" is expected");
+    if (tokens[0] != "patterns") parse_error($sformatf("\"patterns\" expected, \"%s\" found", tokens[0]));
+    if (tokens.size() != 2) parse_error($sformatf("\"patterns\" line has %0d fields, expected 2", tokens.size()));
     number(tokens[1], pattern_count);
     if (pattern_count < 1) parse_error("no patterns");
   endtask
@@ -540,10 +550,12 @@ module patterns_tb;
     #(DRIVE);
     hresetn = 1'b1;
     data_in[RST_N] = 1'b1;
+    scan_en = test_mode_entry;
     #(STROBE - DRIVE);
     pulse(1, 1);
 
     #(DRIVE);
+    scan_en = 1'b0;
     pwr_req = 1'b1;
     #(STROBE - DRIVE);
     wake_cycles = 0;
@@ -664,8 +676,9 @@ module patterns_tb;
     read_file();
     if (netlist_sha256 != expected_sha256)
       give_up($sformatf("the patterns are for netlist %s, the netlist given is %s", netlist_sha256, expected_sha256));
-    $display("patterns: %s, %0d patterns, %0d shift cycles, %0d inputs, %0d outputs, fault select %0d",
-             file_name, pattern_count, shift_cycles, input_map.size(), output_map.size(), fault_select);
+    $display("patterns: %s, %0d patterns, %0d shift cycles, %0d inputs, %0d outputs, fault select %0d, %s power-up",
+             file_name, pattern_count, shift_cycles, input_map.size(), output_map.size(), fault_select,
+             test_mode_entry ? "test-mode" : "functional");
 
     foreach (subset_first[s]) begin
       setup();

@@ -25,6 +25,27 @@ double now() {
     return std::chrono::duration<double>(std::chrono::steady_clock::now().time_since_epoch()).count();
 }
 
+// '*' matches any run of characters; every other character stands for itself
+bool wildcard_match(const std::string &pattern, const std::string &text) {
+    size_t p = 0, t = 0, star = std::string::npos, resume = 0;
+    while (t < text.size()) {
+        if (p < pattern.size() && pattern[p] == '*') {
+            star = p++;
+            resume = t;
+        } else if (p < pattern.size() && pattern[p] == text[t]) {
+            p++;
+            t++;
+        } else if (star != std::string::npos) {
+            p = star + 1;
+            t = ++resume;
+        } else {
+            return false;
+        }
+    }
+    while (p < pattern.size() && pattern[p] == '*') p++;
+    return p == pattern.size();
+}
+
 template <class F> void parallel(int threads, int count, F fn) {
     std::atomic<int> next{0};
     std::vector<std::thread> pool;
@@ -163,10 +184,10 @@ bool Atpg::prove_test_mode(std::string &error) {
     for (size_t i = 0; i < d.flops.size(); i++) flop_by_name[d.cells[d.flops[i].cell].name] = (int)i;
     std::vector<int> claimed(d.flops.size(), -1);
     std::vector<std::string> reasons(d.flops.size());
-    if (!opt.test_mode.empty()) {
-        std::ifstream in(opt.test_mode);
+    for (const std::string &path : opt.test_modes) {
+        std::ifstream in(path);
         if (!in) {
-            error = "cannot read " + opt.test_mode;
+            error = "cannot read " + path;
             return false;
         }
         std::string line;
@@ -182,28 +203,46 @@ bool Atpg::prove_test_mode(std::string &error) {
             std::istringstream ls(line);
             std::string name, value;
             if (!(ls >> name)) continue;
+            std::string where = path + ":" + std::to_string(number) + ": ";
             if (!(ls >> value) || (value != "0" && value != "1")) {
-                error = opt.test_mode + ":" + std::to_string(number) + ": expected an instance and 0 or 1";
+                error = where + "expected an instance and 0 or 1";
                 return false;
             }
-            auto it = flop_by_name.find(name);
-            if (it == flop_by_name.end()) {
-                error = opt.test_mode + ":" + std::to_string(number) + ": " + name + " is no flop";
+
+            // a name with '*' stands for every flop it matches, and must match one
+            std::vector<int> matched;
+            if (name.find('*') == std::string::npos) {
+                auto it = flop_by_name.find(name);
+                if (it != flop_by_name.end()) matched.push_back(it->second);
+            } else {
+                for (auto &x : flop_by_name)
+                    if (wildcard_match(name, x.first)) matched.push_back(x.second);
+            }
+            if (matched.empty()) {
+                error = where + name + " is no flop";
                 return false;
             }
-            // the listed value is the one captured from D; the model holds the state variable
-            const LibCell &lc = d.lib_cell(d.flops[it->second].cell);
-            const Func &nf = funcs.funcs[lc.next_func];
-            int di = -1;
-            for (size_t k = 0; k < lc.data_inputs.size(); k++)
-                if (lc.data_inputs[k] == lc.data_pin) di = (int)k;
-            if (di < 0 || lc.data_inputs.size() != 1) {
-                error = name + ": only single-input flops can be held constant";
-                return false;
+            for (int flop : matched) {
+                // the listed value is the one captured from D; the model holds the state variable
+                const std::string &flop_name = d.cells[d.flops[flop].cell].name;
+                const LibCell &lc = d.lib_cell(d.flops[flop].cell);
+                const Func &nf = funcs.funcs[lc.next_func];
+                int di = -1;
+                for (size_t k = 0; k < lc.data_inputs.size(); k++)
+                    if (lc.data_inputs[k] == lc.data_pin) di = (int)k;
+                if (di < 0 || lc.data_inputs.size() != 1) {
+                    error = flop_name + ": only single-input flops can be held constant";
+                    return false;
+                }
+                int state = nf.value(value == "1" ? 1u << di : 0);
+                if (claimed[flop] >= 0 && claimed[flop] != state) {
+                    error = where + flop_name + " is listed before with the other value";
+                    return false;
+                }
+                claimed[flop] = state;
+                size_t a = reason.find_first_not_of(' ');
+                reasons[flop] = a == std::string::npos ? "" : reason.substr(a);
             }
-            claimed[it->second] = nf.value(value == "1" ? 1u << di : 0);
-            size_t a = reason.find_first_not_of(' ');
-            reasons[it->second] = a == std::string::npos ? "" : reason.substr(a);
         }
     }
 
@@ -243,6 +282,84 @@ bool Atpg::prove_test_mode(std::string &error) {
     for (size_t i = 0; i < d.flops.size(); i++) d.flops[i].held_value = held[i];
     claimed_values = claimed;
     claim_reasons = reasons;
+    return true;
+}
+
+// ============================================================================
+// Power-up
+// ============================================================================
+
+// Both clocks pulse every cycle from an unknown state, as in the pattern
+// simulation: the reset cycles with every input at 0, one cycle with the held
+// inputs but the request and the setup values applied, then the request until
+// the acknowledge is strobed high, and the settling cycles from that one on.
+bool Atpg::simulate_power_up(std::string &error) {
+    int request = -1, ack = -1;
+    for (size_t i = 0; i < d.ports.size(); i++) {
+        const Port &p = d.ports[i];
+        if (p.input && p.name == opt.power_up_request) request = (int)i;
+        if (!p.input && p.name == opt.power_up_ack) ack = (int)i;
+    }
+    if (request < 0 || d.ports[request].role != PortRole::Hold) {
+        error = "power-up request " + opt.power_up_request + " is no held input";
+        return false;
+    }
+    if (ack < 0 && opt.power_up_ack != "none") {
+        error = "power-up acknowledge " + opt.power_up_ack + " is no output; give --power-up-ack none to skip the wake";
+        return false;
+    }
+
+    std::vector<Word> state(d.flops.size()), v(d.nets.size());
+    auto cycle = [&](int phase) {
+        for (size_t i = 0; i < d.nets.size(); i++) {
+            const Net &n = d.nets[i];
+            Word w;
+            if (n.source == NetSource::Const0) w = word_const(0);
+            else if (n.source == NetSource::Const1) w = word_const(1);
+            else if (n.source == NetSource::State) w = state[n.flop];
+            else if (n.source == NetSource::Input) {
+                const Port &p = d.ports[n.input_port];
+                int value = 0;
+                if (phase > 0 && p.role == PortRole::Hold && (n.input_port != request || phase > 1)) value = p.hold_value;
+                if (phase == 1 && p.role == PortRole::ScanEnable && opt.test_mode_entry) value = 1;
+                if (phase > 0)
+                    for (auto &sv : opt.setup_values)
+                        if (sv.first == p.name) value = sv.second;
+                w = word_const(value);
+            }
+            v[i] = w;
+        }
+        evaluate(d, v);
+    };
+    auto edge = [&]() {
+        for (size_t i = 0; i < d.flops.size(); i++)
+            if (d.flops[i].domain >= 0) state[i] = v[d.flops[i].next];
+    };
+
+    for (int c = 0; c < opt.power_up_reset; c++) {
+        cycle(0);
+        edge();
+    }
+    cycle(1);
+    edge();
+    power_up_wake = 0;
+    if (ack >= 0)
+        for (;;) {
+            cycle(2);
+            const Word &w = v[d.ports[ack].net];
+            if (w.one & 1) break;
+            if (power_up_wake == opt.power_up_timeout) {
+                error = opt.power_up_ack + " not high " + std::to_string(opt.power_up_timeout) +
+                        " cycles after " + opt.power_up_request + " in the power-up simulation";
+                return false;
+            }
+            edge();
+            power_up_wake++;
+        }
+    power_up_cycles = opt.power_up_reset + 1 + power_up_wake + opt.power_up_settle;
+    say("power-up: %d cycles, %d in reset, 1 at release%s, %d until %s, %d after", power_up_cycles,
+        opt.power_up_reset, opt.test_mode_entry ? " with scan_en high" : "", power_up_wake,
+        ack >= 0 ? (opt.power_up_ack + " rose").c_str() : "the wake without acknowledge", opt.power_up_settle);
     return true;
 }
 
@@ -910,6 +1027,152 @@ void Atpg::topup_phase() {
 
     std::vector<int> live = targets;   // ND or AB faults still undetected
     Random fill_rng(opt.seed, 2);
+    struct Found {
+        int fault;
+        const PodemResult *result;
+        int domain;
+    };
+    auto build_patterns = [&](std::vector<Found> &found, int kind, const char *miss_reason) -> size_t {
+        // dynamic compaction: each pattern grows from one test by the tests of later faults
+        // that fit its values, found by PODEM with those values preset. The groups take
+        // every groups-th fault, so that neighbouring faults, whose tests clash, are apart.
+        struct Open {
+            std::vector<int8_t> values;
+            int domain = -1;
+            std::vector<int> faults;
+        };
+        const int groups = 32;
+        std::vector<std::vector<Open>> built(groups);
+        parallel(threads, groups, [&](int t, int g) {
+            std::vector<int> members;
+            for (size_t i = g; i < found.size(); i += groups) members.push_back((int)i);
+            std::vector<char> placed(members.size(), 0);
+            Podem &pd = *podems[0][t];
+            for (size_t a = 0; a < members.size(); a++) {
+                if (placed[a]) continue;
+                const Found &first = found[members[a]];
+                Open o;
+                o.values.assign(source_nets.size(), -1);
+                o.domain = first.domain;
+                pd.clear_presets();
+                auto take = [&](const std::vector<std::pair<int, int>> &cube) {
+                    for (auto &x : cube) {
+                        int s = source_of[x.first];
+                        if (s < 0 || o.values[s] >= 0) continue;
+                        o.values[s] = (int8_t)x.second;
+                        pd.preset(x.first, x.second);
+                    }
+                };
+                take(first.result->cube);
+                o.faults.push_back(first.fault);
+                placed[a] = 1;
+                int misses = 0;
+                for (size_t b = a + 1; b < members.size() && misses < merge_tries; b++) {
+                    if (placed[b]) continue;
+                    const Found &next = found[members[b]];
+                    if (next.domain >= 0 && o.domain >= 0 && next.domain != o.domain) continue;
+                    bool fits = true;
+                    for (auto &x : next.result->cube) {
+                        int s = source_of[x.first];
+                        if (s >= 0 && o.values[s] >= 0 && o.values[s] != x.second) fits = false;
+                    }
+                    std::vector<std::pair<int, int>> cube;
+                    int domain = next.domain;
+                    if (fits) {
+                        cube = next.result->cube;
+                    } else {
+                        PodemResult r = pd.run(faults.all[next.fault], merge_limit);
+                        if (r.status != PodemResult::Found) {
+                            misses++;
+                            continue;
+                        }
+                        domain = (r.domains & 4) || ((r.domains & 3) == 3) ? -1 : (r.domains & 1) ? 0 : 1;
+                        if (domain >= 0 && o.domain >= 0 && domain != o.domain) {
+                            misses++;
+                            continue;
+                        }
+                        cube = r.cube;
+                    }
+                    take(cube);
+                    if (domain >= 0) o.domain = domain;
+                    o.faults.push_back(next.fault);
+                    placed[b] = 1;
+                }
+                pd.clear_presets();
+                built[g].push_back(std::move(o));
+            }
+        });
+        std::vector<Open> open;
+        for (auto &b : built)
+            for (auto &o : b) open.push_back(std::move(o));
+
+        // fill and simulate against every live fault
+        std::vector<TestPattern> fresh;
+        for (Open &o : open) {
+            TestPattern p;
+            p.kind = kind;
+            p.capture = o.domain < 0 ? 0 : o.domain;
+            p.state.assign(d.flops.size(), 0);
+            p.inputs.assign(d.ports.size(), 0);
+            uint64_t bits = 0;
+            int left = 0;
+            for (size_t s = 0; s < source_nets.size(); s++) {
+                if (left == 0) {
+                    bits = fill_rng.next();
+                    left = 64;
+                }
+                int v = o.values[s] >= 0 ? o.values[s] : (int)(bits & 1);
+                bits >>= 1;
+                left--;
+                const Net &n = d.nets[source_nets[s]];
+                if (n.source == NetSource::State) p.state[n.flop] = (uint8_t)v;
+                else p.inputs[n.input_port] = (uint8_t)v;
+            }
+            fresh.push_back(p);
+        }
+        std::vector<int> still;
+        for (int f : live)
+            if (faults.all[f].cls == ND || faults.all[f].cls == AB) still.push_back(f);
+        live.swap(still);
+        std::vector<char> target_hit(faults.all.size(), 0);
+        for (size_t w = 0; w < fresh.size(); w += 64) {
+            std::vector<const TestPattern *> ptrs;
+            for (size_t b = w; b < fresh.size() && b < w + 64; b++) ptrs.push_back(&fresh[b]);
+            std::vector<uint64_t> masks;
+            fault_simulate(ptrs, live, masks);
+            uint64_t needed = 0;
+            for (size_t i = 0; i < live.size(); i++)
+                if (masks[i]) needed |= masks[i] & (~masks[i] + 1);
+            std::vector<int> index_of(64, -1);
+            for (size_t b = 0; b < ptrs.size(); b++)
+                if ((needed >> b) & 1) {
+                    index_of[b] = (int)patterns.size();
+                    patterns.push_back(fresh[w + b]);
+                }
+            std::vector<int> rest;
+            for (size_t i = 0; i < live.size(); i++) {
+                if (masks[i]) {
+                    Fault &f = faults.all[live[i]];
+                    f.cls = DT;
+                    f.reason.clear();
+                    f.first_pattern = index_of[__builtin_ctzll(masks[i])];
+                    target_hit[live[i]] = 1;
+                } else {
+                    rest.push_back(live[i]);
+                }
+            }
+            live.swap(rest);
+        }
+        for (Open &o : open)
+            for (int f : o.faults)
+                if (!target_hit[f] && faults.all[f].cls != DT) {
+                    cube_misses++;
+                    faults.all[f].cls = AB;
+                    faults.all[f].reason = miss_reason;
+                }
+        return open.size();
+    };
+
     auto run_pass = [&](std::vector<int> pass_targets, int limit, bool retry) {
         size_t index = 0;
         while (index < pass_targets.size()) {
@@ -924,11 +1187,6 @@ void Atpg::topup_phase() {
             parallel(threads, (int)chunk.size(), [&](int t, int i) { generate(t, chunk[i], limit, out[i]); });
 
             // classes of the faults without a test
-            struct Found {
-                int fault;
-                const PodemResult *result;
-                int domain;
-            };
             std::vector<Found> found;
             for (size_t i = 0; i < chunk.size(); i++) {
                 Fault &f = faults.all[chunk[i]];
@@ -949,148 +1207,13 @@ void Atpg::topup_phase() {
                 found.push_back({chunk[i], &r, domain});
             }
 
-            // dynamic compaction: each pattern grows from one test by the tests of later faults
-            // that fit its values, found by PODEM with those values preset. The groups take
-            // every groups-th fault, so that neighbouring faults, whose tests clash, are apart.
-            struct Open {
-                std::vector<int8_t> values;
-                int domain = -1;
-                std::vector<int> faults;
-            };
-            const int groups = 32;
-            std::vector<std::vector<Open>> built(groups);
-            parallel(threads, groups, [&](int t, int g) {
-                std::vector<int> members;
-                for (size_t i = g; i < found.size(); i += groups) members.push_back((int)i);
-                std::vector<char> placed(members.size(), 0);
-                Podem &pd = *podems[0][t];
-                for (size_t a = 0; a < members.size(); a++) {
-                    if (placed[a]) continue;
-                    const Found &first = found[members[a]];
-                    Open o;
-                    o.values.assign(source_nets.size(), -1);
-                    o.domain = first.domain;
-                    pd.clear_presets();
-                    auto take = [&](const std::vector<std::pair<int, int>> &cube) {
-                        for (auto &x : cube) {
-                            int s = source_of[x.first];
-                            if (s < 0 || o.values[s] >= 0) continue;
-                            o.values[s] = (int8_t)x.second;
-                            pd.preset(x.first, x.second);
-                        }
-                    };
-                    take(first.result->cube);
-                    o.faults.push_back(first.fault);
-                    placed[a] = 1;
-                    int misses = 0;
-                    for (size_t b = a + 1; b < members.size() && misses < merge_tries; b++) {
-                        if (placed[b]) continue;
-                        const Found &next = found[members[b]];
-                        if (next.domain >= 0 && o.domain >= 0 && next.domain != o.domain) continue;
-                        bool fits = true;
-                        for (auto &x : next.result->cube) {
-                            int s = source_of[x.first];
-                            if (s >= 0 && o.values[s] >= 0 && o.values[s] != x.second) fits = false;
-                        }
-                        std::vector<std::pair<int, int>> cube;
-                        int domain = next.domain;
-                        if (fits) {
-                            cube = next.result->cube;
-                        } else {
-                            PodemResult r = pd.run(faults.all[next.fault], merge_limit);
-                            if (r.status != PodemResult::Found) {
-                                misses++;
-                                continue;
-                            }
-                            domain = (r.domains & 4) || ((r.domains & 3) == 3) ? -1 : (r.domains & 1) ? 0 : 1;
-                            if (domain >= 0 && o.domain >= 0 && domain != o.domain) {
-                                misses++;
-                                continue;
-                            }
-                            cube = r.cube;
-                        }
-                        take(cube);
-                        if (domain >= 0) o.domain = domain;
-                        o.faults.push_back(next.fault);
-                        placed[b] = 1;
-                    }
-                    pd.clear_presets();
-                    built[g].push_back(std::move(o));
-                }
-            });
-            std::vector<Open> open;
-            for (auto &b : built)
-                for (auto &o : b) open.push_back(std::move(o));
+            size_t made = build_patterns(found, 2, "cube did not detect");
 
-            // fill and simulate against every live fault
-            std::vector<TestPattern> fresh;
-            for (Open &o : open) {
-                TestPattern p;
-                p.kind = 2;
-                p.capture = o.domain < 0 ? 0 : o.domain;
-                p.state.assign(d.flops.size(), 0);
-                p.inputs.assign(d.ports.size(), 0);
-                uint64_t bits = 0;
-                int left = 0;
-                for (size_t s = 0; s < source_nets.size(); s++) {
-                    if (left == 0) {
-                        bits = fill_rng.next();
-                        left = 64;
-                    }
-                    int v = o.values[s] >= 0 ? o.values[s] : (int)(bits & 1);
-                    bits >>= 1;
-                    left--;
-                    const Net &n = d.nets[source_nets[s]];
-                    if (n.source == NetSource::State) p.state[n.flop] = (uint8_t)v;
-                    else p.inputs[n.input_port] = (uint8_t)v;
-                }
-                fresh.push_back(p);
-            }
-            std::vector<int> still;
-            for (int f : live)
-                if (faults.all[f].cls == ND || faults.all[f].cls == AB) still.push_back(f);
-            live.swap(still);
-            std::vector<char> target_hit(faults.all.size(), 0);
-            for (size_t w = 0; w < fresh.size(); w += 64) {
-                std::vector<const TestPattern *> ptrs;
-                for (size_t b = w; b < fresh.size() && b < w + 64; b++) ptrs.push_back(&fresh[b]);
-                std::vector<uint64_t> masks;
-                fault_simulate(ptrs, live, masks);
-                uint64_t needed = 0;
-                for (size_t i = 0; i < live.size(); i++)
-                    if (masks[i]) needed |= masks[i] & (~masks[i] + 1);
-                std::vector<int> index_of(64, -1);
-                for (size_t b = 0; b < ptrs.size(); b++)
-                    if ((needed >> b) & 1) {
-                        index_of[b] = (int)patterns.size();
-                        patterns.push_back(fresh[w + b]);
-                    }
-                std::vector<int> rest;
-                for (size_t i = 0; i < live.size(); i++) {
-                    if (masks[i]) {
-                        Fault &f = faults.all[live[i]];
-                        f.cls = DT;
-                        f.reason.clear();
-                        f.first_pattern = index_of[__builtin_ctzll(masks[i])];
-                        target_hit[live[i]] = 1;
-                    } else {
-                        rest.push_back(live[i]);
-                    }
-                }
-                live.swap(rest);
-            }
-            for (Open &o : open)
-                for (int f : o.faults)
-                    if (!target_hit[f] && faults.all[f].cls != DT) {
-                        cube_misses++;
-                        faults.all[f].cls = AB;
-                        faults.all[f].reason = "cube did not detect";
-                    }
             int left = 0;
             for (int f : live)
                 if (faults.all[f].cls == ND) left++;
             say("%s: %d faults, %zu patterns made, %zu total, %d faults left (%.1f s)", retry ? "retry" : "top-up",
-                (int)chunk.size(), open.size(), patterns.size(), left, now() - t0);
+                (int)chunk.size(), made, patterns.size(), left, now() - t0);
         }
     };
     run_pass(targets, opt.backtrack_limit, false);
@@ -1109,6 +1232,48 @@ void Atpg::topup_phase() {
             restarts = 0;
         }
     }
+    for (int r : faults.reps)
+        if (faults.all[r].cls == AB) podem_aborted.push_back(r);
+    if (!opt.search || podem_aborted.empty()) return;
+
+    // complete search of the faults that PODEM aborted
+    double t1 = now();
+    say("search: %zu aborted faults, %ld conflicts a fault", podem_aborted.size(), opt.search_conflicts);
+    search_outcome.assign(faults.all.size(), SearchOutcome::NotRun);
+    std::vector<std::unique_ptr<CompleteSearch>> searches;
+    for (int t = 0; t < threads; t++) searches.emplace_back(new CompleteSearch(d, setups, opt.search_conflicts));
+    std::vector<SearchResult> results(podem_aborted.size());
+    parallel(threads, (int)podem_aborted.size(),
+             [&](int t, int i) { results[i] = searches[t]->run(faults.all[podem_aborted[i]]); });
+    std::vector<Found> found;
+    int counts[6] = {0, 0, 0, 0, 0, 0};
+    for (size_t i = 0; i < podem_aborted.size(); i++) {
+        Fault &f = faults.all[podem_aborted[i]];
+        const SearchResult &r = results[i];
+        search_outcome[podem_aborted[i]] = r.outcome;
+        search_conflicts += r.conflicts;
+        counts[(int)r.outcome]++;
+        if (r.outcome == SearchOutcome::Test) {
+            int domain = (r.test.domains & 4) || ((r.test.domains & 3) == 3) ? -1 : (r.test.domains & 1) ? 0 : 1;
+            found.push_back({podem_aborted[i], &r.test, domain});
+        } else if (r.outcome == SearchOutcome::Limit) {
+            f.reason = r.reason;
+        } else if (r.outcome != SearchOutcome::NotRun) {
+            f.cls = r.cls;
+            f.reason = r.reason;
+            if (r.shadow && f.group == GroupOther) f.group = GroupShadow;
+        }
+    }
+    say("search: %d tests, %d redundant, %d blocked, %d need unknown values, %d at the limit, %ld conflicts (%.1f s)",
+        counts[(int)SearchOutcome::Test], counts[(int)SearchOutcome::Redundant], counts[(int)SearchOutcome::Blocked],
+        counts[(int)SearchOutcome::NeedsUnknown], counts[(int)SearchOutcome::Limit], search_conflicts, now() - t1);
+    int misses_before = cube_misses;
+    size_t made = build_patterns(found, 3, "search test did not detect");
+    search_misses = cube_misses - misses_before;
+    cube_misses = misses_before;
+    search_seconds = now() - t1;
+    say("search: %zu patterns made, %zu total, %d tests missed their fault (%.1f s)", made, patterns.size(),
+        search_misses, search_seconds);
 }
 
 // ============================================================================
@@ -1240,6 +1405,7 @@ bool Atpg::run(std::string &error) {
     if (!read_inputs(error)) return false;
     if (!prove_test_mode(error)) return false;
     if (!trace(error)) return false;
+    if (!simulate_power_up(error)) return false;
     assign_groups(d, notes);
     faults.build(d);
     faults.collapse(d);

@@ -8,6 +8,7 @@
 #include "faults.h"
 #include "liberty.h"
 #include "podem.h"
+#include "search.h"
 #include "sim.h"
 
 #include <cstdio>
@@ -15,8 +16,8 @@
 #include <vector>
 
 struct Options {
-    std::string netlist, chains, test_mode, out_dir, prefix = "yaqui_bpe_stuck", top = "yaqui_bpe";
-    std::vector<std::string> libs;
+    std::string netlist, chains, out_dir, prefix = "yaqui_bpe_stuck", top = "yaqui_bpe";
+    std::vector<std::string> libs, test_modes;
     std::vector<std::string> clocks;
     std::string scan_enable = "scan_en";
     std::vector<std::pair<std::string, int>> holds, setup_values;
@@ -36,14 +37,20 @@ struct Options {
     int shift_split = 8;
     int retry_restarts = 4;
     bool frontier_observability = false;
-    int setup_cycles = 448;
+    int power_up_reset = 32;
+    int power_up_settle = 16;
+    int power_up_timeout = 400;
+    std::string power_up_request = "pwr_req", power_up_ack = "pwr_ack";
+    bool test_mode_entry = false;
+    bool search = true;
+    long search_conflicts = 20000;
 };
 
 struct TestPattern {
     int capture = -1;                  // clock domain, -1 for a chain test
     std::vector<uint8_t> state;        // per flop, scan flops only
     std::vector<uint8_t> inputs;       // per port, free inputs only
-    int kind = 0;                      // 0 chain test, 1 random, 2 top-up
+    int kind = 0;                      // 0 chain test, 1 random, 2 top-up, 3 complete search
 };
 
 struct NonScanResult {
@@ -74,6 +81,12 @@ class Atpg {
     int podem_stats[4] = {0, 0, 0, 0};   // runs, tests, untestable, aborted
     int retry_stats[4] = {0, 0, 0, 0};
     int cube_misses = 0;
+    int search_misses = 0;
+    int power_up_wake = 0, power_up_cycles = 0;
+    std::vector<int> podem_aborted;               // AB after the retry, in list order
+    std::vector<SearchOutcome> search_outcome;    // by fault
+    long search_conflicts = 0;
+    double search_seconds = 0;
     int patterns_dropped = 0;
     long cube_bits = 0;
 
@@ -84,6 +97,7 @@ class Atpg {
     bool read_inputs(std::string &error);
     bool trace(std::string &error);
     bool prove_test_mode(std::string &error);
+    bool simulate_power_up(std::string &error);
     void classify_structure();
     bool chain_test(std::string &error);
     void random_phase();

@@ -17,7 +17,7 @@ void usage() {
             "usage: yaqui_atpg --netlist FILE --lib FILE... --out DIR [options]\n"
             "  --top NAME               top module (yaqui_bpe)\n"
             "  --chains FILE            chain report to check the traced chains against\n"
-            "  --test-mode FILE         values of the non-scan flops\n"
+            "  --test-mode FILE         values of the non-scan flops, once a file\n"
             "  --prefix NAME            output file prefix (yaqui_bpe_stuck)\n"
             "  --clock PORT             capture clock, in domain order (clk, hclk)\n"
             "  --scan-enable PORT       (scan_en)\n"
@@ -39,7 +39,14 @@ void usage() {
             "  --shift-split N          most flops whose start values a shift proof splits on (8)\n"
             "  --retry-restarts N       perturbed searches before the retry (4)\n"
             "  --frontier KIND          frontier gate by distance or observability (distance)\n"
-            "  --setup-cycles N         setup cycles of the tester (448)\n");
+            "  --power-up KIND          functional, or test-mode: scan_en high at the release edge\n"
+            "  --power-up-reset N       cycles in reset (32)\n"
+            "  --power-up-settle N      cycles from pwr_ack to the first shift (16)\n"
+            "  --power-up-timeout N     most cycles from the request to pwr_ack (400)\n"
+            "  --power-up-request PORT  held input raised after the release (pwr_req)\n"
+            "  --power-up-ack PORT      output that ends the wake, or none (pwr_ack)\n"
+            "  --no-search              leave the faults that PODEM aborts as AB\n"
+            "  --search-conflicts N     conflicts of the complete search for one fault (20000)\n");
 }
 
 bool port_value(const std::string &text, std::pair<std::string, int> &out) {
@@ -81,7 +88,7 @@ int main(int argc, char **argv) {
         else if (a == "--out") o.out_dir = value();
         else if (a == "--top") o.top = value();
         else if (a == "--chains") o.chains = value();
-        else if (a == "--test-mode") o.test_mode = value();
+        else if (a == "--test-mode") o.test_modes.push_back(value());
         else if (a == "--prefix") o.prefix = value();
         else if (a == "--clock") {
             if (!clocks_given) o.clocks.clear();
@@ -126,7 +133,20 @@ int main(int argc, char **argv) {
             }
             o.frontier_observability = v == "observability";
         }
-        else if (a == "--setup-cycles") o.setup_cycles = (int)number();
+        else if (a == "--power-up") {
+            std::string v = value();
+            if (v != "functional" && v != "test-mode") {
+                fprintf(stderr, "option --power-up needs functional or test-mode\n");
+                return 2;
+            }
+            o.test_mode_entry = v == "test-mode";
+        } else if (a == "--power-up-reset") o.power_up_reset = (int)number();
+        else if (a == "--power-up-settle") o.power_up_settle = (int)number();
+        else if (a == "--power-up-timeout") o.power_up_timeout = (int)number();
+        else if (a == "--power-up-request") o.power_up_request = value();
+        else if (a == "--power-up-ack") o.power_up_ack = value();
+        else if (a == "--no-search") o.search = false;
+        else if (a == "--search-conflicts") o.search_conflicts = number();
         else if (a == "--help" || a == "-h") {
             usage();
             return 0;
@@ -147,6 +167,10 @@ int main(int argc, char **argv) {
         o.shift_split > 10 || o.chain_random_loads < 0 || o.retry_restarts < 0) {
         fprintf(stderr, "threads must be 1 to 64, the random block at least 64, the chunk at least 1 and the "
                         "shift split 1 to 10\n");
+        return 2;
+    }
+    if (o.power_up_reset < 1 || o.power_up_settle < 1 || o.power_up_timeout < 1 || o.search_conflicts < 1) {
+        fprintf(stderr, "the power-up cycles, its time-out and the search's conflicts must be at least 1\n");
         return 2;
     }
     if (o.clocks.size() > 2) {

@@ -7,6 +7,8 @@
 #include "util.h"
 
 #include <algorithm>
+#include <array>
+#include <functional>
 #include <cmath>
 #include <fstream>
 #include <map>
@@ -58,6 +60,7 @@ bool Atpg::write_outputs(std::string &error) {
     for (int p : outputs) pat << " " << d.ports[p].name;
     pat << "\nhold";
     for (auto &h : opt.holds) pat << " " << h.first << "=" << h.second;
+    if (opt.test_mode_entry) pat << "\npower_up test_mode";
     pat << "\npatterns " << patterns.size() << "\n";
 
     size_t i = 0;
@@ -305,8 +308,120 @@ bool Atpg::write_outputs(std::string &error) {
     }
     rp << "\n";
 
-    rp << "5. Patterns\n-----------\n\n";
-    int by_kind[3] = {0}, by_domain[4] = {0};
+    // ------------------------------------------------------------------------
+    // Aborted faults by what the complete search found
+    // ------------------------------------------------------------------------
+
+    rp << "5. Aborted faults by cause\n--------------------------\n\n";
+    const char *columns[5] = {"detected", "redundant", "blocked", "unknown", "aborted"};
+    auto column = [&](const Fault &f) {
+        if (f.cls == DT || f.cls == DI) return 0;
+        if (f.cls == UT_REDUNDANT) return 1;
+        if (class_untestable(f.cls)) return 2;
+        if (f.cls == AU) return 3;
+        return 4;
+    };
+    rp << "PODEM left " << podem_aborted.size() << " collapsed faults aborted after the retry. ";
+    if (opt.search)
+        rp << "The complete search encodes\n"
+              "each fault's cone, good and faulty, with the fan-in that justifies it, and solves it with at\n"
+              "most " << opt.search_conflicts << " conflicts. It first asks for a test with every unknown source (macro outputs,\n"
+              "unproven non-scan flops, scan inputs) at X, which fault simulation then confirms. Without one\n"
+              "it frees the unknown sources. No test then makes the fault redundant, or blocked where freeing\n"
+              "the held inputs, scan_en and the controller gives one, and a test makes it need an unknown\n"
+              "value, a macro's when it has none with the unknown flops and scan inputs freed alone. The\n"
+              "search took " << search_conflicts << " conflicts, and " << search_misses
+           << " of its tests missed their fault in simulation.\n\n";
+    else
+        rp << "The complete search was not\nrun, so they are given by cell type and module alone.\n\n";
+    rp << "The columns give each fault's final class: detected (DT or DI), redundant (UT_REDUNDANT), blocked\n"
+          "(another UT class), needing an unknown value (AU) and still aborted (AB).\n\n";
+    rp << "The aborted faults by final class are given below.\n\n";
+    {
+        long collapsed[5] = {0}, members[5] = {0};
+        for (int r : podem_aborted) {
+            collapsed[column(faults.all[r])]++;
+            members[column(faults.all[r])] += faults.all[r].members;
+        }
+        const char *titles[5] = {"detected", "redundant", "blocked", "needs an unknown value", "still aborted"};
+        long total_collapsed = 0, total_members = 0;
+        rp << pad("class", 26) << rpad("collapsed", 10) << rpad("all", 10) << "\n";
+        for (int k = 0; k < 5; k++) {
+            rp << pad(titles[k], 26) << rpad(std::to_string(collapsed[k]), 10) << rpad(std::to_string(members[k]), 10)
+               << "\n";
+            total_collapsed += collapsed[k];
+            total_members += members[k];
+        }
+        rp << pad("total", 26) << rpad(std::to_string(total_collapsed), 10) << rpad(std::to_string(total_members), 10)
+           << "\n\n";
+    }
+    auto breakdown = [&](const char *title, const char *key_name, std::function<std::string(const Fault &)> key) {
+        std::map<std::string, std::array<long, 6>> rows;
+        for (int r : podem_aborted) {
+            auto &row = rows[key(faults.all[r])];
+            row[column(faults.all[r])]++;
+            row[5]++;
+        }
+        std::vector<std::pair<std::string, std::array<long, 6>>> sorted(rows.begin(), rows.end());
+        std::stable_sort(sorted.begin(), sorted.end(), [](const auto &a, const auto &b) { return a.second[5] > b.second[5]; });
+        size_t width = 14;
+        for (auto &x : sorted) width = std::max(width, x.first.size() + 2);
+        rp << title << "\n\n" << pad(key_name, width);
+        for (const char *c : columns) rp << rpad(c, 11);
+        rp << rpad("total", 9) << "\n";
+        for (auto &x : sorted) {
+            rp << pad(x.first, width);
+            for (int k = 0; k < 5; k++) rp << rpad(std::to_string(x.second[k]), 11);
+            rp << rpad(std::to_string(x.second[5]), 9) << "\n";
+        }
+        rp << "\n";
+    };
+    breakdown("The aborted faults by cell type (the library cell without its kit suffix) are given below.", "cell",
+              [&](const Fault &f) -> std::string {
+                  if (f.pin < 0) return "port";
+                  std::string name = d.lib_cell(d.pins[f.pin].cell).name;
+                  size_t kit = name.find("_ASAP7_");
+                  return kit == std::string::npos ? name : name.substr(0, kit);
+              });
+    // Synthesis flattens the logic of a block into one level below its top
+    // module, so logic without a deeper path takes that of the first flop
+    // that its cone reaches.
+    auto two_levels = [](const std::string &name) -> std::string {
+        size_t first = name.find('/');
+        if (first == std::string::npos) return "";
+        size_t second = name.find('/', first + 1);
+        return second == std::string::npos ? "" : name.substr(0, second);
+    };
+    std::vector<uint32_t> visited(d.nets.size(), 0);
+    uint32_t visit = 0;
+    auto module_of = [&](const Fault &f) -> std::string {
+        if (f.pin < 0) return "(ports)";
+        const std::string &name = d.cells[d.pins[f.pin].cell].name;
+        std::string own = two_levels(name);
+        if (!own.empty()) return own;
+        visit++;
+        std::vector<int> queue{f.net};
+        visited[f.net] = visit;
+        for (size_t i = 0; i < queue.size(); i++)
+            for (int g : d.nets[queue[i]].fanout) {
+                const Gate &gate = d.gates[g];
+                if (gate.kind == GateKind::Next) {
+                    std::string flop = two_levels(d.cells[gate.cell].name);
+                    if (!flop.empty()) return flop;
+                }
+                if (visited[gate.out] == visit) continue;
+                visited[gate.out] = visit;
+                queue.push_back(gate.out);
+            }
+        size_t first = name.find('/');
+        return first == std::string::npos ? "(top)" : name.substr(0, first);
+    };
+    breakdown("The aborted faults by module are given below. A module is the first two levels of the\n"
+              "instance path, or of the first flop that the fault reaches where the logic has one level.",
+              "module", module_of);
+
+    rp << "6. Patterns\n-----------\n\n";
+    int by_kind[4] = {0}, by_domain[4] = {0};
     for (const TestPattern &p : patterns) {
         by_kind[p.kind]++;
         by_domain[p.capture < 0 ? 2 : p.capture]++;
@@ -314,21 +429,29 @@ bool Atpg::write_outputs(std::string &error) {
     rp << "Chain test (capture none)   " << by_kind[0] << "\n";
     rp << "Random                      " << by_kind[1] << " kept of " << random_tried << " simulated\n";
     rp << "Top-up (PODEM)              " << by_kind[2] << "\n";
+    if (opt.search) rp << "Top-up (complete search)    " << by_kind[3] << "\n";
     rp << "Total                       " << patterns.size() << "\n";
     for (size_t k = 0; k < d.clocks.size(); k++)
         rp << "Capture on " << pad(d.clocks[k], 17) << by_domain[k] << "\n";
     rp << "Dropped by compaction       " << patterns_dropped << "\n\n";
 
     long n = (long)patterns.size();
-    double ns = (double)(n + 1) * shift * 10.0 + (double)n * opt.capture_cycles * 10.0 + opt.setup_cycles * 10.0;
-    rp << "Test time at 100 MHz = (N + 1) x shift_cycles x 10 ns + N x capture cycles x 10 ns + setup\n";
+    double ns = (double)(n + 1) * shift * 10.0 + (double)n * opt.capture_cycles * 10.0 + power_up_cycles * 10.0;
+    rp << "Test time at 100 MHz = (N + 1) x shift_cycles x 10 ns + N x capture cycles x 10 ns + power-up x 10 ns\n";
     rp << "  N = " << n << ", shift_cycles = " << shift << ", capture cycles = " << opt.capture_cycles
-       << ", setup = " << opt.setup_cycles << " cycles (bound)\n";
+       << ", power-up = " << power_up_cycles << " cycles\n";
     char tt[64];
     snprintf(tt, sizeof tt, "%.3f ms", ns / 1e6);
     rp << "  test time = " << tt << "\n\n";
+    rp << "The power-up is simulated on the netlist in three values from an unknown state, with both clocks\n"
+          "pulsed in every cycle as the pattern simulation does: " << opt.power_up_reset << " cycles with every input at 0, one\n"
+          "cycle with the held inputs but " << opt.power_up_request << " and the setup values applied"
+       << (opt.test_mode_entry ? " and scan_en high" : "") << ", "
+       << power_up_wake << " cycles\nwith " << opt.power_up_request << " high until "
+       << (opt.power_up_ack == "none" ? std::string("the wake, which has no acknowledge here") : opt.power_up_ack + " is strobed high")
+       << ", and " << opt.power_up_settle << " cycles from that one on.\n\n";
 
-    rp << "6. Test generation\n------------------\n\n";
+    rp << "7. Test generation\n------------------\n\n";
     rp << "Faults on the shift path (DI)            " << chain_faults_di << "\n";
     rp << "Scan-enable faults simulated in shift    " << shift_sim_faults << ", " << shift_sim_detected << " detected (DI)\n";
     auto podem_line = [&](const char *title, const int *st) {
@@ -339,7 +462,7 @@ bool Atpg::write_outputs(std::string &error) {
     rp << "Cubes whose pattern missed their fault   " << cube_misses << "\n\n";
 
     if (!notes.empty()) {
-        rp << "7. Notes\n--------\n\n";
+        rp << "8. Notes\n--------\n\n";
         for (const std::string &s : notes) rp << s << "\n";
     }
 
