@@ -13,11 +13,12 @@ WINDOW_CONFIGS := signoff/$(TOP).toml:. \
                   signoff/$(TOP)_fast.toml:build/fast \
                   signoff/$(TOP)_lp.toml:build/lp \
                   signoff/$(TOP)_lps.toml:build/lps \
-                  signoff/$(TOP)_eco2.toml:build/eco2
+                  signoff/$(TOP)_eco2.toml:build/eco2 \
+                  signoff/$(TOP)_dft.toml:build/dft
 
 .PHONY: windows peak_survey
 
-windows: eco1_source fast_source lp_source lps_source eco2_source
+windows: eco1_source fast_source lp_source lps_source eco2_source dft_source
 	@$(sim_env) python3 scripts/check_windows.py build/windows $(WINDOW_CONFIGS)
 
 # Power and drop over every kernel of every bench run, for the plan's
