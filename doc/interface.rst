@@ -546,7 +546,8 @@ Address     Name    Bits
 ==========  ======  ======================================================
 0x0000      ID      R: 0x59425045
 0x0004      PWR     R: [2:0] state, [3] clamps, [4] engine reset request,
-                    [5] ``pwr_req`` synchronized, [6] engine ready
+                    [5] ``pwr_req`` synchronized, [6] engine ready,
+                    [7] test mode (revision 1.3, section 11.3)
 0x0008      IRQ     R, write 1 to clear: [0] halted, [1] error, [2] event
 0x000C      IRQEN   RW: [2:0] enables, reset 0
 ==========  ======  ======================================================
@@ -696,6 +697,8 @@ Revision  Change
 1.1       ``STATUS.saturated`` (bit 9), a sticky flag of lane saturation
 1.2       the flag in ``ERROR[2]``, cleared by firmware, and in the error
           status that sets ``IRQ.error``
+1.3       test mode, ``PWR[7]``, and a bypass of every macro in test mode
+          (section 11.3); laid out afresh, not as an ECO
 ========  ===================================================================
 
 11.1 Saturation flag
@@ -785,3 +788,45 @@ is set. The clamped error status is 0 while the engine is isolated, and
 the strip ignores its edges while clamping or waking, so the power-down and
 the wake set no ``IRQ`` bit.
 
+
+11.3 Test Mode
+--------------
+
+Revision 1.3 adds a test mode for production scan test. In test mode the
+read data of each of the 12 macros is replaced by a bypass value formed
+in the same cycle from the macro's own inputs, so that scan patterns can
+control the logic behind each macro and observe the logic in front of it.
+With test mode off, every port and register behaves as in revision 1.2,
+and ``PWR[7]`` reads 0.
+
+Test mode is a register of the strip, reset to 0 by ``hresetn``. It is
+set at the first rising ``hclk`` edge that samples ``hresetn`` high after
+a strip reset, if ``scan_en`` is high at that edge. ``scan_en`` high at
+any later edge has no effect. Only the next strip reset clears it. No
+AHB-Lite write, engine reset (``rst_n``), power state or ``pwr_req`` edge
+sets or clears it. It keeps its value while the engine is powered down,
+and the bypass acts again after the wake. ``PWR[7]`` reads it. Systems
+that hold ``scan_en`` low outside scan test never enter it.
+
+For a macro of address width A (8 for the 256x64 macros, 6 for the
+profile macros) and data width W, the control vector c holds ``addr`` in
+bits A-1 to 0, ``we`` in bit A and ``ce`` in bit A+1. The bypass value is
+given in the table below.
+
+==================  ==========================================
+Read data bits      Bypass value
+==================  ==========================================
+i < A + 2           ``wdata[i]`` XOR ``c[i]``
+A + 2 <= i < W      ``wdata[i]``
+==================  ==========================================
+
+The macros are still clocked and written in test mode, so their contents
+are lost. An AHB-Lite read of a macro word in test mode returns the
+bypass value of the macro's inputs in the ``clk`` cycle in which the load
+port takes the read data, one cycle after the access. The firmware and
+profile macros are still driven by the load port then, with its address
+and its write data word. That word takes ``hwdata`` on every accepted
+transfer, reads included. Two reads of one firmware or profile macro with
+the same ``hwdata`` therefore differ only in bits A-1 to 0, by the XOR of
+the two macro addresses. The bank macros are driven by their idle
+write-back port in that cycle, so every bank read in test mode returns 0.
