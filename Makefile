@@ -160,14 +160,77 @@ signoff: gds views power_sources
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+CI_DIR   := build/ci
+CI_STEPS := model cases floorplan place test_ci eco1_function \
+            ci-flow sim_checks bench eco2_function eco2_clear \
+            fast_ci lp_ci lp_function \
+            lps_ci dft_ci dft_function \
+            windows
+
+.PHONY: $(addprefix ci/,$(CI_STEPS))
+
+# The steps run in four lanes, one step of a lane at a time, and make runs
+# the lanes side by side. A step holds 2 to 6 cores on average (a sign-off
+# function run briefly takes every core), so four lanes keep the machine
+# near its 15 cores.
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@MAKEFLAGS= $(MAKE) --no-print-directory -j4 $(addprefix ci/,$(CI_STEPS)) \
+	    || echo "== the steps' make ended with status $$?"
 	@passed=0; failed=0; \
-	for step in model cases bench ci-flow sim_checks eco1_function fast_ci lp_function lp_ci lps_ci eco2_function eco2_clear windows test_ci; do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	for step in $(CI_STEPS); do \
+	    read status seconds < $(CI_DIR)/$$step.status || { status=failed; seconds=0; }; \
+	    if [ "$$status" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	        echo "== $$step failed, last lines of $(CI_DIR)/$$step.log"; tail -n 25 $(CI_DIR)/$$step.log; fi; \
 	done; \
+	echo "== $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Needs
+# The patched copies take their pins from the root floorplan, and the root
+# checks and simulations share its placed design. A step whose need failed
+# is failed without running, to avoid several makes rebuilding one stage.
+ci/place ci/fast_ci ci/lp_ci ci/lps_ci ci/dft_ci: ci/floorplan
+ci/test_ci ci/ci-flow ci/sim_checks: ci/place
+
+# Lanes
+# Every lane starts after the cases, which rewrite the root's test files
+# that the copies and benches read. The steps of one patched copy share a
+# lane, because each *_source target deletes the copy and copies it again.
+# test_ci, the longest step, starts as soon as the placement is done.
+ci/cases:         | ci/model
+ci/floorplan:     | ci/cases
+ci/eco1_function: | ci/test_ci
+ci/sim_checks:    | ci/ci-flow
+ci/bench:         | ci/sim_checks
+ci/eco2_function: | ci/bench
+ci/eco2_clear:    | ci/eco2_function
+ci/lp_ci:         | ci/fast_ci
+ci/lp_function:   | ci/lp_ci
+ci/dft_ci:        | ci/lps_ci
+ci/dft_function:  | ci/dft_ci
+
+# The window check copies every release again, so it runs last.
+ci/windows: | ci/eco1_function ci/eco2_clear ci/lp_function ci/dft_function
+
+# The cell models of the root simulations are made with the placed design,
+# because the scan shift and the pattern simulation would both make them.
+ci_goals = $(if $(filter place,$(1)),place $(SIM_DIR)/cells.v,$(1))
+
+# Each step runs in a make of its own without the job server, so that its
+# inside runs as it does alone, with its log and status in CI_DIR.
+$(addprefix ci/,$(CI_STEPS)): ci/%:
+	@start=$$(date +%s); missed=; \
+	for need in $(patsubst ci/%,%,$(filter ci/%,$^)); do \
+	    grep -q '^passed' $(CI_DIR)/$$need.status 2>/dev/null || missed="$$missed $$need"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "not run, because$$missed failed" > $(CI_DIR)/$*.log; status=failed; \
+	elif MAKEFLAGS= $(MAKE) --no-print-directory $(call ci_goals,$*) > $(CI_DIR)/$*.log 2>&1; then status=passed; \
+	else status=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(CI_DIR)/$*.status; \
+	printf '== %-14s %-7s %5d s  %s\n' $* $$status $$seconds "$$(date +%T)"
 
 # -----------------------------------------------------------------------------
 # Scan, unknown-value and power-down simulations
