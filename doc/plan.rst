@@ -55,6 +55,7 @@ Name         Kind                                             Value
 ``func``     mode, engine on                                  scan_en = 0
 ``off``      mode, engine off                                 clamps held asserted
 ``shift``    mode, scan shift                                 both clocks 10 ns
+``capture``  mode, stuck-at capture (section 16.6)            both clocks 10 ns
 ===========  ===============================================  =======================
 
 The core clock is 32 times the 30.72 MHz sample rate. ``clk`` and
@@ -289,7 +290,8 @@ power-state controller, its ``pwr_req`` synchronizer and the reset flops
 that feed it are kept out of the chains, so that neither shifting nor
 capture can load the off state, clamp the engine's scan outputs or move
 ``pwr_ack``. Scan is run with the engine awake and ``pwr_req`` and
-``hresetn`` held high.
+``hresetn`` held high. From release 1.5 on, the test-mode register and its
+entry flop are kept out of the chains too (section 16.2).
 
 9. Budgets
 ==========
@@ -1146,7 +1148,8 @@ UT_TIED            a tie cell or a held input (``pwr_req``, ``hresetn``)
                    holds the pin at the stuck value
 UT_UNUSED          no structural path to any observation point or macro pin
 UT_BLOCKED         every path is blocked by a held input or by the
-                   controller's constant state
+                   controller's constant state, or from release 1.5 by
+                   test mode
 UT_REDUNDANT       a complete search, with no unknown value involved, finds
                    no test
 AU                 no test in the one-capture model: every test needs a
@@ -1245,7 +1248,10 @@ then a deterministic top-up by PODEM for each fault left, with a stated
 backtrack limit. Bits that no fault needs are filled from a fixed seed.
 The seed and the thread count are fixed, so the same netlist gives the
 same patterns, byte for byte. The self-test runs small netlists of the
-kit's cells, in one of which a fault is redundant by construction.
+kit's cells, in one of which a fault is redundant by construction. From
+release 1.5 on, a complete search follows PODEM for every fault that it
+aborts (section 16.4). Release 1.4.1's set is made without it, so that its
+patterns stay those handed off.
 
 15.4 Pattern File
 -----------------
@@ -1289,8 +1295,11 @@ its first macro and 256 to 511 in its second.
 
 At 100 MHz a pattern costs one shift phase of 997 cycles and a capture of
 three cycles. For N patterns, the chain tests included, the scan time is
-(N + 1) x 997 x 10 ns + N x 3 x 10 ns, plus the power-up, which the
-generator bounds at 448 cycles and the simulation takes in 75. The
+(N + 1) x 997 x 10 ns + N x 3 x 10 ns, plus the power-up. The generator
+simulates the power-up on the netlist as the pattern simulation applies it,
+32 cycles of reset, one release cycle, the wake until ``pwr_ack`` and 16
+cycles to the first shift, and counts the 75 cycles that release 1.4.1
+takes. Run 017 had bounded it at 448 cycles. The
 memory test's time is its transfer count times the ``hclk`` cycles that
 each takes, as measured in its simulation. The table below gives the
 figures of release 1.4.1 (run 017).
@@ -1371,3 +1380,305 @@ change for test:
   defects that stuck-at patterns do not reach.
 - The controller on a chain of its own, shifted only with the engine
   held, for the logic out of the chains.
+
+
+16. Release 1.5: Test-Ready Part
+================================
+
+Release 1.5 is the part that production test accepts. It implements
+revision 1.3, which is revision 1.2 with a test mode that bypasses the 12
+macros, and it is laid out afresh on release 1.4's die with release 1.4's
+spare plan. With test mode off its function is revision 1.2's. Its bar
+is the 98% stuck-at test coverage of section 15.7, on the same fault
+model and classes (section 15.1).
+
+16.1 Recovery by Fault Class
+----------------------------
+
+Run 017 left 5.98 points of test coverage short of the bar on release
+1.4.1. The table below takes each uncovered class of that run and gives
+the change that recovers it.
+
+=======================  ========  ==========================  =========================
+Group and class          Faults    Cause                       Change in release 1.5
+=======================  ========  ==========================  =========================
+Shadow of the macros,    16,860    a macro output is unknown   bypass of every macro in
+AU                                 in capture, and no flop     test mode (16.3)
+                                   observes a macro input
+Other, AB                5,126     PODEM's backtrack limit     complete search of each
+                                                               aborted fault (16.4)
+Other, AU                743       unknown values from the     partly the bypass, the
+                                   macros and the controller   rest stands
+Out of the chains, AU    232       the controller's state      clamp pattern, planned
+and UT_BLOCKED           and 280   and the clamp enable are    (16.5)
+                                   held in scan
+Other, UT_REDUNDANT      22,985    no test exists              none; proved on a sample
+                                                               (16.9)
+=======================  ========  ==========================  =========================
+
+Run 017's figures set what must be recovered. Of the 287,552 faults that
+test coverage counts, 264,594 were detected, and the bar needs 281,802.
+A bypass that detects every shadow fault brings 281,454, 97.88%, so at
+least 348 more must come from the complete search, and more again for
+every fault that the bypass itself adds and leaves undetected. The
+bypass's muxes add a macro-side input each, whose faults test mode
+blocks (UT_BLOCKED), and the memory clock gates stay in the shadow,
+since no bypass observes a macro's clock pin. Section 16.10 gives what
+release 1.5 reached.
+
+16.2 Test Mode
+--------------
+
+Test mode is one flip-flop in the strip, ``test_mode_q``, on ``hclk``
+and VDD_AON, and on no chain. A second flop, ``entry_open_q``, is 1 in
+every ``hclk`` cycle with ``hresetn`` low and 0 in every cycle with it
+high. Test mode is set at the first rising ``hclk`` edge that samples
+``hresetn`` high after a reset, if ``scan_en`` is high at that edge. It
+is cleared at every edge with ``hresetn`` low, and nothing else sets or
+clears it. No port is added, and ``PWR[7]`` reads it back (interface
+specification, section 7.3).
+
+The table below gives the events that could reach test mode and what
+each does.
+
+===============================  ==========================================
+Event                            Effect on test mode
+===============================  ==========================================
+Functional traffic               none: functional systems hold ``scan_en``
+                                 low, so the entry condition never holds
+AHB-Lite write to any address    none: no register bit writes it
+``scan_en`` high later than the  none: ``entry_open_q`` is 0 by then
+first edge after reset
+``hresetn`` low                  cleared at the next ``hclk`` edge
+``rst_n`` low                    none: the engine's reset does not reach
+                                 the strip
+``pwr_req`` low while set        none: the engine powers down and wakes as
+                                 in section 6, and the bypass acts again
+                                 after the wake
+Scan shift                       none: the flops are on no chain, and their
+                                 next state is their own with ``hresetn``
+                                 high
+===============================  ==========================================
+
+The tester enters test mode in the power-up of section 15.2 by raising
+``scan_en`` in the cycle that releases ``hresetn`` and dropping it again
+before ``pwr_req`` rises. The engine then wakes as in section 9.1, with its
+resets applied, and the first pattern's shift follows. Leaving test mode
+takes a strip reset, which also resets the engine (interface
+specification, section 10).
+
+``test_mode_q`` fans out to the 12 wrappers across the strip's edge, and
+is neither a handshake level nor a toggle of section 4.3. It is constant
+in every mode that is timed or run: 0 from reset on in ``func`` and
+``off``, and 1 from the power-up on in ``shift`` and ``capture``, and the
+constraints of each mode hold it there by case analysis, which removes
+the bypass paths from ``func`` and ``off``. It changes at the first
+``hclk`` edge after a strip reset, while the controller still holds the
+engine off, and at the first edge of a strip reset, after which the
+controller passes RESET to OFF and the engine loses its state anyway. A
+capture across that edge is not a case of any test step. The sign-off
+command's crossing check finds no crossing on it, since the case analysis
+of every timed mode holds it constant.
+
+The flop takes ``hresetn`` at the port, not a registered copy, so no
+chain and no capture can clear it. The strip's PWR read and the engine's
+muxes share its output, and nets into strip gates are held around repair
+(section 6), so the layout moves the engine's loads behind a strip buffer
+of their own (``u_aon/test_mode_feed``), which repair then buffers across
+the engine.
+
+16.3 Macro Bypass
+-----------------
+
+Two routes reach the shadow: patterns that model each macro as a memory
+(a write and a later read in one pattern, several captures), or a bypass
+from each macro's inputs to its outputs in test mode. The project's
+generator is a one-capture generator, the macros sit behind gated clocks
+(section 13.3), and a sequential search through 12 memories would cost
+far more than the logic it reaches. The bypass keeps the single capture,
+so it was chosen.
+
+Each wrapper gains an input ``test_mode``. With it low, ``rdata`` is the
+macro's read data. With it high, ``rdata`` is the bypass value, formed in
+the same cycle from the wrapper's own inputs. For an address width A and
+a data width W, the control vector ``c`` holds ``addr`` in its bits
+A-1 to 0, ``we`` in bit A and ``ce`` in bit A+1, and bypass bit i is
+``wdata[i]`` XOR ``c[i]`` for i below A+2 and ``wdata[i]`` above. Every
+read data bit is then controlled by a write data bit, and every macro
+input is observed at a read data bit. The macro itself is still clocked
+and written, so its contents are lost in test, which the memory test's
+own writes make harmless.
+
+A combinational bypass forms a loop if a macro's inputs depend on its own
+read data in the same cycle. The firmware's read data reaches its own
+``ce`` and address through the instruction's sequencing field, but only
+bits 63 to 58 do, and those bypass bits are plain write data bits. No
+loop is left at gate level.
+
+The table below gives the bypass logic and its cost. Area is taken from
+synthesis of revision 1.3 against revision 1.2, with the constraints of
+16.6, so it includes synthesis's re-optimisation of the paths around the
+muxes.
+
+========================  ===========  ============  ==========================
+Macros                    Mux bits     XOR gates     Notes
+========================  ===========  ============  ==========================
+6 x ``fakeram_256x64``    6 x 64       6 x 10        firmware and banks
+3 x ``fakeram7_64x28``    3 x 28       3 x 8         MAC, operand, address
+3 x ``fakeram7_64x21``    3 x 21       3 x 8         write-back, special, stream
+Total                     531          108           +793 cells, +70.1 um2 at
+                                                     synthesis (+1.0%)
+========================  ===========  ============  ==========================
+
+The kit has no mux cell, so each mux is folded into the AND-OR gate that
+already takes the read data. Each read path gains that gate's extra
+input, about 20 ps at SS. The read paths' slack at SS in release 1.4's
+sign-off parasitics gives the margin, as the table below shows (run 019).
+
+======================  ==================  ==================
+Macros                  Read path slack     Input path slack
+======================  ==================  ==================
+Banks (4)               230.6 to 238.5 ps   155.4 to 234.2 ps
+Firmware (2)            148.6 to 151.3 ps   154.9 to 155.9 ps
+Address table           61.2 ps             428.8 ps
+Other profile (5)       205.9 to 384.0 ps   186.2 to 497.2 ps
+======================  ==================  ==================
+
+The address table's read path is the tightest, so it is the one to
+watch at placement. The XOR gates load ``addr``, ``we`` and ``ce`` with
+one more input each, which the input paths' slack absorbs.
+
+The bypass toggles in function too, since its inputs do. Its 108 XOR
+gates and the extra mux inputs switch with the macros' inputs, which at
+the peak window is about 0.2 mW, against release 1.4.1's 71.7 mW and
+2.31% drop on VDD_SW over the same window (run 015f), 0.09 points below
+the limit. At the drop's rate of about 0.032 points per mW, 0.2 mW costs
+under 0.01 points.
+
+In ``capture`` the bypasses chain within one cycle: firmware read data
+forms the profile addresses, whose bypass forms the bank addresses, whose
+bypass feeds the lanes. That path crosses three bypasses and about 2 ns
+of logic at SS, within the 10 ns capture period. A bypass bit without an
+XOR is one gate between a flop and the next flop, so hold in ``capture``
+is the risk. The flow repairs hold in ``func`` only, where the bypass
+paths are held off, so ``capture`` is judged on the routed layout by the
+sign-off command, and a miss is repaired by the ECO stage. The clocks
+stay asynchronous in ``capture``: the crossing constraints of every mode
+bound the paths between ``clk`` and ``hclk`` and take hold off them, as
+section 15.2's single-clock capture allows.
+
+16.4 Aborted Faults and Test Points
+-----------------------------------
+
+A fault is aborted when PODEM reaches its backtrack limit, which says
+nothing about the fault itself. The generator therefore runs a complete
+search on each aborted fault before any test point is placed: a SAT
+problem over the fault's cone, first with every unknown source in
+three-valued form, so that a solution is a test, and then with those
+sources as free values, so that no solution proves the fault redundant
+whatever the unknowns hold. A fault that the search leaves undecided
+within its conflict limit stays AB.
+
+Test points would cost a scan flop and a gate each, about 0.45 um2, and
+the utilization of 16.7 leaves little room for them. They are placed only
+if the bar is missed after the search, where the faults that it leaves
+aborted or AU cluster, with their area counted against 16.7.
+
+16.5 Controller, Clamps and Logic Out of the Chains
+---------------------------------------------------
+
+The power-state controller, its ``pwr_req`` synchronizer and settling
+counter, and the clamp enable stay out of the chains. On a chain, the
+shift would move the power state, ``pwr_ack`` and the clamps, so the
+engine could be clamped or reset while its chains shift. Their 670
+faults are 0.2% of the list. A clamp pattern (``pwr_req`` dropped with
+the clamped outputs loaded with ones, every clamped port strobed at 0)
+and a pattern of the controller's power-down path are planned for a
+later release, and the gate-level power-down and wake simulation
+exercises both on the final netlist in the meantime, without counting
+toward coverage.
+
+16.6 Modes and Constraints
+--------------------------
+
+The specification's limits add the mode ``capture``: both clocks at
+10 ns, ``scan_en`` low and the tester's port budgets of 2.5 ns. In release
+1.5 it also sets test mode by case analysis, so every bypass path is timed
+in ``capture``, hold at FF included. ``shift`` sets test mode too, and
+``func`` and ``off`` hold it at 0. The earlier releases, which have no
+test mode, gain the same ``capture`` mode without it: it times their
+functional paths at 10 ns with the clamps open, as their patterns of
+section 15 capture.
+
+16.7 Layout
+-----------
+
+Release 1.5 takes release 1.4's outline, macro places, grid, bumps and
+spare plan (section 14.1): 462 spares and 33 tie cells in 33 groups,
+within 25 um of every engine row point and 27 um of every strip row
+point. Its ports, pins and pin order are release 1.0's. The bypass gates
+take the macros' read data and inputs, whose pins lie on the macros'
+edges that face the logic (section 7.2), so placement puts them beside
+those pins. ``test_mode_q`` and its feed buffer stand in the strip, and
+repair's buffers carry it into the engine on VDD_SW.
+
+Release 1.4's utilization is 56.1%, about 7,132 um2 of 12,713 um2. The
+bypass adds about 70 um2 at synthesis, about 78 um2 after the growth from
+synthesis to routing, so about 0.6 points, which leaves about 0.3 points
+below 57% for the feed buffers, hold cells and any test point.
+
+16.8 Protocol
+-------------
+
+The power-up of section 15.2 raises ``scan_en`` for the one ``hclk``
+cycle that releases ``hresetn``, so test mode is set at that edge, and
+drops it before ``pwr_req`` rises, so the engine wakes as it does in
+function. The pattern file says so in its header (``power_up
+test_mode``). The generator takes ``test_mode_q`` as a held 1 and
+``entry_open_q`` as a held 0, and proves both stable as it does the
+controller's flops. The memory
+test and the functional program start from the power-up of section 15.2
+with ``scan_en`` low, so test mode is off.
+
+16.9 Redundant Faults
+---------------------
+
+Run 017 counted 22,985 faults redundant, 7.4% of the collapsed list, on
+the generator's search alone. They are broken down by cell type and by
+cause: an input joined to another input of the same cell, an input whose
+fault the cell's own function masks, and reconvergent logic. Cells whose
+inputs synthesis joins to one net are counted over the whole netlist,
+with the area a single cell of the same function would save. A sample of
+50 redundant faults, drawn with a fixed seed, is proved with the
+equivalence checker: each fault is planted in a copy of the final
+netlist, with the pin tied to its stuck value, and the copy is proved
+equal to the netlist under the test constraints (``scan_en`` at 0,
+``pwr_req`` and ``hresetn`` at 1, the controller's held state, test mode
+set), with registers matched by name. A fault that is not proved counts
+as not detected, and the share of the sample that is not proved is
+counted against test coverage over the whole redundant list, since one
+failure in 50 stands for about 460 faults. The same is done on release
+1.5's list.
+
+16.10 Targets and Results
+-------------------------
+
+Release 1.5 has the targets of every release, and the table below
+gives them. The figures are those of the run records named in the
+release notes, section 8.
+
+==================================  ==========================================
+Target                              Bar
+==================================  ==========================================
+Setup at SS, ``func``               at least 0, with the margin stated
+Hold at FF                          at least 0 in every mode, ``capture``
+                                    included
+Utilization                         55% to 57%
+SLVT share                          at most 28%
+Static drop over the peak window    at most 2.4% on VDD_SW, VDD_AON and VSS
+Power over the workload run         at most 57.3 mW (goal)
+Registers on chains                 all but the listed out-of-chain set
+                                    (section 8, section 16.2)
+Stuck-at test coverage              at least 98% of the design without its
+                                    unused spares
+==================================  ==========================================

@@ -67,3 +67,11 @@ views: gds | $(VIEWS_DIR)
 stage_paths: eco
 	$(LAYOUT_TOOL) -exit scripts/stage_paths.tcl > $(FLOW_DIR)/stage_paths.log 2>&1 || { tail -5 $(FLOW_DIR)/stage_paths.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/stage_paths.txt
+
+.PHONY: macro_slack
+
+# Worst setup path out of and into each macro at SS, with the views'
+# parasitics and propagated clocks
+macro_slack: views
+	$(LAYOUT_TOOL) -threads 4 -exit scripts/macro_slack.tcl > $(FLOW_DIR)/macro_slack.log 2>&1 || { tail -5 $(FLOW_DIR)/macro_slack.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/macro_slack.txt
