@@ -90,11 +90,13 @@ dft_atpg: dft_views atpg_tool
 	    $(MAKE) --no-print-directory atpg_run $(DFT_ATPG))
 
 # The patterns through the chains of the final netlist, a flipped bit and
-# planted faults, and the March test with test mode off, then the
+# planted faults (5 of the 25 on the cells that test mode selects, which
+# were the macros' shadow), and the March test with test mode off, then the
 # hand-off stage that the sign-off run compares with the committed set
 DFT_PATTERNS := PATTERN_FILE=build/atpg/dft/$(TOP)_stuck.pat PATTERN_FAULTS=build/atpg/dft/$(TOP)_stuck_faults.txt \
                 PATTERNS_NETLIST=$(DFT_DIR)/build/views/$(TOP).v PATTERNS_REPORT=$(DFT_FLOW)/reports/scan_chains.txt \
-                PATTERNS_MACROS='$(wildcard $(DFT_DIR)/rtl/models/fakeram*.v)' PATTERNS_OUT=build/patterns/dft
+                PATTERNS_MACROS='$(wildcard $(DFT_DIR)/rtl/models/fakeram*.v)' PATTERNS_OUT=build/patterns/dft \
+                FAULT_COUNT=25 FAULT_SELECT=u_aon/test_mode_feed FAULT_SELECTED=5
 DFT_MEMORY   := MEMORY_NETLIST=$(DFT_DIR)/build/views/$(TOP).v MEMORY_MODEL_DIR=$(DFT_DIR)/rtl/models \
                 MEMORY_DIR=build/memtest/dft
 

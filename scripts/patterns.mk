@@ -25,6 +25,8 @@ SAMPLE_SEED      ?= 1
 FLIP_SEED        ?= 1
 FAULT_SEED       ?= 20
 FAULT_COUNT      ?= 20
+FAULT_SELECT     ?=
+FAULT_SELECTED   ?= 0
 
 .PHONY: patterns_sim patterns_flip patterns_faults
 
@@ -46,4 +48,5 @@ patterns_flip: $(PATTERNS_CELLS)
 
 patterns_faults: $(PATTERNS_CELLS)
 	@$(patterns_env) python3 scripts/plant_faults.py --count $(FAULT_COUNT) --seed $(FAULT_SEED) \
+	    $(if $(FAULT_SELECT),--select-driver $(FAULT_SELECT) --select-count $(FAULT_SELECTED)) \
 	    $(PATTERNS_NETLIST) $(PATTERN_FAULTS) $(PATTERN_FILE) $(PATTERNS_REPORT) $(PATTERNS_OUT)/faults

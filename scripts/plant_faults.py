@@ -188,6 +188,45 @@ class Netlist:
 
 
 # -----------------------------------------------------------------------------
+# Test logic
+# -----------------------------------------------------------------------------
+
+# The cells that a select net reaches through buffers and inverters, which
+# repair adds on the way to the loads
+def selected_cells(netlist, driver):
+    if driver not in netlist.instances:
+        fail(f"select driver {driver} not in the netlist")
+    nets = []
+    index = netlist.instances[driver][0]
+    for pin, start, end in netlist.connections(index):
+        if pin == "Y":
+            nets.append(netlist.statements[index][start:end].strip())
+    if not nets:
+        fail(f"select driver {driver} has no output Y")
+    names = {index: name for name, (index, _) in netlist.instances.items()}
+    cells = set()
+    seen = set(nets)
+    while nets:
+        net = nets.pop()
+        for index, start, end, _, _, _ in netlist.uses(net if not net.startswith("\\") else net + " "):
+            statement = netlist.statements[index]
+            name = names[index]
+            master = netlist.instances[name][1]
+            pins = {pin: statement[first:last].strip() for pin, first, last in netlist.connections(index)}
+            if pins.get("Y") == net:
+                continue
+            if re.match(r"(BUF|INV|HB)", master) and "Y" in pins:
+                if pins["Y"] not in seen:
+                    seen.add(pins["Y"])
+                    nets.append(pins["Y"])
+                continue
+            cells.add(name)
+    if not cells:
+        fail(f"select driver {driver} reaches no cell")
+    return cells
+
+
+# -----------------------------------------------------------------------------
 # Planting
 # -----------------------------------------------------------------------------
 
@@ -297,6 +336,9 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--seed", type=int, default=20)
     parser.add_argument("--sites", default="", help="draw only from DT faults whose site matches")
+    parser.add_argument("--select-driver", default="", help="cell whose output, through buffers and inverters, "
+                        "selects the test logic")
+    parser.add_argument("--select-count", type=int, default=0, help="faults drawn on the cells it selects")
     arguments = parser.parse_args()
     for path in (arguments.netlist, arguments.faults, arguments.patterns, arguments.report):
         if not os.path.isfile(path):
@@ -315,7 +357,18 @@ def main():
     detected = [fault for fault in faults if fault.kind == "DT" and re.search(arguments.sites, fault.site)]
     if len(detected) < arguments.count:
         fail(f"{len(detected)} DT faults in {arguments.faults}, {arguments.count} wanted")
-    chosen = random.Random(arguments.seed).sample(detected, arguments.count)
+    draw = random.Random(arguments.seed)
+    selected = []
+    if arguments.select_count:
+        cells = selected_cells(Netlist(arguments.netlist), arguments.select_driver)
+        selected = [fault for fault in detected if fault.site.rpartition("/")[0] in cells]
+        if len(selected) < arguments.select_count:
+            fail(f"{len(selected)} DT faults on the {len(cells)} cells that {arguments.select_driver} selects, "
+                 f"{arguments.select_count} wanted")
+        selected = draw.sample(selected, arguments.select_count)
+        print(f"faults: {len(selected)} drawn on the {len(cells)} cells that {arguments.select_driver} selects")
+    others = [fault for fault in detected if fault not in selected]
+    chosen = selected + draw.sample(others, arguments.count - len(selected))
     chosen.sort(key=lambda fault: fault.pattern)
     print(f"faults: {len(faults)} listed, {len(detected)} DT"
           + (f" at sites matching {arguments.sites}" if arguments.sites else "")
@@ -360,7 +413,8 @@ def main():
             caught = True
             result = "caught in the setup, pwr_ack never rose"
             in_setup += 1
-        print(f"fault {fault.select:2d}: {fault.id} {fault.site} {fault.stuck} ({fault.group}) "
+        group = f"{fault.group}, selected by {arguments.select_driver}" if fault in selected else fault.group
+        print(f"fault {fault.select:2d}: {fault.id} {fault.site} {fault.stuck} ({group}) "
               f"pattern {fault.pattern}: {result}" + ("" if caught else f"; {verdict}"))
         if not caught:
             missed.append(fault)
