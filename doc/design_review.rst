@@ -32,7 +32,16 @@ capture, the synchronizers' first stages, the clamps and the
 power-state controller out of the chains, spare flops with D tied, macro
 outputs in capture, the chains' inversion and a synchronous reset driven
 from a scanned flop, and gave cases T1 to T12. The crossing, the
-synchronizers, the inversion and the reset gave no finding. Every finding below was fixed in the plan or
+synchronizers, the inversion and the reset gave no finding. The
+test-ready part of release 1.5 (plan section 16) was reviewed from the
+requirements, the plan and the interface specification alone, through a
+stray AHB-Lite write in mid-traffic, test mode set when ``pwr_req``
+drops, hold at FF on a bypass path in ``capture``, a macro's clock gate in
+capture, scan shift through the test-mode register, the spare groups'
+reach with the added cells and setup at SS on the bank and firmware read
+paths, and gave cases D1 to D16, which were settled in the plan, the
+interface specification and the integration notes, and checked in runs
+019 to 021. Every finding below was fixed in the plan or
 the specification before the affected RTL was written, or, for L1 to
 L10, before the part's release run, or, for P1, in the sign-off
 configurations of run 013, or, for S1 to S18, in the plan before ECO 2's
@@ -503,7 +512,7 @@ and coverage.
        miss, since a repair command would add cells. A miss is mended by
        wiring a spare buffer or delay cell in; that is not scripted.
      - ``reports/final_summary.txt`` of ECO 2, patch hold +62.2 ps at FF
-       (run 015); listed as a weakness in the README
+       (run 015); listed as a limitation in the release notes, section 9.5
    * - S8
      - Spares outside ``u_engine`` or ``u_aon`` would fall into the wrong
        domain of the power intent and the power-down run.
@@ -683,3 +692,135 @@ and coverage.
        and the test time counts the chain tests in N and gives the
        March's own time.
      - plan sections 15.1, 15.6 and 15.7
+
+   * - D1
+     - The test power-up held ``scan_en`` high until ``pwr_ack`` rose, so
+       the engine woke without its resets, and ``pwr_ack`` depended on
+       scan data.
+     - major
+     - ``scan_en`` is high only in the ``hclk`` cycle that releases
+       ``hresetn``, and low for the wake, which resets the engine as in
+       function.
+     - plan sections 16.2 and 16.8; pattern simulation of run 021b (75
+       power-up cycles, ``pwr_ack`` strobed); ``+test=test_mode``
+   * - D2
+     - The recovery arithmetic left out the bypass's own blocked and
+       unknown faults and the memory clock gates, and used a bar of
+       281,802 faults where run 017's counts give 281,806.
+     - major
+     - The counts are corrected, and release 1.5's figure is taken from
+       its own fault list, not from run 017's.
+     - plan sections 16.1 and 16.10; coverage report of run 021b
+       (98.92%)
+   * - D3
+     - Hold is repaired on the ``func`` constraints, where test mode's
+       case analysis holds the bypass paths off, so no flow step sees
+       hold in ``capture``.
+     - moderate
+     - ``capture`` hold at FF is judged on the routed layout by the
+       sign-off command, and a miss is repaired by the ECO stage.
+     - sign-off of run 019d (``capture`` hold at FF +6.2 ps)
+   * - D4
+     - The spare groups hold few delay cells, so they cannot repair hold
+       on the bypass paths without taking the base kept for function
+       fixes.
+     - moderate
+     - No spare is used for the test logic. The reach of the groups is
+       unchanged by the added cells, since the groups are placed before
+       global placement.
+     - floorplan check of run 019d (23.9 um and 26.8 um, 0 spares taken)
+   * - D5
+     - No AHB-Lite write can set test mode, but ``scan_en`` high at the
+       edge that releases ``hresetn`` sets it, and no functional step
+       reads ``PWR[7]``.
+     - moderate
+     - The integration notes require ``scan_en`` low from power-up on in
+       function and boot firmware to read ``PWR[7]`` as 0. Writes of ones
+       and zeros to every register word leave it clear.
+     - integration notes section 13.1; ``+test=test_mode`` (stray writes
+       with test mode off and on, ``scan_en`` high at edges 2 to 4)
+   * - D6
+     - A power-down in test mode with the engine running can wait in
+       DRAIN, since every fetch returns the same bypassed word.
+     - moderate
+     - The engine is halted, by ``rst_n`` or ``CTRL.stop``, before a
+       power-down in test mode. The test powers down after an engine
+       reset and wakes with test mode still set.
+     - integration notes section 13.1; ``+test=test_mode``
+       (power-down in test mode)
+   * - D7
+     - No rule kept the scan swap from making ``test_mode_q`` a scan flop,
+       which would lose the entry.
+     - moderate
+     - The swap skips ``test_mode_q`` and ``entry_open_q`` by name, and
+       the generator proves both stable through shift and capture.
+     - plan section 16.2; floorplan check of run 019d (0 registers off
+       the chains beyond the listed set); coverage report of run 021b
+       (non-scan flops proven stable)
+   * - D8
+     - Test mode is timed only at the 10 ns capture period, and the
+       targets listed setup in ``func`` alone.
+     - moderate
+     - Test mode is defined only with both clocks at the scan rate, and
+       setup is a target in every mode.
+     - plan section 16.10; interface specification section 11.3;
+       sign-off of run 019d (setup in every mode)
+   * - D9
+     - A fault seen only through a non-scan flop could be called
+       redundant by the search, where section 15.1 calls it AU.
+     - moderate
+     - The search treats every unproven non-scan flop as an unknown
+       source, and a fault whose only path runs through the controller is
+       AU ("observed at the controller only"). The six redundant faults
+       of the out-of-chain group stand on the search alone.
+     - coverage report of run 021b; listed in the release notes
+   * - D10
+     - A sample of 50 cannot bound the redundant list within the bar's
+       margin.
+     - moderate
+     - The sample is drawn larger, with a fixed seed, and a fault not
+       proven counts as not detected.
+     - run 020
+   * - D11
+     - The memory clock gates stay uncovered and were counted as
+       recovered.
+     - minor
+     - Their faults stay in the shadow group (48 clock faults of run
+       021b) and are listed with their step.
+     - coverage report of run 021b
+   * - D12
+     - The read-path table came from ideal clocks and left out the
+       firmware's clock gate enable.
+     - minor
+     - The table gives each macro's worst read and input path with
+       propagated clocks on releases 1.4.1 and 1.5.
+     - plan section 16.3; ``make macro_slack`` in run 019d
+   * - D13
+     - The cost figures named no run and no basis.
+     - minor
+     - Cells, area and power name their runs.
+     - plan sections 16.3 and 16.7; run 019d
+   * - D14
+     - "Hold is repaired in ``func`` only" did not say that the scan
+       inputs' hold checks stand in ``func``.
+     - minor
+     - Stated: the flops' scan-input checks are not conditioned on
+       ``scan_en``, so ``func`` repair covers them.
+     - plan section 16.3
+   * - D15
+     - The entry, exit and reset statements were incomplete.
+     - minor
+     - Leaving test mode needs ``scan_en`` low at the release edge, and
+       the reset table names test mode.
+     - plan section 16.2; interface specification section 10;
+       ``+test=test_mode`` (exit by strip reset)
+   * - D16
+     - The crossing check sees no crossing on ``test_mode_q`` only
+       because case analysis holds it, and the domain of the feed
+       buffers was not given.
+     - minor
+     - The written reason stands in the plan. Repair's buffers on the
+       feed net stand in engine rows on VDD_SW, and the power intent
+       check counts them.
+     - plan section 16.2; sign-off of run 019d (crossings, 12 of 12);
+       floorplan check (0 cells in rows of another supply)

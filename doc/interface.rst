@@ -675,7 +675,10 @@ Reset          Effect
 ``hresetn``    resets the strip. The controller passes RESET to OFF, which
                also resets the engine. A transfer in progress is lost.
                After the reset, the strip raises a new crossing request
-               only once its synchronized acknowledge reads 0.
+               only once its synchronized acknowledge reads 0. From
+               revision 1.3 on it clears test mode, which is set again at
+               the release edge only if ``scan_en`` is high there
+               (section 11.3).
 =============  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -806,7 +809,10 @@ any later edge has no effect. Only the next strip reset clears it. No
 AHB-Lite write, engine reset (``rst_n``), power state or ``pwr_req`` edge
 sets or clears it. It keeps its value while the engine is powered down,
 and the bypass acts again after the wake. ``PWR[7]`` reads it. Systems
-that hold ``scan_en`` low outside scan test never enter it.
+that hold ``scan_en`` low outside scan test never enter it. Test mode is
+defined, and timed, only with both clocks at the scan rate of 10 ns. The
+engine must be halted, by ``rst_n`` or ``CTRL.stop``, before ``pwr_req``
+falls in test mode, because the bypassed firmware words need not halt it.
 
 For a macro of address width A (8 for the 256x64 macros, 6 for the
 profile macros) and data width W, the control vector c holds ``addr`` in

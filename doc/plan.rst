@@ -1416,26 +1416,30 @@ Other, UT_REDUNDANT      22,985    no test exists              none; proved on a
                                                                (16.9)
 =======================  ========  ==========================  =========================
 
-Run 017's figures set what must be recovered. Of the 287,552 faults that
-test coverage counts, 264,594 were detected, and the bar needs 281,802.
-A bypass that detects every shadow fault brings 281,454, 97.88%, so at
-least 348 more must come from the complete search, and more again for
+Run 017's figures set what must be recovered. Of the 287,557 faults that
+test coverage counts, 264,596 were detected, and the bar needs 281,806.
+A bypass that detects every shadow fault brings 281,456, 97.88%, so at
+least 350 more must come from the complete search, and more again for
 every fault that the bypass itself adds and leaves undetected. The
 bypass's muxes add a macro-side input each, whose faults test mode
-blocks (UT_BLOCKED), and the memory clock gates stay in the shadow,
-since no bypass observes a macro's clock pin. Section 16.10 gives what
-release 1.5 reached.
+blocks (UT_BLOCKED), a ``test_mode`` stuck at 0 at a mux selects the
+macro's unknown output (AU), and the memory clock gates stay in the
+shadow, since no bypass observes a macro's clock pin. These change the
+fault list itself, so release 1.5's figure is taken from its own list,
+and section 16.10 gives what it reached.
 
 16.2 Test Mode
 --------------
 
 Test mode is one flip-flop in the strip, ``test_mode_q``, on ``hclk``
-and VDD_AON, and on no chain. A second flop, ``entry_open_q``, is 1 in
-every ``hclk`` cycle with ``hresetn`` low and 0 in every cycle with it
-high. Test mode is set at the first rising ``hclk`` edge that samples
-``hresetn`` high after a reset, if ``scan_en`` is high at that edge. It
-is cleared at every edge with ``hresetn`` low, and nothing else sets or
-clears it. No port is added, and ``PWR[7]`` reads it back (interface
+and VDD_AON, and on no chain. A second flop, ``entry_open_q``, is set by
+every ``hclk`` edge that samples ``hresetn`` low and cleared by every edge
+that samples it high. Test mode is set at the first rising ``hclk`` edge
+that samples ``hresetn`` high after a reset, if ``scan_en`` is high at
+that edge. It is cleared at every edge that samples ``hresetn`` low, and
+nothing else sets or clears it. With ``hresetn`` high its next state is
+``test_mode_q`` OR (``entry_open_q`` AND ``scan_en``), so leaving test
+mode needs ``scan_en`` low at the release edge of the strip reset. No port is added, and ``PWR[7]`` reads it back (interface
 specification, section 7.3).
 
 The table below gives the events that could reach test mode and what
@@ -1532,20 +1536,25 @@ Total                     531          108           +793 cells, +70.1 um2 at
 
 The kit has no mux cell, so each mux is folded into the AND-OR gate that
 already takes the read data. Each read path gains that gate's extra
-input, about 20 ps at SS. The read paths' slack at SS in release 1.4's
-sign-off parasitics gives the margin, as the table below shows (run 019).
+input, about 20 ps at SS. The table below gives each macro group's worst
+read path (from its outputs) and input path (to its pins) at SS, with
+the views' parasitics and propagated clocks, on release 1.4.1 and on
+release 1.5 (``make macro_slack``, run 019d). The figures are the router's
+own timing and rest on the macros' typical-only views.
 
-======================  ==================  ==================
-Macros                  Read path slack     Input path slack
-======================  ==================  ==================
-Banks (4)               230.6 to 238.5 ps   155.4 to 234.2 ps
-Firmware (2)            148.6 to 151.3 ps   154.9 to 155.9 ps
-Address table           61.2 ps             428.8 ps
-Other profile (5)       205.9 to 384.0 ps   186.2 to 497.2 ps
-======================  ==================  ==================
+======================  ==================  ==================  ==================  ==================
+Macros                  Read, 1.4.1 (ps)    Read, 1.5 (ps)      Input, 1.4.1 (ps)   Input, 1.5 (ps)
+======================  ==================  ==================  ==================  ==================
+Banks (4)               194.3 to 211.8      161.2 to 171.6      102.5 to 119.6      128.5 to 145.1
+Firmware (2)            115.7 to 119.6      127.5 to 128.7      111.0 to 111.2      140.3 to 141.7
+Address table           44.6                3.7                 372.1               327.0
+Other profile (5)       174.3 to 355.3      179.7 to 219.5      150.6 to 403.9      148.3 to 400.5
+======================  ==================  ==================  ==================  ==================
 
-The address table's read path is the tightest, so it is the one to
-watch at placement. The XOR gates load ``addr``, ``we`` and ``ce`` with
+The address table's read path is the tightest, and it sets release 1.5's
+setup slack: its read data passes the bypass gate into the address
+generators' arithmetic, and its clock arrives through the memory clock
+gate 23 ps after the capturing flop's (sign-off timing of run 019d). The XOR gates load ``addr``, ``we`` and ``ce`` with
 one more input each, which the input paths' slack absorbs.
 
 The bypass toggles in function too, since its inputs do. Its 108 XOR
@@ -1560,9 +1569,11 @@ forms the profile addresses, whose bypass forms the bank addresses, whose
 bypass feeds the lanes. That path crosses three bypasses and about 2 ns
 of logic at SS, within the 10 ns capture period. A bypass bit without an
 XOR is one gate between a flop and the next flop, so hold in ``capture``
-is the risk. The flow repairs hold in ``func`` only, where the bypass
-paths are held off, so ``capture`` is judged on the routed layout by the
-sign-off command, and a miss is repaired by the ECO stage. The clocks
+is the risk. The flow repairs hold on the ``func`` constraints, in which
+the scan inputs' hold checks stand, since the flops' checks on them are
+not conditioned on ``scan_en``, but the bypass paths are held off. So
+``capture`` is judged on the routed layout by the sign-off command, and a
+miss is repaired by the ECO stage. The clocks
 stay asynchronous in ``capture``: the crossing constraints of every mode
 bound the paths between ``clk`` and ``hclk`` and take hold off them, as
 section 15.2's single-clock capture allows.
@@ -1671,6 +1682,8 @@ release notes, section 8.
 Target                              Bar
 ==================================  ==========================================
 Setup at SS, ``func``               at least 0, with the margin stated
+Setup at SS, other modes            at least 0 in ``off``, ``shift`` and
+                                    ``capture``
 Hold at FF                          at least 0 in every mode, ``capture``
                                     included
 Utilization                         55% to 57%
