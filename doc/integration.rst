@@ -39,8 +39,9 @@ Parasitics     ``yaqui_bpe.spef``                              extracted final  
                                                                layout
 Liberty        ``yaqui_bpe_ss.lib``, ``_ff.lib``, ``_tt.lib``  functional mode, one    ``make views``
                                                                corner a session
-Constraints    ``yaqui_bpe_MODE_CORNER.sdc``                   func, off and shift     ``make views``
-                                                               at ss, ff and tt
+Constraints    ``yaqui_bpe_MODE_CORNER.sdc``                   func, off, shift and    ``make views``
+                                                               capture at ss, ff
+                                                               and tt
 Power intent   ``yaqui_bpe.upf``                               the committed UPF       ``make views``
 =============  ==============================================  ======================  ==============
 
@@ -75,7 +76,8 @@ must constrain them at the top instead:
 - The scan ports. ``scan_in[8:0]``, ``scan_out[8:0]`` and ``scan_en``
   carry no arc, so the top must time the chains with the netlist or leave
   them to its own test constraints. Release 1.4.1's shift models give the
-  chains' arcs.
+  chains' arcs, and release 1.5's shift and capture models also time
+  ``scan_en`` (section 13.4).
 - The ``pwr_req`` bound. The model has only a setup check of the first
   synchronizer flop against ``hclk``. The top must keep ``pwr_req``
   asynchronous, with ``set_max_delay 1000`` ps from the power manager's
@@ -197,17 +199,16 @@ Row A is the south row, and column 1 the west column. Each VDD_AON bump
 feeds a 1 um M9 strap that drops onto the strip's M8 straps. Every other
 bump lands on the M9 straps of its net that cross its pad.
 
-The specification allows 3% of static drop at 1.25 times peak power,
-which is 2.4% at the peak power, that of the peak window (section 10).
-The block's own drop, measured from ideal supplies at its bumps, is the
-figure given in the README. Release 1.0 was first analysed over the whole
-workload run (at most 2.08% on VSS, that is 2.6% at 1.25 times that
-power), which left the chip's grid 0.4%. Over the peak window, the
-matrix product's kernel, it is 2.23% on VDD_SW, 2.79% at 1.25 times peak
-power, so the chip's grid and bumps may add at most 0.21% (section 10,
-run 013). The analysis adds
-the kit Liberty's own SRAM power to the specification's SRAM power, so the
-block's share is conservative.
+The specification allows 3% of static drop at 1.25 times peak power, which
+is 2.4% at the peak power, that of the peak window (section 10). The
+block's own drop, measured from ideal supplies at its bumps, is given with
+each release's figures in the release notes. Release 1.0 was first
+analysed over the whole workload run (at most 2.08% on VSS, that is 2.6%
+at 1.25 times that power), which left the chip's grid 0.4%. Over the peak
+window, the matrix product's kernel, it is 2.23% on VDD_SW, 2.79% at 1.25
+times peak power, so the chip's grid and bumps may add at most 0.21%
+(section 10, run 013). The analysis adds the kit Liberty's own SRAM power
+to the specification's SRAM power, so the block's share is conservative.
 
 7. Scan
 =======
@@ -220,7 +221,8 @@ chain. Scan must be run with the engine awake (after a wake, ``pwr_ack``
 high) and with ``pwr_req`` and ``hresetn`` held high, so that the clamps
 stay released. Outside shift, ``scan_out`` is held at 0. Release 1.4.1
 is handed to test with patterns, their coverage and a memory test
-(section 12).
+(section 12). Release 1.5 adds a test mode, set at power-up, in which
+every macro is bypassed (section 13).
 
 8. Revision 1.1
 ===============
@@ -530,6 +532,12 @@ more shift phase with zero loads unloads it. Load and unload bits are
 values at the ports, so the chains' inversions are already in them and
 no chain order is needed.
 
+A file may carry the optional header line ``power_up test_mode`` after the
+``hold`` line. It means that the power-up holds ``scan_en`` high at the
+release edge of ``hresetn``, so that the test-mode register of revision 1.3
+is set at power-up (section 13.1). Release 1.4.1's file has no such line,
+and without it ``scan_en`` stays low through the whole power-up.
+
 12.3 Memory Test
 ----------------
 
@@ -565,11 +573,13 @@ AHB-Lite, ``irq``,         to and from ``hclk``         as ``func``             
 ``scan_en``                none                         none                         none
 =========================  ===========================  ===========================  ==========
 
-No model times ``scan_en``, which every mode's constraints hold at a
-constant, so the top must time its tree from the shift-mode SDC. The
-models leave out the exceptions that name ``-through`` or ``-to`` pins,
-as the functional ones do (section 3), so the ``pwr_ack`` bound and the
-limits between the two clocks must be set at the top.
+Release 1.4.1's models carry no arc on ``scan_en``, which every mode's
+constraints hold at a constant, so for this release the top must time its
+tree from the shift-mode SDC. Release 1.5's shift and capture models carry
+its setup and hold (section 13.4). The models leave out the exceptions
+that name ``-through`` or ``-to`` pins, as the functional ones do
+(section 3), so the ``pwr_ack`` bound and the limits between the two
+clocks must be set at the top.
 
 12.5 Committed Set
 ------------------
@@ -607,3 +617,265 @@ March test                      69,122 transfers, 1.32 ms at 400 MHz
 The bar is missed by the macros' shadow, which no pattern reaches without
 a change of design. The plan, section 15.8, lists the changes planned for
 a later release.
+
+13. Release 1.5
+===============
+
+Release 1.5 is the test-ready part. It implements revision 1.3, which is
+revision 1.2 with a test mode that replaces the read data of each of the
+12 macros by a bypass value formed from the macro's own inputs (interface
+specification, section 11.3). With test mode off, its function, registers
+and power sequence are those of release 1.4.1, and ``PWR[7]`` reads 0. The
+part is laid out afresh on release 1.4's die with release 1.4's spare plan,
+and the sign-off frozen check compares its outline, ports, pin shapes and
+pin order with release 1.0's. ``make dft`` builds it in a patched copy of
+the repository, and its views lie under ``build/dft/build/views`` with the
+same file names as release 1.0's and the models of the other modes beside
+them. The table below lists what a cluster sees change from release 1.4.1.
+
+=====================  =====================================================
+Item                   Release 1.5 against release 1.4.1
+=====================  =====================================================
+Registers              ``PWR[7]`` reads test mode, every other bit as in
+                       release 1.4.1
+Function               revision 1.2's with test mode off, and in test mode
+                       a macro read returns the bypass value
+Ports and pins         unchanged, with no port added for test
+``clk``, ``hclk``,     unchanged
+scan shift
+Outline, supplies      release 1.4's die, grid and bump map
+Scan                   every flop on the nine chains but the power-state
+                       controller and the two test-mode flops, in the
+                       part's own order, so its patterns are its own
+Timing models          ``func``, ``shift``, ``capture`` and ``off`` at SS,
+                       TT and FF, with ``scan_en`` timed in ``shift`` and
+                       ``capture``
+Netlist, SPEF, GDS     new layout, with the bypass logic (531 mux bits and
+                       108 XOR gates in the RTL) and the feed buffer
+                       ``u_aon/test_mode_feed`` in the strip
+UPF                    unchanged
+=====================  =====================================================
+
+13.1 Test-Mode Entry and Exit
+-----------------------------
+
+Test mode is one flip-flop of the strip, ``test_mode_q``, on ``hclk`` and
+VDD_AON and on no chain, and ``PWR[7]`` reads it. No port is added for it,
+so the tester enters it through ``scan_en`` at the end of a strip reset. A
+second strip flop, ``entry_open_q``, is 1 after every ``hclk`` edge that
+samples ``hresetn`` low and 0 after every edge that samples it high. Test
+mode is set at the first rising ``hclk`` edge that samples ``hresetn`` high
+after a reset, if ``scan_en`` is high at that edge. Every edge that samples
+``hresetn`` low clears it, and nothing else sets or clears it. Both flops
+take ``hresetn`` from the port, not from a registered copy, so no shift or
+capture can change them while ``hresetn`` is held high.
+
+The table below gives each event that could reach test mode and its
+effect.
+
+=================================  ==========================================
+Event                              Effect on test mode
+=================================  ==========================================
+Power-up with ``scan_en`` low      stays 0
+``scan_en`` high at the first      set at that edge
+edge after a strip reset
+``scan_en`` high at any later      none, since ``entry_open_q`` is 0 by then
+edge
+AHB-Lite write to any address      none, since ``PWR`` is read-only and no
+                                   register bit writes test mode
+``rst_n`` low                      none, since the engine's reset does not
+                                   reach the strip
+``hresetn`` low                    cleared at the first ``hclk`` edge that
+                                   samples it
+Power-down while set               kept through OFF, where ``PWR[7]`` reads
+                                   1, and the bypass acts again after the
+                                   wake
+Scan shift and capture             none, since both flops are on no chain
+                                   and keep their state with ``hresetn``
+                                   high
+=================================  ==========================================
+
+Functional traffic cannot enter test mode, because entry needs ``scan_en``
+high at the one edge that ends a strip reset. The chip must hold
+``scan_en`` low whenever the block is not under scan test, and then the
+block never enters it. Boot firmware should read ``PWR[7]`` as 0 before
+it loads the macros. In test mode the engine must be halted, by
+``rst_n`` or ``CTRL.stop``, before ``pwr_req`` falls, since a bypassed
+firmware word need not halt it and the controller waits in DRAIN for the
+halt. Leaving test mode takes a strip reset with
+``scan_en`` low (section 4), which also resets the engine (interface
+specification, section 10). The macros are clocked and written in test
+mode, so their contents are lost, and firmware, tables and data must be
+loaded again after the wake that follows.
+
+13.2 Capture Protocol
+---------------------
+
+Release 1.5 is timed in four modes. The table below gives what each mode's
+constraints hold. The scan ports have 2,500 ps of the tester's budget in
+every mode, and outside ``shift`` the paths from ``scan_in`` are false.
+
+===========  ==================  ===========  ==============  ===========  ==================
+Mode         Clocks              ``scan_en``  Clamps          Test mode    Port budgets
+===========  ==================  ===========  ==============  ===========  ==================
+``func``     ``clk`` 1,017.25    0            follow the      0            410 ps stream,
+             ps, ``hclk``                     controller                   1,250 ps AHB-Lite
+             2,500 ps
+``off``      as ``func``         0            held asserted   0            as ``func``
+``shift``    both at 10 ns       1            held released   1            2,500 ps
+``capture``  both at 10 ns       0            held released   1            2,500 ps
+===========  ==================  ===========  ==============  ===========  ==================
+
+The constraints hold test mode by case analysis, which removes the bypass
+paths from ``func`` and ``off`` and times them in ``capture``, hold at FF
+included. The earlier releases have the same ``capture`` mode without test
+mode, in which it times their functional paths at 10 ns with the clamps
+released.
+
+Every scan test of release 1.5 starts with the power-up below, with both
+clocks at 10 ns and every other input low. It differs from the power-up of
+section 12.1 in its release step alone.
+
+===========  ==================================================================
+Step         Pins
+===========  ==================================================================
+Reset        ``hresetn``, ``rst_n``, ``pwr_req`` and ``scan_en`` low for 32
+             ``hclk`` cycles
+Release      ``hresetn`` and ``rst_n`` high, and ``scan_en`` high for this one
+             cycle, whose ``hclk`` edge sets test mode
+Wake         ``scan_en`` low, ``pwr_req`` high until ``pwr_ack`` rises, then
+             16 more cycles
+Scan         ``pwr_req`` and ``hresetn`` held high, ``pwr_ack`` high
+             throughout
+===========  ==================================================================
+
+Each pattern is then a shift phase of ``shift_cycles`` cycles with
+``scan_en`` high and both clocks pulsing once a cycle, followed by the
+three-cycle capture of section 12.1, and one more shift phase unloads the
+last pattern. The pattern file of release 1.5 carries the header line
+``power_up test_mode`` (section 12.2), and the tester applies the release
+step above only to a file that has it.
+
+A capture gives one rising edge of the clock that the pattern
+names, and the other clock stays low, so only that clock's flip-flops
+capture. The table below gives what each capture clock observes.
+
+=============  ==========================  ========================================
+Capture clock  Flip-flops that capture     Logic observed
+=============  ==========================  ========================================
+``clk``        the engine's, chains 0      engine logic, the bypass of every macro,
+               to 7                        the stream and reset inputs, and the
+                                           crossing levels from the strip
+``hclk``       the strip's AHB slave,      strip logic, the AHB-Lite inputs and the
+               chain 8                     crossing levels from the engine
+=============  ==========================  ========================================
+
+The power-state controller and the two test-mode flops take the ``hclk``
+edge too, but keep their state, because ``pwr_req`` and ``hresetn`` are
+held high. Every crossing is a level from a flip-flop of the other domain,
+which is static in the capture, so no capture races across it. The bypass
+value is formed in the same cycle as the macro's inputs, so a ``clk``
+capture controls the logic behind each macro and observes the logic in
+front of it. The firmware's bypass forms the profile addresses, whose
+bypass forms the bank addresses, whose bypass feeds the lanes, so one
+capture path can cross three bypasses.
+
+13.3 Test Set
+-------------
+
+Release 1.5 is handed to production test with a set of the same kinds as
+release 1.4.1's, with timing models of the ``capture`` mode added.
+``make dft_test`` makes the patterns on the final netlist with the
+test-mode power-up and the complete search of every aborted fault,
+simulates them through the chains, checks that a flipped bit and planted
+faults fail them, runs the March program with its faulty macros, and
+stages the set. ``make dft_handoff`` copies it into ``handoff/1.5``, and
+the sign-off run of release 1.5 compares each committed file with the one
+just built. The table below lists the files of the set.
+
+=================================  ===========================================  ======================
+File                               Contents                                     Built by
+=================================  ===========================================  ======================
+``yaqui_bpe.lef``                  abstract with the three supply pins          ``make dft_views``
+``yaqui_bpe_ss.lib``,              timing models of ``func``, engine powered    ``make dft_views``
+``yaqui_bpe_tt.lib``,
+``yaqui_bpe_ff.lib``
+``yaqui_bpe_shift_ss.lib``,        timing models of ``shift``                   ``make dft_views``
+``yaqui_bpe_shift_tt.lib``,
+``yaqui_bpe_shift_ff.lib``
+``yaqui_bpe_capture_ss.lib``,      timing models of ``capture``                 ``make dft_views``
+``yaqui_bpe_capture_tt.lib``,
+``yaqui_bpe_capture_ff.lib``
+``yaqui_bpe_off_ss.lib``,          timing models of ``off``, engine off and     ``make dft_views``
+``yaqui_bpe_off_tt.lib``,          clamps held
+``yaqui_bpe_off_ff.lib``
+``yaqui_bpe.upf``                  power intent, as ``upf/yaqui_bpe.upf``       ``make dft_views``
+``yaqui_bpe_stuck.pat``            stuck-at patterns with the test-mode         ``make dft_atpg``
+                                   power-up
+``yaqui_bpe_stuck_coverage.rpt``   stuck-at coverage of those patterns          ``make dft_atpg``
+``yaqui_bpe_march.txt``            March C- program of the 12 macros over       ``make dft_test``
+                                   AHB-Lite
+=================================  ===========================================  ======================
+
+The LEF, the models and the UPF gain a first line that says they are
+generated by ``make dft_handoff``. The GDS, the SPEF, the netlist and the
+SDCs are not committed, and ``make dft_views`` builds them.
+
+The coverage report gives the fault counts by class and group with their
+formulas, the test coverage, the pattern count and the scan test time at
+100 MHz. Release 1.5 is released against the 98% bar of the plan, section
+15.7, and reaches it. The table below gives the figures of run 021b.
+
+==============================  ==========================================
+Figure                          Release 1.5
+==============================  ==========================================
+Test coverage, design without   98.92% (289,711 of 292,860 counted
+unused spares                   collapsed faults), fault coverage 90.58%
+Patterns                        1,422, 4 of them chain tests
+Scan test time at 100 MHz       14.231 ms, power-up of 75 cycles included
+March test                      69,122 transfers, as release 1.4.1's
+==============================  ==========================================
+
+The March program is
+made by the same generator as release 1.4.1's and is applied as in section
+12.3, after the power-up of section 12.1 with ``scan_en`` low, so it runs
+with test mode off. It must not follow the test-mode power-up, because a
+read of a macro in test mode returns the bypass value of its inputs. The
+functional program also starts from a power-up with test mode off.
+
+13.4 Timing Models
+------------------
+
+Release 1.5 has timing models of the ``func``, ``shift``, ``capture`` and
+``off`` modes at SS, TT and FF, written as those of section 3 are. The
+``func``, ``shift`` and ``off`` models hold the arcs of section 12.4, and
+the ``shift`` models also carry those of ``scan_en``. The table below
+gives the arcs of the ``capture`` model.
+
+=========================  ===================================================
+Ports                      ``capture``
+=========================  ===================================================
+``clk``, ``hclk``          pulse width, least period, clock latency
+Stream and reset inputs    setup and hold to ``clk``
+Stream outputs (67)        from ``clk`` only, since the clamps are held
+                           released
+AHB-Lite, ``irq``,         to and from ``hclk``
+``pwr_ack``
+``pwr_req``                setup to ``hclk``
+``scan_in``, ``scan_out``  none
+``scan_en``                setup and hold to ``clk`` and ``hclk``
+=========================  ===================================================
+
+The ``capture`` and ``shift`` models carry the setup and hold of
+``scan_en`` against ``clk`` and ``hclk``, so the top can time the
+``scan_en`` tree from the block's models in both modes. The views are
+written with ``SCAN_EN_ARCS=1`` for release 1.5, and release 1.4.1's
+committed ``shift`` models have none of these arcs. The arcs are taken
+from a second model written with ``scan_en`` free, and its arcs from
+``scan_en`` through the scan gates to ``scan_out`` are left out, because
+each chain output is timed against its own clock. The view check fails a
+``capture`` or ``shift`` model of release 1.5 that lacks either clock's
+setup or hold on ``scan_en``. The bypass paths lie inside the block and
+are judged in ``capture`` by the sign-off run, so they need nothing at the
+top. The exceptions that name ``-through`` or ``-to`` pins are left out as
+in section 12.4.

@@ -120,5 +120,6 @@ the committed constraints' worst setup and hold slack to 1 fs, for
 example +14.027 / +24.254 ps for func at SS and +350.692 / +5.981 ps at
 FF (the layout tool's figures, not the sign-off command's). The sign-off
 command did not time them, and a stand-alone timing tool picks other
-reference registers (README, known limitations). The known limitations
-in the README stay open.
+reference registers (a known limitation, now in the release notes,
+section 9.1). The known limitations, now listed in the release notes,
+section 9, stay open.

@@ -120,5 +120,5 @@ The Liberty and SDC lines read as in run 006.
 ==============
 
 The sign-off DRC deck read 39 of the die's 195 windows in each run. The
-ECO's new registers are off the scan chains. The known limitations in the
-README stay open.
+ECO's new registers are off the scan chains. The known limitations, now
+listed in the release notes, section 9, stay open.

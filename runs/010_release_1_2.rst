@@ -118,4 +118,4 @@ The grade's views, under ``build/fast/build/views``::
 ==============
 
 The sign-off DRC deck read 39 of the die's 195 windows in each run. The
-known limitations in the README stay open.
+known limitations, now listed in the release notes, section 9, stay open.

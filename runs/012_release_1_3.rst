@@ -129,5 +129,5 @@ The part's views, under ``build/lp/build/views``::
 
 The kernel window and matrix-product analyses of run 011 are not part of
 ``make signoff`` and were not repeated here. The sign-off DRC deck read
-39 of the die's 195 windows in each run. The known limitations in the
-README stay open.
+39 of the die's 195 windows in each run. The known limitations, now
+listed in the release notes, section 9, stay open.

@@ -307,4 +307,5 @@ failed`` in 19 min 50 s, beside this run.
   analysis charges the kit's macro power on top of the specification's
   SRAM power, as in the runs before.
 - The sign-off DRC deck read 39 of the die's 195 windows in each run.
-  The known limitations in the README stay open.
+  The known limitations, now listed in the release notes, section 9,
+  stay open.

@@ -95,4 +95,4 @@ report.
 The peak survey is not part of ``make signoff`` and was not run on
 releases 1.4 and 1.4.1. The sign-off DRC deck read 39 of the die's 195
 windows in each run, and on release 1.4 left 46,309 markers in 15 rules
-that stock blocks break too, which it does not judge. The known limitations in the README stay open.
+that stock blocks break too, which it does not judge. The known limitations, now listed in the release notes, section 9, stay open.

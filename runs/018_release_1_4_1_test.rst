@@ -78,4 +78,5 @@ absent.
 The kernel survey is not part of ``make signoff``; release 1.4's is run
 017d. The pattern simulation and the March test run with zero delay. The
 sign-off DRC deck reads a sample of the die's windows, as in run 016. The
-known limitations in the README stay open.
+known limitations, now listed in the release notes, section 9, stay
+open.
