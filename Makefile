@@ -155,6 +155,7 @@ signoff: gds views power_sources
 	$(MAKE) --no-print-directory lp_signoff
 	$(MAKE) --no-print-directory lps_signoff
 	$(MAKE) --no-print-directory eco2_signoff
+	$(MAKE) --no-print-directory dft_signoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration
