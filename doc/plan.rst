@@ -1595,6 +1595,29 @@ the utilization of 16.7 leaves little room for them. They are placed only
 if the bar is missed after the search, where the faults that it leaves
 aborted or AU cluster, with their area counted against 16.7.
 
+The search was first run on release 1.4.1's netlist (run 021a), to read
+the 5,126 aborted faults of run 017 by cause. The table below gives what
+it found. Almost every aborted fault needs a macro's output: 3,986 of
+them lie in the five address generators, whose arithmetic takes the
+address table's read data, and 422 in the sequencer behind the firmware.
+They are the shadow's edge, which PODEM could not tell from a hard fault,
+so the bypass recovers them and no test point is needed.
+
+===========================  ==============  ==============
+Final class                  Release 1.4.1   Release 1.5
+                             (run 021a)      (run 021b)
+===========================  ==============  ==============
+Aborted by PODEM             5,126           268
+Detected by the search       55              73
+Redundant                    107             191
+Needs an unknown value       4,963           3
+Still aborted                1               1
+===========================  ==============  ==============
+
+On release 1.4.1 the search raises test coverage only from 92.02% to
+92.07%. On release 1.5 the bypass leaves PODEM 268 aborted faults, and
+no test point is placed.
+
 16.5 Controller, Clamps and Logic Out of the Chains
 ---------------------------------------------------
 
@@ -1636,7 +1659,9 @@ repair's buffers carry it into the engine on VDD_SW.
 Release 1.4's utilization is 56.1%, about 7,132 um2 of 12,713 um2. The
 bypass adds about 70 um2 at synthesis, about 78 um2 after the growth from
 synthesis to routing, so about 0.6 points, which leaves about 0.3 points
-below 57% for the feed buffers, hold cells and any test point.
+below 57% for the feed buffers, hold cells and any test point. The routed
+layout of run 019d reached 56.9%, 0.8 points above release 1.4.1's, with
+1,618 more cells and no test point.
 
 16.8 Protocol
 -------------
@@ -1695,3 +1720,29 @@ Registers on chains                 all but the listed out-of-chain set
 Stuck-at test coverage              at least 98% of the design without its
                                     unused spares
 ==================================  ==========================================
+
+The table below gives what release 1.5 reached against release 1.4.1,
+from runs 019d and 021b for release 1.5 and runs 015f and 017 for
+release 1.4.1. The release notes, section 8.3, give every figure with
+its run, power and drop included.
+
+==================================  ==============  ==============
+Figure                              Release 1.4.1   Release 1.5
+==================================  ==============  ==============
+Placed standard cells               45,630          47,248
+Utilization                         56.1%           56.9%
+SLVT share                          3.4%            2.1%
+Setup at SS, ``func``               +35.2 ps        +7.2 ps
+Hold at FF, every mode              +2.5 ps         +6.2 ps
+Test coverage, design               92.02%          98.92%
+Fault coverage, design              85.02%          90.58%
+Shadow of the macros (AU)           16,860          2,207
+Patterns                            1,112           1,422
+Scan test time at 100 MHz           11.13 ms        14.23 ms
+==================================  ==============  ==============
+
+The bypass turned the shadow and nearly every aborted fault into
+detected ones, and the complete search decided all but one of the 268
+faults that PODEM still aborted, so no test point was placed. The
+address table's read path, which takes the bypass gate, sets the setup
+margin at 7.2 ps.

@@ -35,7 +35,7 @@ Release  Part                         RTL                     ``clk``       Buil
          spare base
 1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016
          metal
-1.5      test-ready part              revision 1.3            983.04 MHz    in progress      pending run
+1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     019, 021
 =======  ===========================  ======================  ============  ===============  ============
 
 1.1 Figures
@@ -785,21 +785,69 @@ beside the release run of run 018.
 8. Release 1.5
 ==============
 
-Release 1.5 is revision 1.3, the test-ready part, with a test mode, a
-macro bypass and a capture mode, against the 98% stuck-at bar. Its
-figures will be added from its runs.
+Release 1.5 is the test-ready part. It reaches the plan's 98% stuck-at
+bar, which release 1.4.1 misses, and is the next part to ship.
 
 8.1 Design
 ----------
 
+Release 1.5 implements revision 1.3, which is revision 1.2 with a
+test-mode register in the strip and a bypass of each of the 12 macros
+(plan section 16, interface specification section 11.3). Test mode is set
+only by ``scan_en`` high at the edge that ends a strip reset, and cleared
+by the next strip reset, so no port is added. In test mode each macro's
+read data is replaced by a value formed in the same cycle from its own
+inputs. With test mode off, the function is revision 1.2's, and the
+locked testbench and ECO 2's tests pass on it. The part is laid out
+afresh on release 1.4's die, grid and spare plan, with release 1.0's
+pins, and a new ``capture`` mode times every bypass path at 10 ns.
+
 8.2 Build
 ---------
+
+``make dft`` builds the copy under ``build/dft`` with every patch of
+revision 1.2 and then ``dft/*.patch``, and its layout and views.
+``make dft_test`` makes the patterns with the test-mode power-up, runs
+them through the chains with a flipped bit and planted faults, runs the
+March test with test mode off, and stages the set that ``make
+dft_handoff`` copies into ``handoff/1.5``. ``make dft_signoff`` runs the
+project's own checks and both sign-off configurations,
+``yaqui_bpe_dft`` (peak window, hand-off set) and ``yaqui_bpe_dft_workload``
+(whole workload run).
 
 8.3 Figures
 -----------
 
+The table below gives release 1.5's figures. Run 019d measured the
+layout, run 021b the test set and run 022 power and drop.
+
+=============================  ======================  ====================  =====
+Target                         Specification           Measured              Run
+=============================  ======================  ====================  =====
+Setup at SS, ``func``          WNS >= 0                +7.2 ps               019d
+Setup at SS, ``capture``       WNS >= 0                +93.9 ps              019d
+Hold at FF, every mode         WNS >= 0                +6.2 ps               019d
+Placed standard cells          about 50,000            47,248                019d
+Utilization (plan)             56% (band 55-57%)       56.9%                 019d
+SLVT share                     at most 28%             2.1%                  019d
+Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      019d
+Registers on scan chains       every one, but the      every one but the     019d
+                               listed set              controller and the
+                                                       two test-mode flops
+Stuck-at test coverage         at least 98%            98.92%, FC 90.58%     021b
+Scan patterns, test time       --                      1,422, 14.231 ms      021b
+Pattern simulation             every care bit matches  0 of 11,653,225       021b
+Memory test, March C-          every macro             12 of 12 pass         021b
+POWER_ROWS
+=============================  ======================  ====================  =====
+
 8.4 Runs
 --------
+
+Run 019 laid out the part (019a to 019d), run 020 proved a sample of
+the redundant faults of releases 1.4.1 and 1.5, run 021 made the test set
+(021a read release 1.4.1's aborted faults with the new search), and run
+022 signed off every release from a clean checkout.
 
 9. Known Limitations
 ====================
@@ -811,9 +859,13 @@ The points below were found by probes or by reasoning, and stay open.
 
 - Figures that rest on the SRAMs' typical-only views are estimates.
 - The timing models of releases 1.0 to 1.4 are for the functional mode.
-  Release 1.4.1 adds the shift and off modes. No model times ``scan_en``,
-  and the models leave out exceptions that name ``-through`` or ``-to``
-  pins. The integration notes list what the top must constrain instead.
+  Release 1.4.1 adds the shift and off modes, and release 1.5 the capture
+  mode. Release 1.4.1's models do not time ``scan_en``, release 1.5's
+  shift and capture models time its setup and hold but not its arcs
+  through the scan gates to ``scan_out``, and the models leave out
+  exceptions that name ``-through`` or ``-to`` pins. The view stamps do
+  not hash ``SCAN_EN_ARCS``, so a copy's views must be made again by hand
+  after it is changed. The integration notes list what the top must constrain instead.
   The view check's clock-period item compares each model's least period
   with its mode's period, which says nothing of the shift paths. The
   abstract LEF blocks every layer over the die.
@@ -856,8 +908,21 @@ The points below were found by probes or by reasoning, and stay open.
   distance, retention faults, the engine's own memory paths at 983.04 MHz
   and a memory clock gate's enable stuck at 1. It runs one phase relation
   of the two clocks, with zero delay.
-- The coverage report bounds the power-up at 448 cycles in its test time,
-  where the simulation takes 75.
+- Run 017's coverage report bounded the power-up at 448 cycles, where
+  the simulation takes 75. The generator now simulates the power-up, and
+  release 1.4.1's report was re-made with 75 cycles and its patterns
+  unchanged (commit ``7c2eee6``).
+- Release 1.5's test mode is entered at power-up only, so the generator
+  counts the entry logic's faults as tied or blocked. The test-mode
+  testbench checks entry, bypass, stray writes, an engine reset, a power
+  cycle and exit, but its bypass checks compare two reads of one macro,
+  which hides the ``ce`` and ``we`` terms of the XOR, and it sees a bank
+  bypass only as 0. Its check after entry relies on the memories keeping
+  their contents through a power cycle in simulation.
+- The spares check of release 1.4.1 finds a spare's ground on a supply
+  and a free spare flop driving a plain buffer or inverter, but the
+  planted copies cover the ground of one gate and one tie cell, and a
+  single inverter on one flop.
 - Release 1.1's 16 new registers are on no scan chain, so scan does not
   test the ECO's logic, about 2% of the cells. Release 1.2 has them on its
   chains.

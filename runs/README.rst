@@ -65,4 +65,10 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 017c   scan-enable shift proof     TC 92.02%       --         --         --          --        --     --           ``017_test_handoff.rst``
 017d   kernel survey of 1.4        power and drop  --         --         --          --        --     --           ``017_test_handoff.rst``
 018    1.0 to 1.4.1, test set      signed off      +35.2      0          +2.5        --        0      7,052        ``018_release_1_4_1_test.rst``
+019a   release 1.5, first layout   sign-off run    +7.2       0          +2.0        --        0      --           ``019_release_1_5.rst``
+019b   feed buffer at floorplan    routed          -19.2 LT   --         --          --        --     --           ``019_release_1_5.rst``
+019c   feed buffer in ECO stage    routed          +3.7 LT    0 LT       +6.3 LT     --        0      --           ``019_release_1_5.rst``
+019d   feed net renamed            sign-off run    +7.2       0          +6.2        --        0      --           ``019_release_1_5.rst``
+021a   1.4.1 with complete search  TC 92.07%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
+021b   1.5 patterns, test mode     TC 98.92%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
