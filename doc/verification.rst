@@ -577,3 +577,58 @@ the sign-off timing check cover. The faults planted by ``make
 patterns_faults`` are drawn from the DT class only, so the DI class (the
 chain test and the shift proof of scan-enable faults) rests on the
 generator's own shift simulation and on the self-test's small netlist.
+
+
+9. Revision 1.3 and Release 1.5
+===============================
+
+Revision 1.3's tests are a patch (``dft/tests.patch``) on revision 1.2's
+bench, applied in the copy under ``build/dft``. It adds the run
+``+test=test_mode`` to the sign-off list, beside ECO 2's tests, and the
+bench drives ``scan_en`` for it. Every other run keeps ``scan_en`` low, so
+it runs with test mode off and checks revision 1.2's function. The table
+below lists what the test-mode run does, in order.
+
+==========================  ==================================================
+Step                        Check
+==========================  ==================================================
+Power-up, ``scan_en`` low   ``PWR[7]`` reads 0 before and after the wake;
+                            writes of ones and of zeros to every strip and
+                            engine register word among memory traffic leave
+                            it 0; probe words written to all 12 macros read
+                            back as written
+Entry                       a strip reset with ``scan_en`` high at the first
+                            edge after the release sets ``PWR[7]``, and the
+                            wake in test mode completes
+Bypass                      two reads of one firmware or profile macro with
+                            the same ``hwdata`` differ by the XOR of their
+                            macro addresses in the low bits alone; every half
+                            of every bank word reads 0
+Stray writes                writes of ones and zeros to every register word
+                            in test mode leave ``PWR[7]`` at 1 and the bypass
+                            unchanged
+Engine reset                ``rst_n`` low leaves ``PWR[7]`` at 1, the engine
+                            resets, and the bypass holds after it
+Power-down                  a power-down in test mode keeps ``PWR[7]`` at 1
+                            while off, and the bypass holds after the wake
+Exit                        a strip reset with ``scan_en`` low clears
+                            ``PWR[7]``, and the probe words read back as
+                            written
+Late ``scan_en``            ``scan_en`` high at edges 2 to 4 after a release,
+                            and while the engine is off, leaves ``PWR[7]`` at
+                            0
+==========================  ==================================================
+
+Release 1.5's test set is checked on its final netlist by ``make
+dft_test``, with the checks of section 8. The pattern simulation follows
+the file's ``power_up test_mode`` header. Of the 25 faults that ``make
+patterns_faults`` plants, 5 are drawn on the 435 cells that the test-mode
+feed buffer selects, the bypass gates, whose faults were the macros'
+shadow in release 1.4.1. The March test runs after a power-up with
+``scan_en`` low, so it checks the macros through their functional read
+path with test mode off. Run 021 records the figures.
+
+The bypass checks compare two reads of one macro, so they do not see the
+``ce`` and ``we`` terms of the XOR, which are equal in both, and a bank's
+bypass is seen only as 0. The check after entry relies on the macros
+keeping their contents through a power cycle in simulation.
