@@ -118,9 +118,12 @@ cases:
 	python3 tests/cases/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# The sign-off command's function checks on the RTL and the testbench.
+# The sign-off command's function checks on the RTL and the testbench. CI
+# runs the coverage and mutant checks on the current revision alone.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff_ci
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -161,22 +164,27 @@ signoff: gds views power_sources
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+comma    := ,
 CI_DIR   := build/ci
-CI_STEPS := model cases floorplan place test_ci eco1_function \
+CI_JOBS  := 6
+CI_STEPS := model cases floorplan place \
             ci-flow sim_checks bench eco2_function eco2_clear \
-            fast_ci lp_ci lp_function \
-            lps_ci dft_ci dft_function \
+            lp_ci lp_function \
+            fast_ci eco1_function \
+            lps_ci memory_ci \
+            dft_ci dft_function \
+            atpg_selftest test_ci \
             windows
 
 .PHONY: $(addprefix ci/,$(CI_STEPS))
 
-# The steps run in four lanes, one step of a lane at a time, and make runs
-# the lanes side by side. A step holds 2 to 6 cores on average (a sign-off
-# function run briefly takes every core), so four lanes keep the machine
-# near its 15 cores.
+# The steps run in six lanes, one step of a lane at a time, and make runs
+# the lanes side by side. Most of a step's time is single-threaded, and
+# the layout stages and sign-off runs that take several cores seldom meet,
+# so six lanes keep the machine near its 15 cores.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
-	@MAKEFLAGS= $(MAKE) --no-print-directory -j4 $(addprefix ci/,$(CI_STEPS)) \
+	@MAKEFLAGS= $(MAKE) --no-print-directory -j$(CI_JOBS) $(addprefix ci/,$(CI_STEPS)) \
 	    || echo "== the steps' make ended with status $$?"
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -193,31 +201,36 @@ ci:
 # checks and simulations share its placed design. A step whose need failed
 # is failed without running, to avoid several makes rebuilding one stage.
 ci/place ci/fast_ci ci/lp_ci ci/lps_ci ci/dft_ci: ci/floorplan
-ci/test_ci ci/ci-flow ci/sim_checks: ci/place
+ci/test_ci ci/memory_ci ci/ci-flow ci/sim_checks: ci/place
 
 # Lanes
 # Every lane starts after the cases, which rewrite the root's test files
 # that the copies and benches read. The steps of one patched copy share a
 # lane, because each *_source target deletes the copy and copies it again.
-# test_ci, the longest step, starts as soon as the placement is done.
-ci/cases:         | ci/model
-ci/floorplan:     | ci/cases
-ci/eco1_function: | ci/test_ci
-ci/sim_checks:    | ci/ci-flow
-ci/bench:         | ci/sim_checks
-ci/eco2_function: | ci/bench
-ci/eco2_clear:    | ci/eco2_function
-ci/lp_ci:         | ci/fast_ci
-ci/lp_function:   | ci/lp_ci
-ci/dft_ci:        | ci/lps_ci
-ci/dft_function:  | ci/dft_ci
+ci/cases:          | ci/model
+ci/floorplan:      | ci/cases
+ci/atpg_selftest:  | ci/cases
+ci/sim_checks:     | ci/ci-flow
+ci/bench:          | ci/sim_checks
+ci/eco2_function:  | ci/bench
+ci/eco2_clear:     | ci/eco2_function
+ci/lp_function:    | ci/lp_ci
+ci/eco1_function:  | ci/fast_ci
+ci/memory_ci:      | ci/lps_ci
+ci/dft_function:   | ci/dft_ci
+ci/test_ci:        | ci/atpg_selftest
 
 # The window check copies every release again, so it runs last.
-ci/windows: | ci/eco1_function ci/eco2_clear ci/lp_function ci/dft_function
+ci/windows: | ci/eco2_clear ci/lp_function ci/eco1_function ci/memory_ci ci/dft_function ci/test_ci
+
+# Revisions 1.0 to 1.2 are frozen and signed off, so CI runs their bench
+# alone, and the coverage and mutant checks on revision 1.3.
+ci_frozen = bench eco1_function lp_function eco2_function
 
 # The cell models of the root simulations are made with the placed design,
 # because the scan shift and the pattern simulation would both make them.
-ci_goals = $(if $(filter place,$(1)),place $(SIM_DIR)/cells.v,$(1))
+ci_goals = $(if $(filter place,$(1)),place $(SIM_DIR)/cells.v,$(1)) \
+           $(if $(filter $(ci_frozen),$(1)),FUNCTION_CHECKS=lock$(comma)design$(comma)bench)
 
 # Each step runs in a make of its own without the job server, so that its
 # inside runs as it does alone, with its log and status in CI_DIR.

@@ -36,16 +36,23 @@ eco2_test: atpg
 # CI
 # -----------------------------------------------------------------------------
 
-# Release 1.0's placed netlist, with its own chains and macro models: the
-# generator's self-test, a whole pattern set and its simulation, and
-# the memory test.
+# Release 1.0's placed netlist, with its own chains and macro models: a
+# whole pattern set with a draw of it simulated, and the memory test. The
+# CI set is made with one retry pass at the first backtrack limit, and the
+# complete search after it, and 16 blocks of 16 patterns drawn with seed 1
+# are simulated. make signoff simulates every pattern of the hand-off sets.
 CI_NETLIST := $(FLOW_DIR)/detail_place.v
 CI_CHAINS  := $(FLOW_DIR)/reports/scan_chains.txt
 
+.PHONY: memory_ci
+
 test_ci: detail_place
-	$(MAKE) --no-print-directory atpg_selftest
-	$(MAKE) --no-print-directory atpg_run ATPG_NETLIST=$(CI_NETLIST) ATPG_CHAINS=$(CI_CHAINS) ATPG_OUT=build/atpg/ci
+	$(MAKE) --no-print-directory atpg_run ATPG_NETLIST=$(CI_NETLIST) ATPG_CHAINS=$(CI_CHAINS) ATPG_OUT=build/atpg/ci \
+	    ATPG_FLAGS='--retry-restarts 0 --retry-limit 256'
 	$(MAKE) --no-print-directory -o atpg patterns_sim PATTERNS_NETLIST=$(CI_NETLIST) \
 	    PATTERN_FILE=build/atpg/ci/$(TOP)_stuck.pat PATTERNS_REPORT=$(CI_CHAINS) \
-	    PATTERNS_MACROS='$(MACRO_MODELS)' PATTERNS_OUT=build/patterns/ci
+	    PATTERNS_MACROS='$(MACRO_MODELS)' PATTERNS_OUT=build/patterns/ci \
+	    PATTERNS_MODE=draw SAMPLE_BLOCKS=16 SAMPLE_LENGTH=16 SAMPLE_SEED=1
+
+memory_ci: detail_place
 	$(MAKE) --no-print-directory -o eco2_views memory_test MEMORY_NETLIST=$(CI_NETLIST) MEMORY_MODEL_DIR=rtl/models

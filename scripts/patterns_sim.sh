@@ -30,8 +30,8 @@ for model in $MACRO_MODELS; do [ -s "$model" ] || fail "macro model $model missi
 [ -s "$patterns" ] || fail "pattern file $patterns missing"
 [ -s "$report" ] || fail "chain report $report missing"
 case "$mode" in
-    full|sample) ;;
-    *) fail "mode $mode, expected full or sample" ;;
+    full|sample|draw) ;;
+    *) fail "mode $mode, expected full, sample or draw" ;;
 esac
 mkdir -p "$work" || fail "cannot make $work"
 
@@ -83,6 +83,24 @@ EOF
     ) || fail "no sample drawn"
     [ -n "$subsets" ] || fail "the sample is empty"
     echo "sample: patterns $subsets of $count"
+    plusargs+=("+subsets=$subsets")
+fi
+
+# A draw runs SAMPLE_BLOCKS blocks of SAMPLE_LENGTH consecutive patterns,
+# drawn with SAMPLE_SEED over the whole file, random and top-up alike.
+if [ "$mode" = draw ]; then
+    subsets=$(python3 - "$count" "${SAMPLE_BLOCKS:-8}" "${SAMPLE_LENGTH:-16}" "${SAMPLE_SEED:-1}" <<'EOF'
+import random
+import sys
+
+count, blocks, length, seed = map(int, sys.argv[1:])
+starts = range(0, count - length + 1, length)
+chosen = sorted(random.Random(seed).sample(list(starts), min(blocks, len(starts))))
+print(",".join(f"{start}-{start + length - 1}" for start in chosen))
+EOF
+    ) || fail "no draw made"
+    [ -n "$subsets" ] || fail "the draw is empty"
+    echo "draw: patterns $subsets of $count, seed ${SAMPLE_SEED:-1}"
     plusargs+=("+subsets=$subsets")
 fi
 
