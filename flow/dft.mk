@@ -31,12 +31,14 @@ dft_source:
         dft_atpg dft_test dft_handoff_stage dft_handoff dft_signoff
 
 # The function with test mode off is revision 1.2's, with the test-mode
-# test of the part's own patch beside ECO 2's tests.
+# test of the part's own patch beside ECO 2's tests, and the wrappers'
+# bypass is checked bit by bit on its own bench.
 dft_function: dft_source
 	cd $(DFT_DIR) && python3 model/test_model.py
 	cd $(DFT_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
-	signoff run signoff/$(TOP)_dft.toml --only lock,design,bench,coverage,mutants --out build/signoff_dft_ci
+	$(MAKE) --no-print-directory dft_bypass
+	signoff run signoff/$(TOP)_dft.toml --only $(FUNCTION_CHECKS) --out build/signoff_dft_ci
 
 # Synthesis through stitched placement, with the copy's checks of that stage
 dft_ci: floorplan dft_source
@@ -105,6 +107,27 @@ dft_test: dft_atpg
 	    patterns_sim patterns_flip patterns_faults memory_faults memory_cases
 	$(MAKE) --no-print-directory dft_handoff_stage
 
+# Memory wrappers' bypass and read-back on the copy as it stands, because
+# dft_source would delete it under the runs that read it
+BYPASS_DIR     := build/bypass
+BYPASS_SOURCES := $(addprefix $(DFT_DIR)/rtl/models/,fakeram_256x64.v fakeram7_64x28.v fakeram7_64x21.v ICGx1_ASAP7_75t_R.v) \
+                  $(addprefix $(DFT_DIR)/rtl/,yaqui_clock_gate.sv yaqui_ram_256x64.sv yaqui_ram_64x28.sv yaqui_ram_64x21.sv) \
+                  tests/bypass_tb.sv
+
+.PHONY: dft_bypass
+
+dft_bypass:
+	@test -d $(DFT_DIR)/rtl || { echo "BYPASS FAIL no RTL in $(DFT_DIR)/rtl, make dft_source copies it"; exit 1; }
+	@mkdir -p $(BYPASS_DIR)
+	@for file in $(BYPASS_SOURCES); do \
+	    test -s $$file || { echo "BYPASS FAIL $$file missing" >&2; exit 1; }; echo $$file; \
+	done > $(BYPASS_DIR)/files.f
+	@$(simulate) -f $(BYPASS_DIR)/files.f --top bypass_tb > $(BYPASS_DIR)/sim.log 2>&1; status=$$?; \
+	    result=$$(grep -E '^BYPASS (PASS|FAIL)' $(BYPASS_DIR)/sim.log | head -1); \
+	    [ -n "$$result" ] || result="BYPASS FAIL simulation ended with status $$status and no result, see $(BYPASS_DIR)/sim.log"; \
+	    echo "$$result"; \
+	    case "$$result" in "BYPASS PASS"*) [ $$status -eq 0 ] ;; *) exit 1 ;; esac
+
 DFT_HANDOFF := HANDOFF_DIR=handoff/1.5 HANDOFF_STAGE=build/handoff/1.5 HANDOFF_VIEWS=$(DFT_DIR)/build/views \
                HANDOFF_ATPG=build/atpg/dft HANDOFF_MEMORY=build/memtest/dft \
                HANDOFF_MODELS='$(foreach corner,ss tt ff,$(TOP)_$(corner).lib) $(foreach mode,shift capture off,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))' \
@@ -126,6 +149,7 @@ dft_handoff: dft_handoff_stage
 dft_signoff: dft dft_power_sources
 	$(MAKE) --no-print-directory dft_check
 	$(MAKE) --no-print-directory dft_sims
+	$(MAKE) --no-print-directory dft_bypass
 	$(MAKE) --no-print-directory -C $(DFT_DIR) gating
 	$(MAKE) --no-print-directory -C $(DFT_DIR) saturation_clear
 	$(MAKE) --no-print-directory dft_test
