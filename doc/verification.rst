@@ -628,7 +628,41 @@ shadow in release 1.4.1. The March test runs after a power-up with
 ``scan_en`` low, so it checks the macros through their functional read
 path with test mode off. Run 021 records the figures.
 
-The bypass checks compare two reads of one macro, so they do not see the
-``ce`` and ``we`` terms of the XOR, which are equal in both, and a bank's
-bypass is seen only as 0. The check after entry relies on the macros
-keeping their contents through a power cycle in simulation.
+The bypass checks compare two reads of one macro, and the read data that
+reaches the bus is formed in a cycle with ``ce`` and ``we`` low, so they
+do not see the ``ce`` and ``we`` terms of the XOR, and a bank's bypass is
+seen only as 0. The check after entry relies on the macros keeping their
+contents through a power cycle in simulation.
+
+The wrappers' bypass therefore has a bench of its own,
+``tests/bypass_tb.sv`` (``make dft_bypass``, in the function step and in
+release 1.5's sign-off). It drives each of the three wrapper types with
+random inputs for 4,000 cycles in test mode, every ``ce`` and ``we`` pair
+included, checks every read data bit against the bypass rule before and
+after each edge, and then checks read-back with test mode off.
+
+Revision 1.3's test logic was probed with 26 hand mutants, each run in
+the simulator with ``+test=test_mode``, ``workload``, ``power`` and
+``ahb``. The table below gives the outcome.
+
+==================================  ========  ===================================
+Mutants                             Count     Outcome
+==================================  ========  ===================================
+Entry, reset and exit of            11        caught by ``+test=test_mode``
+``test_mode_q`` and
+``entry_open_q``, ``PWR[7]``
+Bypass select, address XOR, one     12        caught by ``+test=test_mode``, the
+wrapper or macro tied off                     bypass always on also by every run
+``ce`` and ``we`` dropped from the  1         missed by the system bench, caught
+XOR                                           by ``make dft_bypass``
+256x64 upper bypass bits at 0       1         missed by the system bench, caught
+                                              by ``make dft_bypass``
+``scan_en`` ORed into test mode's   1         survives
+output
+==================================  ========  ===================================
+
+The survivor takes ``scan_en`` into test mode's output, which only shows
+while ``scan_en`` is high with test mode off, and no run reads ``PWR`` or a
+macro then. A read of ``PWR`` and of a stored word with ``scan_en`` held
+high after a power-up with test mode off would catch it in RTL, where
+``scan_en`` only opens the clock gates. That test is open.
