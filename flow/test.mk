@@ -5,6 +5,7 @@
 include atpg/atpg.mk
 include scripts/patterns.mk
 include scripts/memory.mk
+include scripts/redundant.mk
 include flow/handoff.mk
 
 .PHONY: atpg eco2_test test_ci

@@ -69,6 +69,7 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 019b   feed buffer at floorplan    routed          -19.2 LT   --         --          --        --     --           ``019_release_1_5.rst``
 019c   feed buffer in ECO stage    routed          +3.7 LT    0 LT       +6.3 LT     --        0      --           ``019_release_1_5.rst``
 019d   feed net renamed            sign-off run    +7.2       0          +6.2        --        0      --           ``019_release_1_5.rst``
+020    redundant faults proven     all proven      --         --         --          --        --     --           ``020_redundant_faults.rst``
 021a   1.4.1 with complete search  TC 92.07%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
 021b   1.5 patterns, test mode     TC 98.92%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
