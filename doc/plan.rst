@@ -1155,7 +1155,9 @@ UT_REDUNDANT       a complete search, with no unknown value involved, finds
 AU                 no test in the one-capture model: every test needs a
                    macro output, another unknown value or a sequence
                    through a non-scan flip-flop
-AB                 the search reached its backtrack limit
+AB                 the search reached its limit: PODEM's backtrack
+                   limit, and from release 1.5 on the complete search's
+                   conflict limit too
 ND                 none of the above: not detected
 =================  =========================================================
 
@@ -1681,20 +1683,39 @@ with ``scan_en`` low, so test mode is off.
 
 Run 017 counted 22,985 faults redundant, 7.4% of the collapsed list, on
 the generator's search alone. They are broken down by cell type and by
-cause: an input joined to another input of the same cell, an input whose
-fault the cell's own function masks, and reconvergent logic. Cells whose
-inputs synthesis joins to one net are counted over the whole netlist,
-with the area a single cell of the same function would save. A sample of
-50 redundant faults, drawn with a fixed seed, is proved with the
-equivalence checker: each fault is planted in a copy of the final
-netlist, with the pin tied to its stuck value, and the copy is proved
-equal to the netlist under the test constraints (``scan_en`` at 0,
-``pwr_req`` and ``hresetn`` at 1, the controller's held state, test mode
-set), with registers matched by name. A fault that is not proved counts
-as not detected, and the share of the sample that is not proved is
-counted against test coverage over the whole redundant list, since one
-failure in 50 stands for about 460 faults. The same is done on release
-1.5's list.
+cause: an input joined to another input of the same cell, a fault masked
+in its fan-in or fan-out by reconvergent logic, a value held by a tie
+cell or by the test constraints, and the rest. A fault is proved
+redundant with the equivalence checker on a copy of the final netlist
+with the pin tied to its stuck value, proved equal to the netlist under
+the test constraints (``scan_en`` at 0, ``pwr_req`` and ``hresetn`` at 1,
+the controller's held state, and on release 1.5 test mode set), with
+registers matched by name, so that one capture frame is compared. A
+fault that is not proved counts as not detected.
+
+A sample of 50 would leave one failure standing for about 460 faults,
+more than the bar's margin, so every fault whose cause is not a joined
+input is proved, and a uniform sample of 60 and a sample of 60 joined
+faults, seed 17, are proved as well (run 020). The table below gives the
+causes and the proofs.
+
+=========================  ==============  ==============
+Cause, and proofs          Release 1.4.1   Release 1.5
+=========================  ==============  ==============
+Joined input               22,354          24,256
+Reconvergent               240             300
+Held by test constraints   0               1
+Other                      391             417
+Proved, of them            751             838
+Refuted or undecided       0               0
+=========================  ==============  ==============
+
+A joined input's fault is masked by its own cell's function, since the
+cell sees the same value on both pins. Synthesis joins them because the
+wider cell is the smaller one in the kit (an AO32x1 is 0.117 um2 against
+0.131 um2 for an AO22x1), so the 8,996 such cells of release 1.4.1 and
+9,875 of release 1.5 are not area to recover. No redundant fault was
+refuted, so the coverage figures stand.
 
 16.10 Targets and Results
 -------------------------

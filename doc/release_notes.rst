@@ -903,7 +903,10 @@ The points below were found by probes or by reasoning, and stay open.
   unknown, since it samples a scanned synchronizer in every shift cycle.
   Its faults of class DI rest on the generator's own shift simulation and
   its small self-test, because the planted faults are drawn from DT only.
-  The 22,985 faults it finds redundant have no proof but its search.
+  Of the 22,985 faults it finds redundant, 751 are proved with the
+  equivalence checker (run 020), and the 22,354 on joined inputs rest on
+  their cell's function with a sample of 60 proved. The proofs compare one
+  capture frame with the held flops tied.
 - The March test misses coupling between bits of one word at an even
   distance, retention faults, the engine's own memory paths at 983.04 MHz
   and a memory clock gate's enable stuck at 1. It runs one phase relation
@@ -918,7 +921,10 @@ The points below were found by probes or by reasoning, and stay open.
   cycle and exit, but its bypass checks compare two reads of one macro,
   which hides the ``ce`` and ``we`` terms of the XOR, and it sees a bank
   bypass only as 0. Its check after entry relies on the memories keeping
-  their contents through a power cycle in simulation.
+  their contents through a power cycle in simulation. The wrappers' own
+  bench (``make dft_bypass``) covers the XOR terms, and a hand mutant that
+  ORs ``scan_en`` into test mode's output survives both (verification
+  plan, section 9).
 - The spares check of release 1.4.1 finds a spare's ground on a supply
   and a free spare flop driving a plain buffer or inverter, but the
   planted copies cover the ground of one gate and one tie cell, and a
