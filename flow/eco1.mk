@@ -45,7 +45,7 @@ eco1_function: eco1_source
 	cd $(ECO1_DIR) && python3 model/test_model.py
 	cd $(ECO1_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_ci
+	signoff run signoff/$(TOP)_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff_eco1_ci
 
 # The patched RTL, synthesized as the release was: the reference of the
 # equivalence check

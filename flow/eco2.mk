@@ -41,7 +41,7 @@ eco2_function: eco2_source
 	cd $(ECO2_DIR) && python3 model/test_model.py
 	cd $(ECO2_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
-	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco2_ci
+	signoff run signoff/$(TOP)_eco2.toml --only $(FUNCTION_CHECKS) --out build/signoff_eco2_ci
 
 # The engine cycle of an ERROR clear against a clip, on the patched RTL
 eco2_clear: eco2_source

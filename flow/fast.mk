@@ -42,7 +42,7 @@ fast_function: fast_source
 	cd $(FAST_DIR) && python3 model/test_model.py
 	cd $(FAST_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
-	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff_fast_ci
+	signoff run signoff/$(TOP)_fast.toml --only $(FUNCTION_CHECKS) --out build/signoff_fast_ci
 
 # Synthesis through stitched placement at the grade's clock, with the copy's
 # checks of that stage (equivalence, early sign-off, modes, floorplan).

@@ -45,7 +45,7 @@ lp_function: lp_source lp_gating
 	cd $(LP_DIR) && python3 model/test_model.py
 	cd $(LP_DIR) && sha256sum tests/cases/*.hex > build/flow/cases.sha \
 	    && python3 tests/cases/gen_cases.py > build/flow/cases.log && sha256sum -c --quiet build/flow/cases.sha
-	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff_lp_ci
+	signoff run signoff/$(TOP)_lp.toml --only $(FUNCTION_CHECKS) --out build/signoff_lp_ci
 
 # Each memory's clock edges against its accesses, on the part's RTL
 lp_gating: lp_source
