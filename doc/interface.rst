@@ -807,7 +807,10 @@ set at the first rising ``hclk`` edge that samples ``hresetn`` high after
 a strip reset, if ``scan_en`` is high at that edge. ``scan_en`` high at
 any later edge has no effect. Only the next strip reset clears it. No
 AHB-Lite write, engine reset (``rst_n``), power state or ``pwr_req`` edge
-sets or clears it. It keeps its value while the engine is powered down,
+sets or clears it. Because ``scan_en`` is high at the entry edge, every
+scan register shifts once there, so after entry the block's registers do
+not hold their reset values, and AHB-Lite transfers are not defined until
+the chains are loaded by a scan pattern. It keeps its value while the engine is powered down,
 and the bypass acts again after the wake. ``PWR[7]`` reads it. Systems
 that hold ``scan_en`` low outside scan test never enter it. Test mode is
 defined, and timed, only with both clocks at the scan rate of 10 ns. The
@@ -827,8 +830,9 @@ A + 2 <= i < W      ``wdata[i]``
 ==================  ==========================================
 
 The macros are still clocked and written in test mode, so their contents
-are lost. An AHB-Lite read of a macro word in test mode returns the
-bypass value of the macro's inputs in the ``clk`` cycle in which the load
+are lost. With the registers at their reset values after entry, as in
+the RTL, which has no scan chains, an AHB-Lite read of a macro word in
+test mode returns the bypass value of the macro's inputs in the ``clk`` cycle in which the load
 port takes the read data, one cycle after the access. The firmware and
 profile macros are still driven by the load port then, with its address
 and its write data word. That word takes ``hwdata`` on every accepted

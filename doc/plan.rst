@@ -1473,6 +1473,20 @@ resets applied, and the first pattern's shift follows. Leaving test mode
 takes a strip reset, which also resets the engine (interface
 specification, section 10).
 
+On the stitched netlist the entry edge is also a shift edge, since
+``scan_en`` is high at it, so every scan flop of both clocks leaves reset
+holding its chain neighbour's reset value, the strip's AHB-Lite slave
+included. Scan test loads every register before it compares anything, and
+the controller is on no chain, so the power-up and the patterns are
+unaffected (run 021b). AHB-Lite traffic after entry is not: the sign-off
+gate-level run of the final netlist fails the test-mode test at its first
+idle cycle after entry, with ``hresp`` high outside a data phase (run
+022k), where the RTL and the synthesized netlist, which has no scan
+flops yet, pass it. Release 1.5 is therefore not signed off. A revision
+that enters test mode without a shift is planned: either the scan enable
+tree is gated by ``entry_open_q``, or test mode is taken while
+``hresetn`` is still low and ``scan_en`` is dropped before the release.
+
 ``test_mode_q`` fans out to the 12 wrappers across the strip's edge, and
 is neither a handshake level nor a toggle of section 4.3. It is constant
 in every mode that is timed or run: 0 from reset on in ``func`` and

@@ -22,9 +22,9 @@ Release 1.0 is the layout handed to chip integration first, and the
 integration notes list what releases 1.1 to 1.4.1 change. The releases
 are listed in the table below.
 
-=======  ===========================  ======================  ============  ===============  ============
+=======  ===========================  ======================  ============  ===============  =============
 Release  Part                         RTL                     ``clk``       Build            Sign-off
-=======  ===========================  ======================  ============  ===============  ============
+=======  ===========================  ======================  ============  ===============  =============
 1.0      983.04 MHz part              frozen at ``b65a2a8``   983.04 MHz    ``make gds``,    005b, 006
                                                                             ``make views``
 1.1      release 1.0 with ECO 1       revision 1.1            983.04 MHz    ``make eco1``    007e, 008
@@ -35,8 +35,8 @@ Release  Part                         RTL                     ``clk``       Buil
          spare base
 1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016
          metal
-1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     019, 021
-=======  ===========================  ======================  ============  ===============  ============
+1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     022k, failed
+=======  ===========================  ======================  ============  ===============  =============
 
 1.1 Figures
 -----------
@@ -838,7 +838,13 @@ Stuck-at test coverage         at least 98%            98.92%, FC 90.58%     021
 Scan patterns, test time       --                      1,422, 14.231 ms      021b
 Pattern simulation             every care bit matches  0 of 11,653,225       021b
 Memory test, March C-          every macro             12 of 12 pass         021b
-POWER_ROWS
+Power at the peak window, TT   --                      71.98 mW              022k
+Static IR drop, peak window    at most 2.4% at the     2.30% VDD_SW,         022k
+                               peak window             2.00% VSS,
+                                                       0.49% VDD_AON
+Workload power, whole run, TT  at most 57.3 mW (goal)  36.16 mW              022l
+Sign-off                       SIGNOFF PASS            FAIL, gate-level      022k
+                                                       test-mode run
 =============================  ======================  ====================  =====
 
 8.4 Runs
@@ -889,6 +895,13 @@ The points below were found by probes or by reasoning, and stay open.
 
 9.2 Scan and Test
 -----------------
+
+- Release 1.5 is not signed off. Its test-mode entry edge is also a scan
+  shift edge, so every scan flop leaves reset holding its chain
+  neighbour's reset value. The patterns load every register and pass, but
+  the gate-level run of the final netlist fails the test-mode test with
+  ``hresp`` high outside a data phase after entry (run 022k). A revision
+  that enters test mode without a shift is planned (plan section 16.2).
 
 - Scan is simulated in shift only on releases 1.0 to 1.4. Release 1.4.1's
   patterns are simulated through shift and capture with zero delay, so
