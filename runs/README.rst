@@ -68,8 +68,12 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 019a   release 1.5, first layout   sign-off run    +7.2       0          +2.0        --        0      --           ``019_release_1_5.rst``
 019b   feed buffer at floorplan    routed          -19.2 LT   --         --          --        --     --           ``019_release_1_5.rst``
 019c   feed buffer in ECO stage    routed          +3.7 LT    0 LT       +6.3 LT     --        0      --           ``019_release_1_5.rst``
-019d   feed net renamed            sign-off run    +7.2       0          +6.2        --        0      --           ``019_release_1_5.rst``
+019d   feed net renamed            sign-off run    +7.2       0          +6.2        --        0      7,155        ``019_release_1_5.rst``
 020    redundant faults proven     all proven      --         --         --          --        --     --           ``020_redundant_faults.rst``
 021a   1.4.1 with complete search  TC 92.07%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
 021b   1.5 patterns, test mode     TC 98.92%       --         --         --          --        --     --           ``021_release_1_5_test.rst``
+022a   clean clone, all releases   record failed   +22.3      0          +5.9        --        0      7,028        ``022_release_1_5_signoff.rst``
+022b   endpoints, to 022j          record          --         --         --          --        --     --           ``022_release_1_5_signoff.rst``
+022k   release 1.5, kernel window  gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
+022l   release 1.5, whole run      gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
