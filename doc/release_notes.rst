@@ -815,6 +815,13 @@ project's own checks and both sign-off configurations,
 ``yaqui_bpe_dft`` (peak window, hand-off set) and ``yaqui_bpe_dft_workload``
 (whole workload run).
 
+CI runs its 20 steps in six lanes. On a clean clone of commit
+``0cb7483``, alone on the machine, it passed in 15 min 51 s, against 40 to
+43 minutes in one lane at release 1.4.1. Its pattern step makes the CI
+set with one retry pass and simulates 16 blocks of 16 of its patterns
+drawn with seed 1, and its bench step runs the coverage and mutant checks
+on revision 1.3 alone.
+
 8.3 Figures
 -----------
 
