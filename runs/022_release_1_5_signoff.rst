@@ -82,13 +82,17 @@ Both fail the gate-level simulation alone::
     FAIL  gatesim      23 of 24 items passed, 1420 s
             fail final/test=power: fails from seed1, seed2, seed3, ones: BENCH FAIL AHB slave outside a data phase: hreadyout 1 hresp 1 (test power, 16601627), after: power-down at offset -4 from an engine read: ERROR after 0 waits
 
-The power run passes its own steps and then, in the test-mode test that
-follows it, fails at the first idle ``hclk`` cycle after entry, on the
-final netlist only. The RTL and the synthesized netlist, which has no scan
-flops yet, pass it. The entry edge has ``scan_en`` high, so on the
-stitched netlist it is also a shift edge: every scan flop leaves reset
-holding its chain neighbour's reset value, and the strip's AHB-Lite slave
-answers ERROR outside a transfer. The patterns are unaffected, since a
+The power run passes its own steps and then fails in the test-mode test
+that follows it, before the test's first message, which it prints after
+the entry and the first bypass reads, and on the final netlist only. The
+RTL and the synthesized netlist, which has no scan flops yet, pass it,
+and the equivalence check proves the final netlist equal to the RTL with
+``scan_en`` at 0. The one step with ``scan_en``
+high is the entry edge, which on the stitched netlist is also a shift
+edge: every scan flop leaves reset holding its chain neighbour's reset
+value, so the strip's AHB-Lite slave can answer ERROR outside a transfer.
+That cause is reasoned from these runs, and no trace of the failing run
+was read. The patterns are unaffected, since a
 pattern loads every register before anything is compared and the
 controller is on no chain (run 021b). The test stays in as a listed miss,
 and plan section 16.2 gives the revision that enters test mode without a
