@@ -91,8 +91,19 @@ and the equivalence check proves the final netlist equal to the RTL with
 high is the entry edge, which on the stitched netlist is also a shift
 edge: every scan flop leaves reset holding its chain neighbour's reset
 value, so the strip's AHB-Lite slave can answer ERROR outside a transfer.
-That cause is reasoned from these runs, and no trace of the failing run
-was read. The patterns are unaffected, since a
+Run 022m confirmed it in the simulator on the final netlist, with
+``+test=test_mode`` alone and a copy of the bench that prints a line
+before and after the entry's strip reset: the run fails inside that
+reset, in the cycle after ``hresetn`` rises with ``scan_en`` high, and
+with the entry made with ``scan_en`` low it passes the reset and fails
+only later, on ``PWR[7]`` at 0::
+
+    probe: before entry at 9053000
+    BENCH FAIL AHB slave outside a data phase: hreadyout 1 hresp 1 (test test_mode, 9109127)
+
+    probe: before entry at 9053000
+    probe: after entry at 9128000
+    BENCH FAIL wake in test mode: PWR 0x00000018, test mode 1 expected (test test_mode, 9135377) The patterns are unaffected, since a
 pattern loads every register before anything is compared and the
 controller is on no chain (run 021b). The test stays in as a listed miss,
 and plan section 16.2 gives the revision that enters test mode without a
