@@ -103,8 +103,9 @@ only later, on ``PWR[7]`` at 0::
 
     probe: before entry at 9053000
     probe: after entry at 9128000
-    BENCH FAIL wake in test mode: PWR 0x00000018, test mode 1 expected (test test_mode, 9135377) The patterns are unaffected, since a
-pattern loads every register before anything is compared and the
+    BENCH FAIL wake in test mode: PWR 0x00000018, test mode 1 expected (test test_mode, 9135377)
+
+The patterns are unaffected, since a pattern loads every register before anything is compared and the
 controller is on no chain (run 021b). The test stays in as a listed miss,
 and plan section 16.2 gives the revision that enters test mode without a
 shift.
