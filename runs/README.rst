@@ -76,4 +76,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 022b   endpoints, to 022j          record          --         --         --          --        --     --           ``022_release_1_5_signoff.rst``
 022k   release 1.5, kernel window  gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
 022l   release 1.5, whole run      gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
+022m   entry on the final netlist  failure traced  --         --         --          --        --     --           ``022_release_1_5_signoff.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
