@@ -4,6 +4,9 @@
 # -----------------------------------------------------------------------------
 """Apply a stuck-at pattern file to a small netlist, cycle by cycle, as the
 test protocol does: setup, shift with unload compare, capture on one clock.
+The setup follows the power-up that the pattern file names, the test-mode one
+with scan_en high in every reset cycle but the last, unless --power-up says
+otherwise.
 The fault-free netlist must match every compared bit. Each fault of the fault
 list is then planted in turn: a DT fault must first fail at its first pattern,
 a DI fault must fail somewhere, and an untestable fault must never fail.
@@ -267,6 +270,9 @@ class Machine:
         self.settle()
 
 
+RESET_CYCLES = 32
+
+
 def run(net, cells, pat, args, fault=None, stop_early=False):
     """Returns the list of failing compares as (pattern index, kind)."""
     m = Machine(net, cells, fault)
@@ -277,15 +283,24 @@ def run(net, cells, pat, args, fault=None, stop_early=False):
     setup = dict((h.split("=")[0], int(h.split("=")[1])) for h in args.setup)
     for name in holds:
         m.inputs[name] = 0
-    m.settle()
-    for _ in range(32):
+
+    # reset, with scan_en high but in the last cycle for the test-mode entry
+    for cycle in range(RESET_CYCLES):
+        m.inputs[args.scan_enable] = int(args.power_up == "test-mode" and cycle < RESET_CYCLES - 1)
+        m.settle()
         m.edge(clocks)
+
+    # release, and the wake with scan_en low
     for name, value in setup.items():
         m.inputs[name] = value
     for name, value in holds.items():
         m.inputs[name] = value
+    m.inputs[args.scan_enable] = setup.get(args.scan_enable, int(args.power_up == "release-edge"))
     m.settle()
-    for _ in range(16 + args.setup_wait):
+    m.edge(clocks)
+    m.inputs[args.scan_enable] = setup.get(args.scan_enable, 0)
+    m.settle()
+    for _ in range(15 + args.setup_wait):
         m.edge(clocks)
 
     fails = []
@@ -335,7 +350,7 @@ def run(net, cells, pat, args, fault=None, stop_early=False):
 
 
 def read_patterns(path):
-    pat = {"chains": [], "patterns": []}
+    pat = {"chains": [], "patterns": [], "power_up": "functional"}
     current = None
     for line in open(path):
         line = line.strip()
@@ -350,6 +365,10 @@ def read_patterns(path):
             pat["inputs"] = w[2:]
         elif w[0] == "outputs":
             pat["outputs"] = w[2:]
+        elif w[0] == "power_up":
+            if w[1:] != ["test_mode"]:
+                raise ValueError("power_up line is not \"power_up test_mode\": " + line)
+            pat["power_up"] = "test-mode"
         elif w[0] == "pattern":
             current = {"index": int(w[1]), "capture": w[2], "load": {}, "unload": {}}
             pat["patterns"].append(current)
@@ -376,6 +395,9 @@ def main():
     ap.add_argument("--setup", action="append", default=[])
     ap.add_argument("--scan-enable", default="scan_en")
     ap.add_argument("--setup-wait", type=int, default=4)
+    ap.add_argument("--power-up", choices=("functional", "test-mode", "release-edge"),
+                    help="power-up of the tester, by default the one the pattern file names; release-edge "
+                         "holds scan_en high at the release edge alone, as the first form of revision 1.3 did")
     args = ap.parse_args()
 
     net = Netlist(args.netlist, args.top)
@@ -384,7 +406,15 @@ def main():
     if missing:
         print("CHECK FAIL: cells without Liberty: %s" % " ".join(sorted(missing)))
         return 1
-    pat = read_patterns(args.patterns)
+    try:
+        pat = read_patterns(args.patterns)
+    except ValueError as error:
+        print("CHECK FAIL: %s" % error)
+        return 1
+    if args.power_up is None:
+        args.power_up = pat["power_up"]
+    print("power-up: %s%s" % (args.power_up, "" if args.power_up == pat["power_up"] else
+                              ", the pattern file names " + pat["power_up"]))
 
     errors = 0
     good = run(net, cells, pat, args)

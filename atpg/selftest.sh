@@ -161,7 +161,7 @@ else
 fi
 
 # -----------------------------------------------------------------------------
-# Test-mode power-up: scan_en high at the release edge sets test_mode
+# Test-mode power-up: scan_en high in reset but its last cycle sets test_mode
 # -----------------------------------------------------------------------------
 
 dft_design=(--netlist "$cases/tiny_dft.v" --top tiny_dft --test-mode "$cases/tiny_test_mode.txt" --test-mode "$dft_modes"
@@ -172,40 +172,61 @@ dft_check=(--netlist "$cases/tiny_dft.v" --top tiny_dft --clock clk --clock hclk
 for lib in ${ATPG_LIBS}; do dft_check+=(--lib "$lib"); done
 out=$work/dft
 if "$ATPG_BIN" "${dft_design[@]}" --power-up test-mode --out "$out" > "$out.log" 2>&1; then
-    for flop in 'test_mode_q\S* +1' 'entry_open_q\S* +0'; do
+    for flop in 'test_mode_q\S* +1' 'entry_scan_q\S* +0' 'entry_ready_q\S* +0'; do
         if grep -Eq "^u_aon/$flop +proven" "$out/tiny_coverage.rpt"; then
             pass "test mode: u_aon/${flop%%\\*} proven"
         else
             fail "test mode: u_aon/${flop%%\\*} not reported as proven"
         fi
     done
+    if grep -q '^power-up: 49 cycles, 32 in reset (scan_en high in the first 31), 1 at release' "$out.log" \
+        && grep -q '^power-up: the 4 held flops at their values' "$out.log"; then
+        pass "test mode: the power-up raises scan_en in 31 reset cycles and sets the held flops"
+    else
+        fail "test mode: power-up lines of $out.log"
+    fi
     if [ "$(awk '$1 == "patterns" { exit } $1 == "power_up" { print $2 }' "$out/tiny.pat")" = test_mode ]; then
         pass "test mode: the pattern file names the test-mode power-up"
     else
         fail "test mode: no power_up line in $out/tiny.pat"
     fi
 
-    # The checker has no test-mode power-up: scan_en set with the held inputs
-    # is high at the release edge, and at the following setup edges too.
+    # the checker takes the power-up from the pattern file
     awk 'NR == FNR { if ($1 !~ /^#/ && NF == 2) skip[$1 " " $2] = 1; next }
          !($1 == "fault" && ($3 " " $4) in skip)' "$cases/tiny_dft_entry_faults.txt" "$out/tiny_faults.txt" \
         > "$out/faults_checked.txt"
-    if python3 atpg/check_patterns.py "${dft_check[@]}" --setup scan_en=1 --patterns "$out/tiny.pat" \
-        --faults "$out/faults_checked.txt" > "$out.check" 2>&1; then
+    if python3 atpg/check_patterns.py "${dft_check[@]}" --patterns "$out/tiny.pat" --faults "$out/faults_checked.txt" \
+        > "$out.check" 2>&1 && grep -qx 'power-up: test-mode' "$out.check"; then
         pass "test mode: cycle simulation with the entry agrees ($(tail -1 "$out.check"))"
     else
         fail "test mode: cycle simulation with the entry ($out.check)"
     fi
-    if python3 atpg/check_patterns.py "${dft_check[@]}" --patterns "$out/tiny.pat" --faults "$out/faults_checked.txt" \
-        > "$out.no_entry" 2>&1; then
-        fail "test mode: the patterns pass without the entry ($out.no_entry)"
-    elif grep -q "fault-free netlist fails" "$out.no_entry"; then
-        pass "test mode: without the entry the fault-free netlist fails"
-    else
-        fail "test mode: the check without the entry failed for another reason ($out.no_entry)"
-    fi
+    for kind in functional release-edge; do
+        case $kind in
+            functional) what="without the entry" ;;
+            release-edge) what="with scan_en high at the release edge alone" ;;
+        esac
+        if python3 atpg/check_patterns.py "${dft_check[@]}" --power-up $kind --patterns "$out/tiny.pat" \
+            --faults "$out/faults_checked.txt" > "$out.$kind" 2>&1; then
+            fail "test mode: the patterns pass $what ($out.$kind)"
+        elif grep -q "fault-free netlist fails" "$out.$kind"; then
+            pass "test mode: $what the fault-free netlist fails"
+        else
+            fail "test mode: the check $what failed for another reason ($out.$kind)"
+        fi
+    done
 else
     fail "test mode: ATPG run ($out.log)"
+fi
+
+# the functional power-up leaves test_mode at 0, so the held flops are refused
+if "$ATPG_BIN" "${dft_design[@]}" --out "$work/dft_functional" > "$work/dft_functional.log" 2>&1; then
+    fail "test mode: a functional power-up with the test-mode flops was accepted"
+elif grep -q 'ATPG FAIL: the power-up leaves 1 of 4 held flops off their values: u_aon/test_mode_q\S* at 0, listed 1' \
+    "$work/dft_functional.log"; then
+    pass "test mode: a functional power-up with the test-mode flops stops the run"
+else
+    fail "test mode: the functional power-up failed for another reason ($work/dft_functional.log)"
 fi
 if [ -s "$work/flow/tiny.pat" ] && ! grep -q '^power_up' "$work/flow/tiny.pat"; then
     pass "functional power-up: no power_up line in the pattern file"

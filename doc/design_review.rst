@@ -41,7 +41,13 @@ capture, scan shift through the test-mode register, the spare groups'
 reach with the added cells and setup at SS on the bank and firmware read
 paths, and gave cases D1 to D16, which were settled in the plan, the
 interface specification and the integration notes, and checked in runs
-019 to 021. Every finding below was fixed in the plan or
+019 to 021. Its corrected test-mode entry (plan section 16.2) was
+reviewed again from the requirements, plan section 16 and the interface
+specification's power and reset sections alone, edge by edge through the
+tester's entry with resets of 1, 2, 16 and 32 cycles, ``scan_en`` dropped
+late, ``scan_en`` high in a functional reset, a strip reset, an engine
+reset and a power cycle in test mode, the first shift and the entry
+logic's own faults, and gave cases E1 to E16, checked in run 023. Every finding below was fixed in the plan or
 the specification before the affected RTL was written, or, for L1 to
 L10, before the part's release run, or, for P1, in the sign-off
 configurations of run 013, or, for S1 to S18, in the plan before ECO 2's
@@ -824,3 +830,128 @@ and coverage.
        check counts them.
      - plan section 16.2; sign-off of run 019d (crossings, 12 of 12);
        floorplan check (0 cells in rows of another supply)
+   * - E1
+     - The tester's entry with strip resets of 1, 2, 16 and 32 ``hclk``
+       cycles, worked edge by edge: every scan flop of the strip takes
+       its reset value at the last reset edge with ``scan_en`` low, and a
+       one-cycle reset cannot enter test mode.
+     - none, holds
+     - None needed.
+     - ``+test=test_mode`` (entries by 16-cycle and 2-cycle resets, a
+       one-cycle reset with the request); pattern simulation of run 023
+       (32-cycle power-up)
+   * - E2
+     - The engine's flops would shift through their whole reset if the
+       controller could wake while ``hresetn`` is low, and neither the
+       plan nor section 9.1 said that it cannot.
+     - serious
+     - Stated: the controller stays in RESET while ``hresetn`` is low, and
+       the tester holds ``rst_n`` and ``pwr_req`` low through the reset.
+     - plan section 16.2; interface specification section 9.1; pattern
+       simulation of run 023
+   * - E3
+     - "Meets the rule by construction for every reset length" overstated
+       the choice: the rule holds because the tester's sequence holds
+       ``scan_en`` low at the last two edges.
+     - minor
+     - Reworded: test mode is set only where the tester's sequence met
+       the rule.
+     - plan section 16.2
+   * - E4
+     - ``scan_en`` dropped one cycle late, or high at the release edge,
+       leaves test mode off but the strip's flops shifted, so ``PWR[7]``
+       cannot be read to tell the cause.
+     - minor
+     - The wrong sequences are listed with what they leave, and both end
+       with test mode off, which fails every bypass pattern.
+     - plan section 16.2; integration notes section 13.1;
+       ``+test=test_mode`` (late drop, ``scan_en`` high at the release)
+   * - E5
+     - One ``scan_en`` pulse at the last-but-one edge of a functional
+       strip reset enters test mode.
+     - minor
+     - The chip must hold ``scan_en`` low, free of glitches, outside scan
+       test. The design is unchanged.
+     - plan section 16.2; integration notes section 13.1; no test
+   * - E6
+     - A strip reset in test mode clears it at its first edge while the
+       engine still runs, before the clamps assert.
+     - minor
+     - As in the first form of revision 1.3. The engine is reset and
+       clamped by the same strip reset, and the access in the first
+       cycle after it is answered as in revision 1.2.
+     - ``+test=test_mode`` (exits from OFF); entry and exit with the
+       engine on are not tested
+   * - E7
+     - ``rst_n`` in test mode and in the tester's power-up.
+     - none, holds
+     - The power-up holds ``rst_n`` low with ``hresetn``, and ``rst_n``
+       does not reach the three flops.
+     - ``+test=test_mode`` (engine reset alone)
+   * - E8
+     - A power-down in test mode can wait in DRAIN if the engine does not
+       halt.
+     - minor
+     - As specified: the engine must be halted before ``pwr_req`` falls
+       in test mode.
+     - interface specification section 11.3; ``+test=test_mode``
+       (power-down and wake)
+   * - E9
+     - The end of the wake before the first shift was not given as a
+       count or with the test clocks.
+     - minor
+     - The power-up table gives ``pwr_ack`` and 16 more cycles, with both
+       clocks at 10 ns.
+     - integration notes section 13.2; pattern simulation of run 023
+   * - E10
+     - The entry logic's faults are not detected by any pattern. Faults
+       that stop the entry fail every bypass pattern, and faults that
+       set test mode in function show as bypass data in the March test
+       with test mode off.
+     - minor
+     - Listed. A fault that keeps test mode through a strip reset is
+       seen only if the March test follows the scan test without a power
+       cycle.
+     - generator report of run 023 (the three flops proven); March test
+       of run 023
+   * - E11
+     - Faults masked only by the held test mode may be counted as
+       redundant.
+     - minor
+     - Release 1.5's coverage is taken from its own fault list, and the
+       classes are reported by group.
+     - coverage report of run 023
+   * - E12
+     - The three flops must be plain flip-flops, or ``scan_en`` reaches
+       their state directly.
+     - serious
+     - The layout leaves them out of the scan swap and the chains.
+     - chain check of ``make dft_check``; netlist of run 023b
+       (``DFFHQNx1``)
+   * - E13
+     - The entry flops' power-on state and unknown values at the start of
+       a four-state simulation.
+     - none, holds
+     - ``entry_ready_q`` is cleared at the second reset edge, and the
+       power-up reset is at least 16 cycles.
+     - four-state reset simulation of ``make dft_sims``
+   * - E14
+     - The entry flops' paths are timed in no mode, and a scan enable pin
+       that sees ``scan_en`` fall late would shift at the last reset edge.
+     - minor
+     - The fall before the last reset edge is the tester's fall before a
+       capture, whose setup at every scan enable pin the ``capture`` mode
+       times. An entry flop that sees it late leaves test mode off.
+     - plan section 16.2; sign-off timing of ``capture``
+   * - E15
+     - ``hresetn`` skew at the release edge.
+     - none, holds
+     - A late release at the entry flops leaves test mode off.
+     - none needed
+   * - E16
+     - No port is added, and no AHB-Lite write or functional sequence
+       with ``scan_en`` low sets test mode.
+     - none, holds
+     - None needed.
+     - ``+test=test_mode`` (stray writes, power-up with ``scan_en``
+       low, late ``scan_en`` with ``hresetn`` high)

@@ -661,14 +661,34 @@ UPF                    unchanged
 
 Test mode is one flip-flop of the strip, ``test_mode_q``, on ``hclk`` and
 VDD_AON and on no chain, and ``PWR[7]`` reads it. No port is added for it,
-so the tester enters it through ``scan_en`` at the end of a strip reset. A
-second strip flop, ``entry_open_q``, is 1 after every ``hclk`` edge that
-samples ``hresetn`` low and 0 after every edge that samples it high. Test
-mode is set at the first rising ``hclk`` edge that samples ``hresetn`` high
-after a reset, if ``scan_en`` is high at that edge. Every edge that samples
-``hresetn`` low clears it, and nothing else sets or clears it. Both flops
-take ``hresetn`` from the port, not from a registered copy, so no shift or
-capture can change them while ``hresetn`` is held high.
+so the tester asks for it through ``scan_en`` during a strip reset. Two
+more strip flops on no chain, ``entry_scan_q`` and ``entry_ready_q``,
+watch ``scan_en`` at the reset edges. Test mode is set at the edge that
+releases ``hresetn`` if ``scan_en`` was high at the last-but-one reset
+edge, low at the last reset edge and low at the release edge, so every
+scan register takes its reset value at the last reset edge and leaves
+reset with ``scan_en`` low (interface specification, section 11.3). Every
+strip reset clears it at its first edge. All three flops take ``hresetn``
+from the port, so no shift or capture can change them while ``hresetn``
+is held high.
+
+The entry needs a strip reset of at least 2 ``hclk`` cycles. The table
+below gives it cycle by cycle for the tester's reset of 32 cycles, with
+``clk`` running.
+
+=============  =========  =========  ==========================================
+``hclk`` edge  hresetn    scan_en    Effect
+=============  =========  =========  ==========================================
+1 to 31        0          1          the scan registers shift and the
+                                     controller is in RESET; edge 31 takes the
+                                     request
+32             0          0          every register of the strip takes its
+                                     reset value
+33             1          0          test mode is set, the strip leaves reset
+34 on          1          0          wake: ``pwr_req`` rises, ``scan_en``
+                                     stays low until ``pwr_ack`` has risen and
+                                     16 more cycles have passed
+=============  =========  =========  ==========================================
 
 The table below gives each event that could reach test mode and its
 effect.
@@ -677,10 +697,14 @@ effect.
 Event                              Effect on test mode
 =================================  ==========================================
 Power-up with ``scan_en`` low      stays 0
-``scan_en`` high at the first      set at that edge
-edge after a strip reset
-``scan_en`` high at any later      none, since ``entry_open_q`` is 0 by then
-edge
+The sequence above                 set at the release edge
+``scan_en`` still high at the      not set; the scan registers shift at that
+last reset edge or at the          edge instead of resetting, so AHB-Lite
+release edge                       transfers are not defined until the next
+                                   strip reset with ``scan_en`` low
+A strip reset of one cycle         not set
+``scan_en`` high with ``hresetn``  none, since both entry flops are held at
+high                               0 then
 AHB-Lite write to any address      none, since ``PWR`` is read-only and no
                                    register bit writes test mode
 ``rst_n`` low                      none, since the engine's reset does not
@@ -690,15 +714,15 @@ AHB-Lite write to any address      none, since ``PWR`` is read-only and no
 Power-down while set               kept through OFF, where ``PWR[7]`` reads
                                    1, and the bypass acts again after the
                                    wake
-Scan shift and capture             none, since both flops are on no chain
+Scan shift and capture             none, since the flops are on no chain
                                    and keep their state with ``hresetn``
                                    high
 =================================  ==========================================
 
 Functional traffic cannot enter test mode, because entry needs ``scan_en``
-high at the one edge that ends a strip reset. The chip must hold
-``scan_en`` low whenever the block is not under scan test, and then the
-block never enters it. Boot firmware should read ``PWR[7]`` as 0 before
+high at a strip reset edge. The chip must hold ``scan_en`` low, free of
+glitches, whenever the block is not under scan test, and then the block
+never enters it. Boot firmware should read ``PWR[7]`` as 0 before
 it loads the macros. In test mode the engine must be halted, by
 ``rst_n`` or ``CTRL.stop``, before ``pwr_req`` falls, since a bypassed
 firmware word need not halt it and the controller waits in DRAIN for the
@@ -734,15 +758,16 @@ released.
 
 Every scan test of release 1.5 starts with the power-up below, with both
 clocks at 10 ns and every other input low. It differs from the power-up of
-section 12.1 in its release step alone.
+section 12.1 in its reset step alone.
 
 ===========  ==================================================================
 Step         Pins
 ===========  ==================================================================
-Reset        ``hresetn``, ``rst_n``, ``pwr_req`` and ``scan_en`` low for 32
-             ``hclk`` cycles
-Release      ``hresetn`` and ``rst_n`` high, and ``scan_en`` high for this one
-             cycle, whose ``hclk`` edge sets test mode
+Reset        ``hresetn``, ``rst_n`` and ``pwr_req`` low for 32 ``hclk``
+             cycles, with ``scan_en`` high for the first 31 and low for the
+             last, which sets up test mode
+Release      ``hresetn`` and ``rst_n`` high, ``scan_en`` low; this cycle's
+             ``hclk`` edge sets test mode
 Wake         ``scan_en`` low, ``pwr_req`` high until ``pwr_ack`` rises, then
              16 more cycles
 Scan         ``pwr_req`` and ``hresetn`` held high, ``pwr_ack`` high
@@ -753,7 +778,7 @@ Each pattern is then a shift phase of ``shift_cycles`` cycles with
 ``scan_en`` high and both clocks pulsing once a cycle, followed by the
 three-cycle capture of section 12.1, and one more shift phase unloads the
 last pattern. The pattern file of release 1.5 carries the header line
-``power_up test_mode`` (section 12.2), and the tester applies the release
+``power_up test_mode`` (section 12.2), and the tester applies the reset
 step above only to a file that has it.
 
 A capture gives one rising edge of the clock that the pattern

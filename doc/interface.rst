@@ -628,8 +628,10 @@ registers. The output holds ``tvalid`` and its data until taken.
 ``hresetn`` low puts the power-state controller in RESET. The engine reset
 request rises at once, the clamps assert 8 ``hclk`` cycles later (the
 engine's outputs are at their reset value by then, with ``clk`` running),
-``pwr_ack`` falls, and the controller then enters OFF. ``hresetn`` must be
-held low for at least 16 ``hclk`` cycles at power-up, with ``clk`` running.
+``pwr_ack`` falls, and the controller enters OFF at the first edge with
+``hresetn`` high once the clamps are on. It stays in RESET while
+``hresetn`` is low. ``hresetn`` must be held low for at least 16 ``hclk``
+cycles at power-up, with ``clk`` running.
 
 Wake starts in OFF when the synchronized ``pwr_req`` is high. In WAKE, the
 engine reset is held for 16 ``hclk`` cycles (at least 39 core cycles), the
@@ -677,8 +679,9 @@ Reset          Effect
                After the reset, the strip raises a new crossing request
                only once its synchronized acknowledge reads 0. From
                revision 1.3 on it clears test mode, which is set again at
-               the release edge only if ``scan_en`` is high there
-               (section 11.3).
+               the release edge only after the entry sequence of section
+               11.3, with ``scan_en`` low at the last reset edge and at
+               the release edge.
 =============  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -802,20 +805,45 @@ control the logic behind each macro and observe the logic in front of it.
 With test mode off, every port and register behaves as in revision 1.2,
 and ``PWR[7]`` reads 0.
 
-Test mode is a register of the strip, reset to 0 by ``hresetn``. It is
-set at the first rising ``hclk`` edge that samples ``hresetn`` high after
-a strip reset, if ``scan_en`` is high at that edge. ``scan_en`` high at
-any later edge has no effect. Only the next strip reset clears it. No
-AHB-Lite write, engine reset (``rst_n``), power state or ``pwr_req`` edge
-sets or clears it. Because ``scan_en`` is high at the entry edge, every
-scan register shifts once there, so after entry the block's registers do
-not hold their reset values, and AHB-Lite transfers are not defined until
-the chains are loaded by a scan pattern. It keeps its value while the engine is powered down,
+Test mode is a register of the strip. It is entered only at the end of
+a strip reset, and only if ``scan_en`` was high at the last-but-one
+``hclk`` edge that sampled ``hresetn`` low, low at the last such edge and
+low at the edge that releases ``hresetn``. Every strip reset clears it.
+No AHB-Lite write, engine reset (``rst_n``), power state or ``pwr_req``
+edge sets or clears it, and ``scan_en`` has no effect on it while
+``hresetn`` is high. It keeps its value while the engine is powered down,
 and the bypass acts again after the wake. ``PWR[7]`` reads it. Systems
 that hold ``scan_en`` low outside scan test never enter it. Test mode is
 defined, and timed, only with both clocks at the scan rate of 10 ns. The
 engine must be halted, by ``rst_n`` or ``CTRL.stop``, before ``pwr_req``
 falls in test mode, because the bypassed firmware words need not halt it.
+
+The entry takes a strip reset of at least 2 ``hclk`` cycles, with
+``clk`` running. The table below gives it for a reset of N cycles, with
+edge k the k-th rising ``hclk`` edge that samples ``hresetn`` low and
+edge N+1 the release edge.
+
+=================  =========  =========  ==============================================
+Edges              hresetn    scan_en    Effect
+=================  =========  =========  ==============================================
+1 to N-2           0          any        every strip register is reset where
+                                         ``scan_en`` is low, test mode is 0
+N-1                0          1          the request is taken
+N                  0          0          every register of the strip takes its reset
+                                         value
+N+1                1          0          test mode is set, the strip leaves reset
+after N+1          1          any        ``scan_en`` may rise for the first shift once
+                                         the wake of section 9.1 has ended
+=================  =========  =========  ==============================================
+
+Since ``scan_en`` is low at the last reset edge and at the release edge,
+every register leaves reset with its reset value, and an AHB-Lite
+transfer in the first cycle after the reset is answered as in revision
+1.2. Any other sequence leaves test mode off. If ``scan_en`` is high at
+edge N or N+1, the scan registers shift there instead of taking their
+reset values, and AHB-Lite transfers are not defined until the next strip
+reset with ``scan_en`` low. A strip reset of one cycle cannot enter test
+mode.
 
 For a macro of address width A (8 for the 256x64 macros, 6 for the
 profile macros) and data width W, the control vector c holds ``addr`` in
@@ -830,8 +858,8 @@ A + 2 <= i < W      ``wdata[i]``
 ==================  ==========================================
 
 The macros are still clocked and written in test mode, so their contents
-are lost. With the registers at their reset values after entry, as in
-the RTL, which has no scan chains, an AHB-Lite read of a macro word in
+are lost. After entry, with the registers at their reset values, an
+AHB-Lite read of a macro word in
 test mode returns the bypass value of the macro's inputs in the ``clk`` cycle in which the load
 port takes the read data, one cycle after the access. The firmware and
 profile macros are still driven by the load port then, with its address

@@ -1434,15 +1434,89 @@ and section 16.10 gives what it reached.
 --------------
 
 Test mode is one flip-flop in the strip, ``test_mode_q``, on ``hclk``
-and VDD_AON, and on no chain. A second flop, ``entry_open_q``, is set by
-every ``hclk`` edge that samples ``hresetn`` low and cleared by every edge
-that samples it high. Test mode is set at the first rising ``hclk`` edge
-that samples ``hresetn`` high after a reset, if ``scan_en`` is high at
-that edge. It is cleared at every edge that samples ``hresetn`` low, and
-nothing else sets or clears it. With ``hresetn`` high its next state is
-``test_mode_q`` OR (``entry_open_q`` AND ``scan_en``), so leaving test
-mode needs ``scan_en`` low at the release edge of the strip reset. No port is added, and ``PWR[7]`` reads it back (interface
-specification, section 7.3).
+and VDD_AON. Two more strip flops, ``entry_scan_q`` and ``entry_ready_q``,
+watch ``scan_en`` during a strip reset. None of the three is on a chain.
+No port is added, and ``PWR[7]`` reads test mode back (interface
+specification, section 11.3).
+
+The tester asks for test mode with ``scan_en`` high in the strip reset
+and drops it for the reset's last edge. Test mode is set at the release
+edge (the first rising ``hclk`` edge that samples ``hresetn`` high) if,
+and only if, ``scan_en`` was high at the last-but-one edge that sampled
+``hresetn`` low, low at the last such edge, and low at the release edge.
+Resets are synchronous, so the last reset edge, with ``scan_en`` low,
+loads every flop of the strip with its reset value, and the release edge,
+with ``scan_en`` low too, is an ordinary functional edge. In the tester's
+sequence no flop therefore sees ``scan_en`` high at the edge that ends its
+reset. The three flops are plain flip-flops, which the layout leaves out of
+the scan swap, so ``scan_en`` reaches them only through their next-state
+logic. Their next state is given in the table below.
+
+==============  ============================  ==================================================
+Flop            ``hresetn`` low at the edge   ``hresetn`` high at the edge
+==============  ============================  ==================================================
+entry_scan_q    ``scan_en``                   0
+entry_ready_q   ``entry_scan_q`` AND NOT      0
+                ``scan_en``
+test_mode_q     0                             ``test_mode_q`` OR (``entry_ready_q`` AND NOT
+                                              ``scan_en``)
+==============  ============================  ==================================================
+
+``entry_ready_q`` is 1 only after a reset edge with ``scan_en`` low that
+follows a reset edge with ``scan_en`` high, and every edge with
+``hresetn`` high clears both entry flops, so only the release edge can
+set test mode. Every strip reset clears it, at its first edge.
+
+A wrong sequence leaves test mode off, and ``PWR[7]`` reads 0:
+
+* ``scan_en`` still high at the last reset edge (dropped one cycle late):
+  ``entry_ready_q`` stays 0. The strip's scan flops shift at that edge
+  instead of taking their reset values.
+* ``scan_en`` high at the release edge: test mode is not set. The scan
+  flops shift at that edge, as they did in the first form of revision 1.3.
+* ``scan_en`` low at the last two reset edges (dropped early): the request
+  has expired. Every flop is reset.
+* A strip reset of one ``hclk`` cycle cannot enter test mode, so the entry
+  takes at least two reset cycles.
+
+In the first two cases the strip's registers need not hold their reset
+values, so AHB-Lite transfers are not defined until a strip reset with
+``scan_en`` low. A functional system holds ``scan_en`` low, which clears
+``entry_scan_q`` at the first reset edge and ``entry_ready_q`` at the
+second, whatever their power-on state. The power-up reset is at least 16
+``hclk`` cycles (interface specification, section 9.1), so no power-on
+state can enter test mode, and no AHB-Lite write reaches the three flops.
+A single ``scan_en`` pulse at the last-but-one edge of a functional strip
+reset would enter test mode, so ``scan_en`` must be held low, free of
+glitches, outside scan test.
+
+The controller stays in RESET at every edge with ``hresetn`` low and
+holds the engine reset request there, so no wake can start in the strip
+reset. The tester also holds ``rst_n`` and ``pwr_req`` low through it
+(section 15.2). The engine's flops of ``clk`` shift while ``scan_en`` is
+high in the strip reset, and take their reset values in the wake that
+follows, whose engine reset ends with ``scan_en`` low.
+
+The entry flops' next-state paths are held constant by the case analysis
+of every timed mode (``hresetn`` high in ``shift`` and ``capture``,
+``scan_en`` low in ``func`` and ``off``), so they are timed in none. The
+fall of ``scan_en`` before the last reset edge is the tester's fall before
+a capture edge, whose setup at every scan enable pin the ``capture`` mode
+times. An entry flop that sees the fall late leaves test mode off, which
+fails safe.
+
+The first form of revision 1.3 set test mode with ``scan_en`` high at
+the release edge. On the stitched netlist that edge is also a shift edge,
+so every scan flop of both clocks left reset holding its chain
+neighbour's reset value, and the strip's AHB-Lite slave answered ERROR
+outside a transfer (run 022k). Two corrections were considered. Gating
+the scan enable tree with a strip flop would keep the tester's sequence,
+but it puts a gate and a flop of ``hclk`` in front of every scan enable
+pin of both clocks, changes the shift and capture models and the tree
+that the layout builds, and still lets the flops shift at a one-cycle
+reset. Taking the request during the reset changes only the strip's
+entry logic and the tester's power-up, and sets test mode only where the
+tester's sequence met the rule, so it was chosen.
 
 The table below gives the events that could reach test mode and what
 each does.
@@ -1451,11 +1525,12 @@ each does.
 Event                            Effect on test mode
 ===============================  ==========================================
 Functional traffic               none: functional systems hold ``scan_en``
-                                 low, so the entry condition never holds
+                                 low, so no request is taken
 AHB-Lite write to any address    none: no register bit writes it
-``scan_en`` high later than the  none: ``entry_open_q`` is 0 by then
-first edge after reset
-``hresetn`` low                  cleared at the next ``hclk`` edge
+``scan_en`` high with            none: the entry flops are held at 0
+``hresetn`` high
+``hresetn`` low                  cleared at the first reset edge, and set
+                                 again at the release only after a request
 ``rst_n`` low                    none: the engine's reset does not reach
                                  the strip
 ``pwr_req`` low while set        none: the engine powers down and wakes as
@@ -1466,26 +1541,13 @@ Scan shift                       none: the flops are on no chain, and their
                                  high
 ===============================  ==========================================
 
-The tester enters test mode in the power-up of section 15.2 by raising
-``scan_en`` in the cycle that releases ``hresetn`` and dropping it again
-before ``pwr_req`` rises. The engine then wakes as in section 9.1, with its
-resets applied, and the first pattern's shift follows. Leaving test mode
-takes a strip reset, which also resets the engine (interface
-specification, section 10).
-
-On the stitched netlist the entry edge is also a shift edge, since
-``scan_en`` is high at it, so every scan flop of both clocks leaves reset
-holding its chain neighbour's reset value, the strip's AHB-Lite slave
-included. Scan test loads every register before it compares anything, and
-the controller is on no chain, so the power-up and the patterns are
-unaffected (run 021b). AHB-Lite traffic after entry is not: the sign-off
-gate-level run of the final netlist fails the test-mode test at its first
-idle cycle after entry, with ``hresp`` high outside a data phase (run
-022k), where the RTL and the synthesized netlist, which has no scan
-flops yet, pass it. Release 1.5 is therefore not signed off. A revision
-that enters test mode without a shift is planned: either the scan enable
-tree is gated by ``entry_open_q``, or test mode is taken while
-``hresetn`` is still low and ``scan_en`` is dropped before the release.
+The tester enters test mode in the power-up of section 15.2. It holds
+``scan_en`` high from the start of the 32 reset cycles, drops it for the
+last reset cycle, releases ``hresetn`` with ``scan_en`` low, and keeps
+``scan_en`` low until the wake has ended. The engine then wakes as in
+section 9.1, with its resets applied, and the first pattern's shift
+follows. Leaving test mode takes a strip reset with ``scan_en`` low,
+which also resets the engine (interface specification, section 10).
 
 ``test_mode_q`` fans out to the 12 wrappers across the strip's edge, and
 is neither a handshake level nor a toggle of section 4.3. It is constant
@@ -1682,15 +1744,15 @@ layout of run 019d reached 56.9%, 0.8 points above release 1.4.1's, with
 16.8 Protocol
 -------------
 
-The power-up of section 15.2 raises ``scan_en`` for the one ``hclk``
-cycle that releases ``hresetn``, so test mode is set at that edge, and
-drops it before ``pwr_req`` rises, so the engine wakes as it does in
-function. The pattern file says so in its header (``power_up
-test_mode``). The generator takes ``test_mode_q`` as a held 1 and
-``entry_open_q`` as a held 0, and proves both stable as it does the
-controller's flops. The memory
-test and the functional program start from the power-up of section 15.2
-with ``scan_en`` low, so test mode is off.
+The test-mode power-up of section 15.2 holds ``scan_en`` high for the
+first 31 of the 32 reset cycles and low from the last reset cycle on
+(section 16.2), so test mode is set at the release edge, and the engine
+wakes as it does in function. The pattern file says so in its header
+(``power_up test_mode``). The generator takes ``test_mode_q`` as a held 1
+and ``entry_scan_q`` and ``entry_ready_q`` as held 0s, and proves all
+three stable as it does the controller's flops. The memory test and the
+functional program start from the power-up of section 15.2 with
+``scan_en`` low, so test mode is off.
 
 16.9 Redundant Faults
 ---------------------

@@ -478,128 +478,20 @@ below lists what the case does.
 ==========================  ==================================================
 Step                        Check
 ==========================  ==================================================
-Clear while halted          a write of 0x3 leaves the flag set; a write of
-                            0x4 clears ``ERROR[2]`` and ``STATUS[9]`` and
-                            leaves ``IRQ.error`` set
-Interrupt masked, enabled   ``irq`` low with ``IRQEN`` at 0 and at 0x5, high
-                            with ``IRQEN`` at 0x2
-Start                       a quiet run sets nothing; each of two clipping
-                            runs gives a new rise of ``IRQ.error``
-Clear while running         the flag reads 1 while running, and 0 after a
-                            clear while still running; a later clip rises
-                            again
-Bank flag already high      after a dropped write, a clip gives no new rise;
-                            clearing bit 0 and then bit 2 gives none; a
-                            later clip rises
-Reset over a set            a core reset while every cycle clips leaves
-                            ``ERROR`` at 0 and ``STATUS`` at reset, with
-                            ``IRQ.error`` still set
-Power-down, flag set        ``irq`` watched on every ``hclk`` from before the
-                            power-down to the clear after the wake;
-                            ``ERROR`` refused while off; after the wake
-                            ``IRQ`` reads 0x2 and ``ERROR`` and ``STATUS[9]``
-                            read 0
-==========================  ==================================================
-
-The bench cannot see the engine's cycle, so the rule that a clip wins over
-a clear in one cycle is judged by a separate RTL bench,
-``tests/saturation_clear_tb.sv`` (``make saturation_clear``, in ``make
-sim_checks`` of the copy and in ``make ci``). It reads the engine's cycle
-count at the ``ERROR`` write and at the flag's set, sweeps three start PCs
-by 18 write delays, and checks each of the 54 outcomes against the rule,
-from a clear three cycles before the set to four after, the same cycle
-included. The gate-level power-down run of revision 1.2 ends its first
-power-down with the flag set and ``IRQ.error`` pending and enabled, and
-checks ``irq`` before, during and after OFF and the flag after the wake.
-
-These checks failed on revision 1.1's RTL, on RTL in which a clear wins
-over a set, on RTL without the flag in the error status, on RTL that XORs
-the flag into it, and on RTL that ignores a clear while running.
-
-Release 1.4's floorplan check counts the spare groups and their mix,
-measures the largest distance from any row point of the engine and of the
-strip to a group of its own, and checks each spare's supply, tie and
-chain. ECO 2's base check (``make eco2_base``) compares every cell of
-release 1.4.1's final DEF with release 1.4's: name, master, status, place
-and orientation.
-
-
-8. Test Hand-off of Release 1.4.1
-=================================
-
-Release 1.4.1's test set is checked on its final netlist
-(``build/eco2/build/views/yaqui_bpe.v``) by the runs below, which ``make
-eco2_test`` runs and ``make signoff`` includes. The sign-off command then
-compares the committed hand-off set with the one just built.
-
-============================  =====================================================
-Check                         Pass condition
-============================  =====================================================
-``make atpg_selftest``        small netlists of the kit's cells: the consensus
-                              gate of ab + a'c + bc stuck-at-0 is UT_REDUNDANT,
-                              the ab gate stuck-at-0 is DT, every class of the
-                              expectation file is met, a chain report with a wrong
-                              parity stops the run, and an independent simulator
-                              (``atpg/check_patterns.py``) sees every DT fault
-                              fail first at its listed pattern
-``make atpg``                 the chains traced from the netlist match the chain
-                              report in length, clock and parity, and 20 of the
-                              21 controller flops are proven constant
-``make patterns_sim``         every pattern, through the chains at 100 MHz, with
-                              the kit's cell models and the macro models: no
-                              mismatch on a care bit, and ``pwr_ack`` high from
-                              the power-up on
-``make patterns_flip``        a copy of the file with one care bit flipped, drawn
-                              with seed 1, fails on that bit alone
-``make patterns_faults``      20 detected faults drawn with seed 20 are planted in
-                              one copy of the netlist behind a select; each fails
-                              its first detecting pattern, which passes without
-                              it
-``make memory_test``          the March program passes on the netlist with the
-                              macro models
-``make memory_faults``        copies of the macro models with a stuck cell (bank
-                              0, address table), an ignored address bit (bank 1),
-                              a write that also writes another row (stream table)
-                              and two bridged bits (MAC table, which only the
-                              checkerboard finds) each stand in for one macro and
-                              fail
-``make memory_cases``         a line that does not parse, an unmapped address and
-                              a word never written each fail the testbench
-============================  =====================================================
-
-``make ci`` runs the self-test, a whole pattern set on release 1.0's placed
-netlist with its simulation, and the March program on that netlist
-(``make test_ci``).
-
-The pattern simulation runs with zero delay, so it proves the logic of
-shift and capture, not their timing, which the shift-mode constraints and
-the sign-off timing check cover. The faults planted by ``make
-patterns_faults`` are drawn from the DT class only, so the DI class (the
-chain test and the shift proof of scan-enable faults) rests on the
-generator's own shift simulation and on the self-test's small netlist.
-
-
-9. Revision 1.3 and Release 1.5
-===============================
-
-Revision 1.3's tests are a patch (``dft/tests.patch``) on revision 1.2's
-bench, applied in the copy under ``build/dft``. It adds the run
-``+test=test_mode`` to the sign-off list, beside ECO 2's tests, and the
-bench drives ``scan_en`` for it. Every other run keeps ``scan_en`` low, so
-it runs with test mode off and checks revision 1.2's function. The table
-below lists what the test-mode run does, in order.
-
-==========================  ==================================================
-Step                        Check
-==========================  ==================================================
 Power-up, ``scan_en`` low   ``PWR[7]`` reads 0 before and after the wake;
                             writes of ones and of zeros to every strip and
                             engine register word among memory traffic leave
                             it 0; probe words written to all 12 macros read
                             back as written
-Entry                       a strip reset with ``scan_en`` high at the first
-                            edge after the release sets ``PWR[7]``, and the
-                            wake in test mode completes
+Entry                       a 16-cycle strip reset with ``scan_en`` high at
+                            edges 1 to 15, and later a 2-cycle reset with
+                            ``scan_en`` high at edge 1, each with ``scan_en``
+                            low at the last reset edge and the release: the
+                            first transfer, in the cycle after the release,
+                            reads ``PWR[7]`` at 1, then ``ID``, ``PWR``,
+                            ``IRQ`` and ``IRQEN`` read their reset values and
+                            ``irq`` is low, and the wake in test mode
+                            completes
 Bypass                      two reads of one firmware or profile macro with
                             the same ``hwdata`` differ by the XOR of their
                             macro addresses in the low bits alone; every half
@@ -610,14 +502,40 @@ Stray writes                writes of ones and zeros to every register word
 Engine reset                ``rst_n`` low leaves ``PWR[7]`` at 1, the engine
                             resets, and the bypass holds after it
 Power-down                  a power-down in test mode keeps ``PWR[7]`` at 1
-                            while off, and the bypass holds after the wake
+                            while off, through a loop of the strip chain,
+                            and the bypass holds after the wake
 Exit                        a strip reset with ``scan_en`` low clears
-                            ``PWR[7]``, and the probe words read back as
+                            ``PWR[7]``, the first transfer after it and the
+                            strip registers read their reset values, and the
+                            probe words read back as written
+Late ``scan_en``            ``scan_en`` high with ``hresetn`` high, from the
+                            second edge after a release and while the engine
+                            is off, leaves ``PWR[7]`` at 0 and ``IRQEN`` as
                             written
-Late ``scan_en``            ``scan_en`` high at edges 2 to 4 after a release,
-                            and while the engine is off, leaves ``PWR[7]`` at
-                            0
+Wrong sequences             a one-cycle reset with the request, ``scan_en``
+                            dropped one cycle late, ``scan_en`` high at the
+                            release edge, and ``scan_en`` dropped early each
+                            leave ``PWR[7]`` at 0
 ==========================  ==================================================
+
+On the stitched netlist every scan flop shifts at an edge with
+``scan_en`` high, so AHB-Lite is not defined after such an edge. Wherever
+the test holds ``scan_en`` high with ``hresetn`` high, or through the end
+of a reset, the engine is off and the bench loops the strip chain
+(``scan_out[8]`` back to ``scan_in[8]``). It records ``scan_out[8]`` for
+8,192 edges, finds the period of the rotation, and drops ``scan_en`` at a
+multiple of it, so the strip holds what it held before. The period is 1
+on the RTL and the synthesized netlist, which have no chains, and 116 on
+the final netlist of run 023b, the strip chain's length. The engine's
+chains shift too, but the wake resets them. While the loop runs, the
+checks for unknown values on ``irq``, ``hreadyout`` and ``hresp`` are held
+off, and the clamp check does not judge ``scan_out[8]``, which is the
+strip's own chain. Every entry and wrong sequence starts from OFF, so the
+clamps hold the engine's pins while its chains shift. An entry with the
+engine on is not tested. The test fails on the final netlist of run 022k,
+whose entry takes ``scan_en`` high at the release edge::
+
+    BENCH FAIL 16-cycle entry: first read after the release: PWR 0x00000018, expected test mode 1, RESET or OFF, engine reset requested, pwr_req low and the engine not ready (test test_mode, 9535377)
 
 Release 1.5's test set is checked on its final netlist by ``make
 dft_test``, with the checks of section 8. The pattern simulation follows
@@ -641,28 +559,49 @@ random inputs for 4,000 cycles in test mode, every ``ce`` and ``we`` pair
 included, checks every read data bit against the bypass rule before and
 after each edge, and then checks read-back with test mode off.
 
-Revision 1.3's test logic was probed with 26 hand mutants, each run in
-the simulator with ``+test=test_mode``, ``workload``, ``power`` and
-``ahb``. The table below gives the outcome.
+Revision 1.3's test logic was probed with hand mutants, each run in the
+simulator with ``+test=test_mode`` (run 023). The 17 mutants of the
+corrected entry logic replace the 9 of the first form, and the 17 of the
+bypass, ``PWR[7]`` and the select were run again. The table below gives
+the outcome.
 
 ==================================  ========  ===================================
 Mutants                             Count     Outcome
 ==================================  ========  ===================================
-Entry, reset and exit of            11        caught by ``+test=test_mode``
-``test_mode_q`` and
-``entry_open_q``, ``PWR[7]``
-Bypass select, address XOR, one     12        caught by ``+test=test_mode``, the
-wrapper or macro tied off                     bypass always on also by every run
+Entry logic: ``scan_en`` terms      17        caught by ``+test=test_mode``, 3
+dropped or inverted, flops not                of them by the wrong sequences
+cleared or sticky, flops swapped,             added for them (``scan_en`` high
+release condition changed                     at the last reset edge alone, a
+                                              one-cycle reset after a refused
+                                              request, a one-cycle reset right
+                                              after ``scan_en`` high)
+``PWR[7]``, bypass select, address  14        caught by ``+test=test_mode``, the
+XOR, one wrapper or macro tied                bypass always on also by every run
+off
 ``ce`` and ``we`` dropped from the  1         missed by the system bench, caught
 XOR                                           by ``make dft_bypass``
 256x64 upper bypass bits at 0       1         missed by the system bench, caught
                                               by ``make dft_bypass``
-``scan_en`` ORed into test mode's   1         survives
-output
+``scan_en`` ORed into test mode's   1         survives; proved equal to the
+output                                        design in every mode
 ==================================  ========  ===================================
 
 The survivor takes ``scan_en`` into test mode's output, which only shows
-while ``scan_en`` is high with test mode off, and no run reads ``PWR`` or a
-macro then. A read of ``PWR`` and of a stored word with ``scan_en`` held
-high after a power-up with test mode off would catch it in RTL, where
-``scan_en`` only opens the clock gates. That test is open.
+while ``scan_en`` is high with test mode off. That is no mode: ``func``
+and ``off`` hold ``scan_en`` and test mode at 0, ``capture`` holds
+``scan_en`` at 0 and test mode at 1, and ``shift`` holds both at 1. On the
+stitched netlist every flop shifts while ``scan_en`` is high, so the bench
+cannot read ``PWR`` then. The equivalence checker proved the mutant's
+synthesized netlist equal to the design's RTL with ``scan_en`` held at 0
+(exit 0, with and without the reset named), which covers ``func``,
+``off`` and ``capture``. It holds only ports, so for ``shift`` both sides
+were given one cut: the readers of ``test_mode_q`` take a new input,
+held at 1. With it the mutant is equal to the design with ``scan_en`` at
+1 and with ``scan_en`` free (exit 0). The cut is sound because the mutant
+changes only the expression of the flop's output, and in every state with
+``test_mode_q`` at 1 that expression equals the flop. The same jobs fail
+(exit 1, a difference on ``hrdata[10]``) on mutants that do change the
+function with ``scan_en`` at 0 (test mode ORed with ``hwrite``, or
+inverted) and on the cut held at 0, once the reset is named. Without the
+reset those runs end with no answer (exit 2) after 13 minutes, so only
+the runs with the reset named count. The mutant stays listed.

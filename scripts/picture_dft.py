@@ -73,9 +73,9 @@ def test_logic(masters, pins):
     for net, inst in drivers.items():
         outputs.setdefault(inst, []).append(net)
 
-    flops = [name for name in masters if re.match(r'u_aon\\/(test_mode_q|entry_open_q)', name)]
-    if len(flops) != 2:
-        fail('found %d test-mode flops, not 2' % len(flops))
+    flops = [name for name in masters if re.match(r'u_aon\\/(test_mode_q|entry_scan_q|entry_ready_q)', name)]
+    if len(flops) != 3:
+        fail('found %d test-mode flops, not 3' % len(flops))
     marked = set(flops)
     frontier = [net for flop in flops for net in outputs.get(flop, [])]
     selects = set()

@@ -330,7 +330,7 @@ module patterns_tb;
     if (tokens[1] != "pwr_req=1" || tokens[2] != "hresetn=1")
       parse_error("hold line is not \"hold pwr_req=1 hresetn=1\"");
 
-    // The test-mode power-up holds scan_en high at the release edge.
+    // the test-mode power-up
     next_line(tokens);
     if (tokens.size() > 0 && tokens[0] == "power_up") begin
       if (tokens.size() != 2 || tokens[1] != "test_mode") parse_error("power_up line is not \"power_up test_mode\"");
@@ -531,31 +531,36 @@ module patterns_tb;
   int setup_cycles;
   int wake_cycles;
 
+  // The test-mode power-up holds scan_en high in every reset cycle but the
+  // last, which the strip takes as the request for test mode.
   task automatic setup();
     int start = cycles;
     ack_watch = 1'b0;
     #(DRIVE);
-    scan_en = 1'b0;
+    scan_en = test_mode_entry;
     scan_in = '0;
     data_in = '0;
     hresetn = 1'b0;
     pwr_req = 1'b0;
     #(STROBE - DRIVE);
     pulse(1, 1);
-    repeat (RESET_CYCLES - 1) begin
+    repeat (RESET_CYCLES - 2) begin
       #(STROBE);
       pulse(1, 1);
     end
 
     #(DRIVE);
-    hresetn = 1'b1;
-    data_in[RST_N] = 1'b1;
-    scan_en = test_mode_entry;
+    scan_en = 1'b0;
     #(STROBE - DRIVE);
     pulse(1, 1);
 
     #(DRIVE);
-    scan_en = 1'b0;
+    hresetn = 1'b1;
+    data_in[RST_N] = 1'b1;
+    #(STROBE - DRIVE);
+    pulse(1, 1);
+
+    #(DRIVE);
     pwr_req = 1'b1;
     #(STROBE - DRIVE);
     wake_cycles = 0;

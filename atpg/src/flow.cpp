@@ -133,6 +133,7 @@ bool Atpg::trace(std::string &error) {
     for (size_t i = 0; i < d.flops.size(); i++) {
         if (d.flops[i].scan) continue;
         NonScanResult r;
+        r.flop = (int)i;
         r.name = d.cells[d.flops[i].cell].name;
         const LibCell &lc = d.lib_cell(d.flops[i].cell);
         if (claimed_values[i] >= 0) {
@@ -293,6 +294,7 @@ bool Atpg::prove_test_mode(std::string &error) {
 // simulation: the reset cycles with every input at 0, one cycle with the held
 // inputs but the request and the setup values applied, then the request until
 // the acknowledge is strobed high, and the settling cycles from that one on.
+// The test-mode power-up raises scan_en in every reset cycle but the last.
 bool Atpg::simulate_power_up(std::string &error) {
     int request = -1, ack = -1;
     for (size_t i = 0; i < d.ports.size(); i++) {
@@ -310,7 +312,7 @@ bool Atpg::simulate_power_up(std::string &error) {
     }
 
     std::vector<Word> state(d.flops.size()), v(d.nets.size());
-    auto cycle = [&](int phase) {
+    auto cycle = [&](int phase, int scan_enable) {
         for (size_t i = 0; i < d.nets.size(); i++) {
             const Net &n = d.nets[i];
             Word w;
@@ -321,7 +323,7 @@ bool Atpg::simulate_power_up(std::string &error) {
                 const Port &p = d.ports[n.input_port];
                 int value = 0;
                 if (phase > 0 && p.role == PortRole::Hold && (n.input_port != request || phase > 1)) value = p.hold_value;
-                if (phase == 1 && p.role == PortRole::ScanEnable && opt.test_mode_entry) value = 1;
+                if (p.role == PortRole::ScanEnable) value = scan_enable;
                 if (phase > 0)
                     for (auto &sv : opt.setup_values)
                         if (sv.first == p.name) value = sv.second;
@@ -336,16 +338,21 @@ bool Atpg::simulate_power_up(std::string &error) {
             if (d.flops[i].domain >= 0) state[i] = v[d.flops[i].next];
     };
 
+    // reset
     for (int c = 0; c < opt.power_up_reset; c++) {
-        cycle(0);
+        cycle(0, opt.test_mode_entry && c < opt.power_up_reset - 1);
         edge();
     }
-    cycle(1);
+
+    // release
+    cycle(1, 0);
     edge();
+
+    // wake
     power_up_wake = 0;
     if (ack >= 0)
         for (;;) {
-            cycle(2);
+            cycle(2, 0);
             const Word &w = v[d.ports[ack].net];
             if (w.one & 1) break;
             if (power_up_wake == opt.power_up_timeout) {
@@ -356,10 +363,44 @@ bool Atpg::simulate_power_up(std::string &error) {
             edge();
             power_up_wake++;
         }
+
+    // settling, the acknowledge cycle first
+    for (int c = 0; c < opt.power_up_settle; c++) {
+        if (c > 0 || ack < 0) cycle(2, 0);
+        edge();
+    }
     power_up_cycles = opt.power_up_reset + 1 + power_up_wake + opt.power_up_settle;
-    say("power-up: %d cycles, %d in reset, 1 at release%s, %d until %s, %d after", power_up_cycles,
-        opt.power_up_reset, opt.test_mode_entry ? " with scan_en high" : "", power_up_wake,
-        ack >= 0 ? (opt.power_up_ack + " rose").c_str() : "the wake without acknowledge", opt.power_up_settle);
+    std::string reset_text = std::to_string(opt.power_up_reset) + " in reset";
+    if (opt.test_mode_entry)
+        reset_text += " (scan_en high in the first " + std::to_string(opt.power_up_reset - 1) + ")";
+    say("power-up: %d cycles, %s, 1 at release, %d until %s, %d after", power_up_cycles, reset_text.c_str(),
+        power_up_wake, ack >= 0 ? (opt.power_up_ack + " rose").c_str() : "the wake without acknowledge",
+        opt.power_up_settle);
+
+    // The patterns take every proven flop at its held value from the first
+    // shift on, so the power-up must leave it there. A flop still unknown is
+    // refused too, since nothing else sets it before the first capture.
+    std::vector<std::string> wrong;
+    int held = 0;
+    for (const NonScanResult &r : nonscan) {
+        const Flop &f = d.flops[r.flop];
+        if (f.held_value < 0) continue;
+        held++;
+        const Word &s = state[r.flop];
+        int known = (s.one & 1) ? 1 : (s.zero & 1) ? 0 : -1;
+        if (known == f.held_value) continue;
+        const Func &nf = funcs.funcs[d.lib_cell(f.cell).next_func];
+        std::string value = known < 0 ? "X" : (int)nf.value(0) == known ? "0" : "1";
+        wrong.push_back(r.name + " at " + value + ", listed " + std::to_string(r.value));
+    }
+    if (!wrong.empty()) {
+        error = "the power-up leaves " + std::to_string(wrong.size()) + " of " + std::to_string(held) +
+                " held flops off their values: " + wrong[0];
+        for (size_t k = 1; k < wrong.size() && k < 4; k++) error += "; " + wrong[k];
+        if (wrong.size() > 4) error += "; ...";
+        return false;
+    }
+    say("power-up: the %d held flops at their values", held);
     return true;
 }
 

@@ -55,6 +55,7 @@ struct TestPattern {
 
 struct NonScanResult {
     std::string name;
+    int flop = -1;
     int value = -1;                    // value listed, -1 none
     bool proven = false;
     std::string reason;

@@ -39,7 +39,7 @@ void usage() {
             "  --shift-split N          most flops whose start values a shift proof splits on (8)\n"
             "  --retry-restarts N       perturbed searches before the retry (4)\n"
             "  --frontier KIND          frontier gate by distance or observability (distance)\n"
-            "  --power-up KIND          functional, or test-mode: scan_en high at the release edge\n"
+            "  --power-up KIND          functional, or test-mode: scan_en high in reset but its last cycle\n"
             "  --power-up-reset N       cycles in reset (32)\n"
             "  --power-up-settle N      cycles from pwr_ack to the first shift (16)\n"
             "  --power-up-timeout N     most cycles from the request to pwr_ack (400)\n"
@@ -171,6 +171,10 @@ int main(int argc, char **argv) {
     }
     if (o.power_up_reset < 1 || o.power_up_settle < 1 || o.power_up_timeout < 1 || o.search_conflicts < 1) {
         fprintf(stderr, "the power-up cycles, its time-out and the search's conflicts must be at least 1\n");
+        return 2;
+    }
+    if (o.test_mode_entry && o.power_up_reset < 2) {
+        fprintf(stderr, "the test-mode power-up needs at least 2 cycles in reset\n");
         return 2;
     }
     if (o.clocks.size() > 2) {

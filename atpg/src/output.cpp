@@ -444,12 +444,14 @@ bool Atpg::write_outputs(std::string &error) {
     snprintf(tt, sizeof tt, "%.3f ms", ns / 1e6);
     rp << "  test time = " << tt << "\n\n";
     rp << "The power-up is simulated on the netlist in three values from an unknown state, with both clocks\n"
-          "pulsed in every cycle as the pattern simulation does: " << opt.power_up_reset << " cycles with every input at 0, one\n"
-          "cycle with the held inputs but " << opt.power_up_request << " and the setup values applied"
-       << (opt.test_mode_entry ? " and scan_en high" : "") << ", "
-       << power_up_wake << " cycles\nwith " << opt.power_up_request << " high until "
+          "pulsed in every cycle as the pattern simulation does: " << opt.power_up_reset << " cycles with every input at 0";
+    if (opt.test_mode_entry)
+        rp << " but\nscan_en, which is high in the first " << opt.power_up_reset - 1 << " of them and low from then on";
+    rp << ", one cycle with the held inputs but\n" << opt.power_up_request << " and the setup values applied, "
+       << power_up_wake << " cycles with " << opt.power_up_request << " high until "
        << (opt.power_up_ack == "none" ? std::string("the wake, which has no acknowledge here") : opt.power_up_ack + " is strobed high")
-       << ", and " << opt.power_up_settle << " cycles from that one on.\n\n";
+       << ",\nand " << opt.power_up_settle << " cycles from that one on. It must end with every proven non-scan flop\n"
+          "of section 2 at its value, or the run stops.\n\n";
 
     rp << "7. Test generation\n------------------\n\n";
     rp << "Faults on the shift path (DI)            " << chain_faults_di << "\n";

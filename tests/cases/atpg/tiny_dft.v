@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tiny_dft.v  Self-test netlist with the test-mode register
+// tiny_dft.v  Self-test netlist with the test-mode entry
 // ----------------------------------------------------------------------------
 
 module tiny_dft (clk, hclk, scan_en, pwr_req, hresetn, rst_n, a, b, c, y, z, t, scan_in, scan_out);
@@ -9,7 +9,8 @@ module tiny_dft (clk, hclk, scan_en, pwr_req, hresetn, rst_n, a, b, c, y, z, t, 
   output [1:0] scan_out;
   wire na, ab, nac, bc, d0, d1, d2, q0n, q1n, q2n, si2, clk_buf, gclk, se0;
   wire e0, e1, r0n, r1n, iso_n, iso, tie0;
-  wire open_d, open_n, open_q, enter, keep, mode_d, mode_n, mode_q;
+  wire in_reset, scan_low, scan_d, scan_n, scan_q, ready_d, ready_n, ready_q;
+  wire enter, keep, mode_d, mode_n, mode_q;
 
   // y = ab + a'c + bc, whose bc term is the consensus and redundant
   INVx1_ASAP7_75t_R u_na (.A(a), .Y(na));
@@ -43,12 +44,18 @@ module tiny_dft (clk, hclk, scan_en, pwr_req, hresetn, rst_n, a, b, c, y, z, t, 
   INVx1_ASAP7_75t_R u_iso (.A(iso_n), .Y(iso));
   AND2x2_ASAP7_75t_R u_z (.A(r1n), .B(iso), .Y(z));
 
-  // test-mode register: entry_open is 1 after every edge in reset, and
-  // test_mode <= hresetn & (test_mode | entry_open & scan_en)
-  INVx1_ASAP7_75t_R u_open_d (.A(hresetn), .Y(open_d));
-  DFFHQNx1_ASAP7_75t_L \u_aon/entry_open_q$_DFF_P_  (.CLK(hclk), .D(open_d), .QN(open_n));
-  INVx1_ASAP7_75t_R u_open_q (.A(open_n), .Y(open_q));
-  AND2x2_ASAP7_75t_R u_enter (.A(open_q), .B(scan_en), .Y(enter));
+  // test-mode entry: entry_scan takes scan_en in reset, entry_ready is set
+  // by a reset edge with scan_en low after one with it high, and
+  // test_mode <= hresetn & (test_mode | entry_ready & ~scan_en)
+  INVx1_ASAP7_75t_R u_in_reset (.A(hresetn), .Y(in_reset));
+  INVx1_ASAP7_75t_R u_scan_low (.A(scan_en), .Y(scan_low));
+  AND2x2_ASAP7_75t_R u_scan_d (.A(in_reset), .B(scan_en), .Y(scan_d));
+  DFFHQNx1_ASAP7_75t_L \u_aon/entry_scan_q$_DFF_P_  (.CLK(hclk), .D(scan_d), .QN(scan_n));
+  INVx1_ASAP7_75t_R u_scan_q (.A(scan_n), .Y(scan_q));
+  AND3x1_ASAP7_75t_R u_ready_d (.A(in_reset), .B(scan_q), .C(scan_low), .Y(ready_d));
+  DFFHQNx1_ASAP7_75t_L \u_aon/entry_ready_q$_DFF_P_  (.CLK(hclk), .D(ready_d), .QN(ready_n));
+  INVx1_ASAP7_75t_R u_ready_q (.A(ready_n), .Y(ready_q));
+  AND2x2_ASAP7_75t_R u_enter (.A(ready_q), .B(scan_low), .Y(enter));
   OR2x2_ASAP7_75t_R u_keep (.A(mode_q), .B(enter), .Y(keep));
   AND2x2_ASAP7_75t_R u_mode_d (.A(hresetn), .B(keep), .Y(mode_d));
   DFFHQNx1_ASAP7_75t_L \u_aon/test_mode_q$_DFF_P_  (.CLK(hclk), .D(mode_d), .QN(mode_n));
