@@ -489,8 +489,10 @@ def check_sdc(path, mode, corner, views_dir, instances, signals):
             expect(found, 'unparsed case analysis at line %d' % number)
             cases[plain(found.group(2))] = found.group(1)
         elif command in ('set_input_delay', 'set_output_delay'):
-            found = re.search(r' -(min|max) .*-reference_pin \[get_pins \{(\S+)/CLK\}\] \[get_ports \{(\S+)\}\]$', line)
-            expect(found, 'a port delay without a register clock pin at line %d' % number)
+            # The layout tool reads the macros as no macros, so the reference
+            # at the mean arrival can be a macro's clock pin too.
+            found = re.search(r' -(min|max) .*-reference_pin \[get_pins \{(\S+)/(?:CLK|clk)\}\] \[get_ports \{(\S+)\}\]$', line)
+            expect(found, 'a port delay without a register or macro clock pin at line %d' % number)
             expect(plain(found.group(2)) in instances, 'reference register %s is not in the netlist' % plain(found.group(2)))
             references.add(plain(found.group(2)))
             delayed.setdefault(found.group(3), set()).add(found.group(1))
