@@ -141,30 +141,16 @@ power_sources: gds
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def signoff/power_sources.toml
 	git diff --exit-code --stat -- signoff/power_sources.toml
 
-# The whole build to GDS and the views, the project's own checks on the
-# routed layout and the final netlist, then the sign-off command, for
-# release 1.0, for ECO 1 on its layout (release 1.1), for the speed grade
-# (release 1.2), for the low-power part (release 1.3), for the part with
-# spare cells (release 1.4) and for ECO 2 on it in metal (release 1.4.1).
-# Each configuration's power window is first checked against its release's
-# own kernel.
-signoff: gds views power_sources
-	$(MAKE) --no-print-directory windows
-	$(MAKE) --no-print-directory check CHECK_DEF=$(FLOW_DIR)/final.def PLACED=$(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory sim_checks POWERDOWN_NETLIST=build/views/$(TOP).v POWERDOWN_DEF=$(FLOW_DIR)/final.def
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco1_signoff
-	$(MAKE) --no-print-directory fast_signoff
-	$(MAKE) --no-print-directory lp_signoff
-	$(MAKE) --no-print-directory lps_signoff
-	$(MAKE) --no-print-directory eco2_signoff
-	$(MAKE) --no-print-directory dft_signoff
+# make signoff, the release run of every configuration, is in
+# flow/release.mk.
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 comma    := ,
+empty    :=
+space    := $(empty) $(empty)
 CI_DIR   := build/ci
 CI_JOBS  := 6
 CI_STEPS := model cases floorplan place \
@@ -305,3 +291,9 @@ include flow/test.mk
 # -----------------------------------------------------------------------------
 
 include flow/dft.mk
+
+# -----------------------------------------------------------------------------
+# Release run
+# -----------------------------------------------------------------------------
+
+include flow/release.mk
