@@ -645,7 +645,7 @@ Ports and pins         unchanged, with no port added for test
 scan shift
 Outline, supplies      release 1.4's die, grid and bump map
 Scan                   every flop on the nine chains but the power-state
-                       controller and the two test-mode flops, in the
+                       controller and the three test-mode flops, in the
                        part's own order, so its patterns are its own
 Timing models          ``func``, ``shift``, ``capture`` and ``off`` at SS,
                        TT and FF, with ``scan_en`` timed in ``shift`` and
@@ -849,15 +849,15 @@ SDCs are not committed, and ``make dft_views`` builds them.
 The coverage report gives the fault counts by class and group with their
 formulas, the test coverage, the pattern count and the scan test time at
 100 MHz. Release 1.5 is released against the 98% bar of the plan, section
-15.7, and reaches it. The table below gives the figures of run 021b.
+15.7, and reaches it. The table below gives the figures of run 023e.
 
 ==============================  ==========================================
 Figure                          Release 1.5
 ==============================  ==========================================
-Test coverage, design without   98.92% (289,711 of 292,860 counted
-unused spares                   collapsed faults), fault coverage 90.58%
-Patterns                        1,422, 4 of them chain tests
-Scan test time at 100 MHz       14.231 ms, power-up of 75 cycles included
+Test coverage, design without   99.02% (289,876 of 292,747 counted
+unused spares                   collapsed faults), fault coverage 91.28%
+Patterns                        1,412, 4 of them chain tests
+Scan test time at 100 MHz       14.131 ms, power-up of 75 cycles included
 March test                      69,122 transfers, as release 1.4.1's
 ==============================  ==========================================
 

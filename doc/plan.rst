@@ -1819,27 +1819,32 @@ Stuck-at test coverage              at least 98% of the design without its
 ==================================  ==========================================
 
 The table below gives what release 1.5 reached against release 1.4.1,
-from runs 019d and 021b for release 1.5 and runs 015f and 017 for
-release 1.4.1. The release notes, section 8.3, give every figure with
-its run, power and drop included.
+from runs 023b, 023e and 023f for release 1.5, with its corrected entry,
+and runs 015f and 017 for release 1.4.1. The release notes, section 8.3,
+give every figure with its run, power and drop included.
 
 ==================================  ==============  ==============
 Figure                              Release 1.4.1   Release 1.5
 ==================================  ==============  ==============
-Placed standard cells               45,630          47,248
-Utilization                         56.1%           56.9%
-SLVT share                          3.4%            2.1%
-Setup at SS, ``func``               +35.2 ps        +7.2 ps
-Hold at FF, every mode              +2.5 ps         +6.2 ps
-Test coverage, design               92.02%          98.92%
-Fault coverage, design              85.02%          90.58%
-Shadow of the macros (AU)           16,860          2,207
-Patterns                            1,112           1,422
-Scan test time at 100 MHz           11.13 ms        14.23 ms
+Placed standard cells               45,630          47,498
+Utilization                         56.1%           57.5%, missed
+SLVT share                          3.4%            1.2%
+Setup at SS, ``func``               +35.2 ps        +15.4 ps
+Hold at FF, every mode              +2.5 ps         +7.5 ps
+Test coverage, design               92.02%          99.02%
+Fault coverage, design              85.02%          91.28%
+Shadow of the macros (AU)           16,860          2,067
+Patterns                            1,112           1,412
+Scan test time at 100 MHz           11.13 ms        14.13 ms
 ==================================  ==============  ==============
 
 The bypass turned the shadow and nearly every aborted fault into
-detected ones, and the complete search decided all but one of the 268
-faults that PODEM still aborted, so no test point was placed. The
-address table's read path, which takes the bypass gate, sets the setup
-margin at 7.2 ps.
+detected ones, and the complete search decided the faults that PODEM
+still aborted, so no test point was placed. The address table's read
+path, which takes a bypass gate, set the setup margin of the first
+layout at 7.2 ps. The ECO stage now rebuilds those gates with the read
+bit on their fastest input (run 023), and a lane path sets the margin.
+The corrected layout's utilization is 0.5 points above the band: its
+synthesis draw came out 40 um2 larger than run 019d's, and three
+corrections that were tried either left it there or missed setup (run
+023, section 5).

@@ -794,8 +794,12 @@ bar, which release 1.4.1 misses, and is the next part to ship.
 Release 1.5 implements revision 1.3, which is revision 1.2 with a
 test-mode register in the strip and a bypass of each of the 12 macros
 (plan section 16, interface specification section 11.3). Test mode is set
-only by ``scan_en`` high at the edge that ends a strip reset, and cleared
-by the next strip reset, so no port is added. In test mode each macro's
+at the end of a strip reset only if ``scan_en`` was high at the
+last-but-one reset edge and low at the last reset edge and the release
+edge, and cleared by the next strip reset, so no port is added. The
+first form of revision 1.3 took ``scan_en`` high at the release edge,
+which shifts every chain on the stitched netlist (runs 022k to 022m), and
+was corrected in place before release (run 023). In test mode each macro's
 read data is replaced by a value formed in the same cycle from its own
 inputs. With test mode off, the function is revision 1.2's, and the
 locked testbench and ECO 2's tests pass on it. The part is laid out
@@ -825,33 +829,34 @@ on revision 1.3 alone.
 8.3 Figures
 -----------
 
-The table below gives release 1.5's figures. Run 019d measured the
-layout, run 021b the test set and run 022 power and drop.
+The table below gives release 1.5's figures. Run 023b measured the
+layout, run 023e the test set and runs 023f and 023g signed off both
+configurations.
 
 =============================  ======================  ====================  =====
 Target                         Specification           Measured              Run
 =============================  ======================  ====================  =====
-Setup at SS, ``func``          WNS >= 0                +7.2 ps               019d
-Setup at SS, ``capture``       WNS >= 0                +93.9 ps              019d
-Hold at FF, every mode         WNS >= 0                +6.2 ps               019d
-Placed standard cells          about 50,000            47,248                019d
-Utilization (plan)             56% (band 55-57%)       56.9%                 019d
-SLVT share                     at most 28%             2.1%                  019d
-Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      019d
-Registers on scan chains       every one, but the      every one but the     019d
+Setup at SS, ``func``          WNS >= 0                +15.4 ps              023f
+Setup at SS, ``capture``       WNS >= 0                +83.4 ps              023f
+Hold at FF, every mode         WNS >= 0                +7.5 ps               023f
+Placed standard cells          about 50,000            47,498                023b
+Utilization (plan)             56% (band 55-57%)       57.5%, missed         023b
+SLVT share                     at most 28%             1.2%                  023b
+Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      023b
+Registers on scan chains       every one, but the      every one but the     023b
                                listed set              controller and the
-                                                       two test-mode flops
-Stuck-at test coverage         at least 98%            98.92%, FC 90.58%     021b
-Scan patterns, test time       --                      1,422, 14.231 ms      021b
-Pattern simulation             every care bit matches  0 of 11,653,225       021b
-Memory test, March C-          every macro             12 of 12 pass         021b
-Power at the peak window, TT   --                      71.98 mW              022k
-Static IR drop, peak window    at most 2.4% at the     2.30% VDD_SW,         022k
+                                                       three test flops
+Stuck-at test coverage         at least 98%            99.02%, FC 91.28%     023e
+Scan patterns, test time       --                      1,412, 14.131 ms      023e
+Pattern simulation             every care bit matches  0 of 11,571,279       023e
+Memory test, March C-          every macro             12 of 12 pass         023e
+Power at the peak window, TT   --                      72.38 mW              023f
+Static IR drop, peak window    at most 2.4% at the     2.31% VDD_SW,         023f
                                peak window             2.00% VSS,
-                                                       0.49% VDD_AON
-Workload power, whole run, TT  at most 57.3 mW (goal)  36.16 mW              022l
-Sign-off                       SIGNOFF PASS            FAIL, gate-level      022k
-                                                       test-mode run
+                                                       0.40% VDD_AON
+Workload power, whole run, TT  at most 57.3 mW (goal)  36.47 mW              023g
+Sign-off                       SIGNOFF PASS            SIGNOFF PASS, both    023f,
+                                                       configurations        023g
 =============================  ======================  ====================  =====
 
 8.4 Runs
@@ -860,7 +865,10 @@ Sign-off                       SIGNOFF PASS            FAIL, gate-level      022
 Run 019 laid out the part (019a to 019d), run 020 proved a sample of
 the redundant faults of releases 1.4.1 and 1.5, run 021 made the test set
 (021a read release 1.4.1's aborted faults with the new search), and run
-022 signed off every release from a clean checkout.
+022 judged every release from a clean checkout and found the entry's
+fault. Run 023 laid out the corrected revision 1.3, made its test set and
+signed off both configurations in the project's working tree, and the
+release run of the README's commit judges them from a clean checkout.
 
 9. Known Limitations
 ====================

@@ -77,4 +77,11 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 022k   release 1.5, kernel window  gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
 022l   release 1.5, whole run      gatesim failed  +7.2       0          +6.2        --        0      7,155        ``022_release_1_5_signoff.rst``
 022m   entry on the final netlist  failure traced  --         --         --          --        --     --           ``022_release_1_5_signoff.rst``
+023a   memory of a sign-off run    17.31 GB peak   +7.2       0          +6.2        --        0      7,155        ``023_release_1_5_entry.rst``
+023b   corrected entry, remap      routed          +10.4 LT   0 LT       +7.6 LT     --        0      7,232        ``023_release_1_5_entry.rst``
+023c   023b without the remap      routed          +10.4 LT   0 LT       +7.6 LT     --        0      7,225        ``023_release_1_5_entry.rst``
+023d   best of four draws          routed          -6.1 LT    -112 LT    +7.4 LT     --        0      7,161        ``023_release_1_5_entry.rst``
+023e   1.5 patterns, new power-up  TC 99.02%       --         --         --          --        --     --           ``023_release_1_5_entry.rst``
+023f   release 1.5, kernel window  signed off      +15.4      0          +7.5        --        0      7,232        ``023_release_1_5_entry.rst``
+023g   release 1.5, whole run      signed off      +15.4      0          +7.5        --        0      7,232        ``023_release_1_5_entry.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
