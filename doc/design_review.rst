@@ -758,8 +758,9 @@ and coverage.
      - No rule kept the scan swap from making ``test_mode_q`` a scan flop,
        which would lose the entry.
      - moderate
-     - The swap skips ``test_mode_q`` and ``entry_open_q`` by name, and
-       the generator proves both stable through shift and capture.
+     - The swap skips the test-mode flops by name (``test_mode_q``, and
+       ``entry_scan_q`` and ``entry_ready_q`` since run 023), and the
+       generator proves them stable through shift and capture.
      - plan section 16.2; floorplan check of run 019d (0 registers off
        the chains beyond the listed set); coverage report of run 021b
        (non-scan flops proven stable)

@@ -22,21 +22,29 @@ Release 1.0 is the layout handed to chip integration first, and the
 integration notes list what releases 1.1 to 1.4.1 change. The releases
 are listed in the table below.
 
-=======  ===========================  ======================  ============  ===============  =============
+=======  ===========================  ======================  ============  ===============  ======================
 Release  Part                         RTL                     ``clk``       Build            Sign-off
-=======  ===========================  ======================  ============  ===============  =============
-1.0      983.04 MHz part              frozen at ``b65a2a8``   983.04 MHz    ``make gds``,    005b, 006
+=======  ===========================  ======================  ============  ===============  ======================
+1.0      983.04 MHz part              frozen at ``b65a2a8``   983.04 MHz    ``make gds``,    005b, 006, 024a
                                                                             ``make views``
-1.1      release 1.0 with ECO 1       revision 1.1            983.04 MHz    ``make eco1``    007e, 008
-1.2      1,105.92 MHz grade           revision 1.1            1,105.92 MHz  ``make fast``    009e, 010
+1.1      release 1.0 with ECO 1       revision 1.1            983.04 MHz    ``make eco1``    007e, 008, 024a
+1.2      1,105.92 MHz grade           revision 1.1            1,105.92 MHz  ``make fast``    009e, 010, 024a
 1.3      low-power part               revision 1.1, gated     983.04 MHz    ``make lp``      011c, 012
                                       memory clocks
 1.4      low-power part on the        as release 1.3          983.04 MHz    ``make lps``     014
          spare base
 1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016
          metal
-1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     022k, failed
-=======  ===========================  ======================  ============  ===============  =============
+1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     023f, 023g, 024a
+=======  ===========================  ======================  ============  ===============  ======================
+
+The earlier sign-off runs of releases 1.0 to 1.4.1 predate the
+``capture`` mode that the specification's limits now bind. The release
+run of commit ``c13c43a`` signed off releases 1.0, 1.1 and 1.2 under the
+present limits (run 024a). Releases 1.3, 1.4 and 1.4.1 wait for its part
+024b. Release 1.5 passed every check of the sign-off command there, but
+its routed utilization of 57.5% misses the plan's band, so it is not
+passed.
 
 1.1 Figures
 -----------
@@ -820,7 +828,7 @@ project's own checks and both sign-off configurations,
 (whole workload run).
 
 CI runs its 20 steps in six lanes. On a clean clone of commit
-``0cb7483``, alone on the machine, it passed in 15 min 51 s, against 40 to
+``c13c43a``, alone on the machine, it passed in 16 min 4 s, against 40 to
 43 minutes in one lane at release 1.4.1. Its pattern step makes the CI
 set with one retry pass and simulates 16 blocks of 16 of its patterns
 drawn with seed 1, and its bench step runs the coverage and mutant checks
@@ -911,12 +919,20 @@ The points below were found by probes or by reasoning, and stay open.
 9.2 Scan and Test
 -----------------
 
-- Release 1.5 is not signed off. Its test-mode entry edge is also a scan
-  shift edge, so every scan flop leaves reset holding its chain
-  neighbour's reset value. The patterns load every register and pass, but
-  the gate-level run of the final netlist fails the test-mode test with
-  ``hresp`` high outside a data phase after entry (run 022k). A revision
-  that enters test mode without a shift is planned (plan section 16.2).
+- Release 1.5's entry logic (``test_mode_q``, ``entry_scan_q`` and
+  ``entry_ready_q``) is held by the test-mode power-up, so no pattern
+  detects its faults. A fault that stops the entry fails every bypass
+  pattern, and one that sets test mode in function shows in the March
+  test with test mode off, but one that keeps test mode through a strip
+  reset is seen only by a March test that follows the scan test without a
+  power cycle (review finding E10).
+- Release 1.5's test-mode test enters test mode from OFF alone, and its
+  wrong sequences are judged on the RTL and on the netlists through a loop
+  of the strip chain. A single ``scan_en`` pulse at the last-but-one edge
+  of a functional strip reset enters test mode (review finding E5).
+- ``scan_en`` ORed into test mode's output survives the testbench. It is
+  proved equal to the design in every mode, with one cut for ``shift``
+  (verification plan, section 9).
 
 - Scan is simulated in shift only on releases 1.0 to 1.4. Release 1.4.1's
   patterns are simulated through shift and capture with zero delay, so
@@ -1031,6 +1047,14 @@ The points below were found by probes or by reasoning, and stay open.
 
 9.5 Layout and ECOs
 -------------------
+
+- Release 1.5's routed utilization is 57.5%, 0.5 points above the plan's
+  band, after three corrections (run 023, section 5).
+- ``make signoff`` writes a lane's step log and the sign-off log of the
+  configuration that bears the lane's name into the same file, so the
+  sign-off run's output replaces the lane's step output there. The
+  failed steps stay listed in the lane's ``.failed`` file, and the
+  verdicts are not affected (run 024).
 
 - In releases 1.0 to 1.3, two M7 straps of the west profile stack's grid
   overlap a VSS M8 strap by 16 nm, where the grid step inserts no via.
