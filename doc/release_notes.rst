@@ -29,7 +29,7 @@ Release  Part                         RTL                     ``clk``       Buil
                                                                             ``make views``
 1.1      release 1.0 with ECO 1       revision 1.1            983.04 MHz    ``make eco1``    007e, 008, 024a
 1.2      1,105.92 MHz grade           revision 1.1            1,105.92 MHz  ``make fast``    009e, 010, 024a
-1.3      low-power part               revision 1.1, gated     983.04 MHz    ``make lp``      011c, 012
+1.3      low-power part               revision 1.1, gated     983.04 MHz    ``make lp``      011c, 012, 024b
                                       memory clocks
 1.4      low-power part on the        as release 1.3          983.04 MHz    ``make lps``     014
          spare base
@@ -40,11 +40,11 @@ Release  Part                         RTL                     ``clk``       Buil
 
 The earlier sign-off runs of releases 1.0 to 1.4.1 predate the
 ``capture`` mode that the specification's limits now bind. The release
-run of commit ``c13c43a`` signed off releases 1.0, 1.1 and 1.2 under the
-present limits (run 024a). Releases 1.3, 1.4 and 1.4.1 wait for its part
-024b. Release 1.5 passed every check of the sign-off command there, but
-its routed utilization of 57.5% misses the plan's band, so it is not
-passed.
+run of commit ``c13c43a`` signed off releases 1.0, 1.1 and 1.2 (run
+024a) and release 1.3 (run 024b) under the present limits. Releases 1.4
+and 1.4.1 wait for its part 024c. Release 1.5 passed every check of the
+sign-off command there, but its routed utilization of 57.5% misses the
+plan's band, so it is not passed.
 
 1.1 Figures
 -----------

@@ -21,8 +21,8 @@ Part   Lanes                       Configurations
 024a   ``dft root eco1 fast``      ``yaqui_bpe_dft``, ``yaqui_bpe_dft_workload``,
                                    ``yaqui_bpe``, ``yaqui_bpe_eco1``,
                                    ``yaqui_bpe_fast``
-024b   ``lp lps``                  ``yaqui_bpe_lp``, ``yaqui_bpe_lp_workload``,
-                                   ``yaqui_bpe_lps``, ``yaqui_bpe_lps_workload``,
+024b   ``lp``                      ``yaqui_bpe_lp``, ``yaqui_bpe_lp_workload``
+024c   ``lps``                     ``yaqui_bpe_lps``, ``yaqui_bpe_lps_workload``,
                                    ``yaqui_bpe_eco2``, ``yaqui_bpe_eco2_workload``
 =====  ==========================  =============================================
 
@@ -80,12 +80,27 @@ Configuration               Peak (GB)
 3. Part 024b
 ============
 
-Part 024b has not been run, so releases 1.3, 1.4 and 1.4.1 are not
-judged under the present limits. It is to run from a clean clone of the
-same commit, and their final DEFs are to equal run 018's (``c4e557bd...``,
-``083330b2...`` and ``d8c9d931...``).
+Part 024b ran from 22:55 to 23:45, 2,958 s, and ended with status 0::
 
-4. Notes
+    == lp             SIGNOFF PASS yaqui_bpe_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    == lp_workload    SIGNOFF PASS yaqui_bpe_lp_workload: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    == 2 configurations in 2958 s
+    2 SIGNOFF PASS, 0 not
+
+Release 1.3 is signed off under the present limits. Its window check,
+floorplan check, simulations and gating sweep passed, and its final DEF
+equals run 018's (``c4e557bd...``). The two sign-off runs peaked at 17.06
+GB and 17.12 GB, side by side.
+
+4. Part 024c
+============
+
+Part 024c has not been run, so releases 1.4 and 1.4.1 are not judged
+under the present limits. It is to run from a clean clone of the same
+commit, and their final DEFs are to equal run 018's (``083330b2...`` and
+``d8c9d931...``).
+
+5. Notes
 ========
 
 The lane named ``root`` and the configuration named ``root`` share

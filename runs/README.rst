@@ -85,4 +85,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 023f   release 1.5, kernel window  signed off      +15.4      0          +7.5        --        0      7,232        ``023_release_1_5_entry.rst``
 023g   release 1.5, whole run      signed off      +15.4      0          +7.5        --        0      7,232        ``023_release_1_5_entry.rst``
 024a   release run, part 1         1.0-1.2 signed  --         --         --          --        --     --           ``024_release_run.rst``
+024b   release run, part 2         1.3 signed off  --         --         --          --        --     --           ``024_release_run.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
