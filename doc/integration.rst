@@ -547,7 +547,8 @@ line, applied in order after the power-up with ``scan_en`` low and
 MMMMMMMM`` reads one and compares the bits of mask M with E. Every
 transfer is a single word NONSEQ and must end OKAY. Engine memory
 accesses cross to ``clk`` and take wait states, so the tester must wait
-on ``hreadyout``. The simulation saw at most 9 wait cycles.
+on ``hreadyout``. The number of wait cycles is not fixed. It depends on
+the phase of the two clocks and on the engine access just before.
 
 12.4 Timing Models of Every Mode
 --------------------------------

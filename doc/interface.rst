@@ -206,7 +206,9 @@ A MODE micro-instruction writes the write-back and MAC delays when it
 issues. Micro-instructions issued after it use the new delays. Entries
 already in a delay line keep their timing. When a delay is reduced, a new
 entry can land in the same slot as an older one, and the new entry then
-replaces it, so the older action is lost. Because every issued
+replaces it, so the older action is lost. Only an issued
+micro-instruction's entry replaces an older one. The invalid entry of an
+empty slot replaces nothing. Because every issued
 micro-instruction enters the line, NOPs included, firmware leaves the
 difference in delays, in cycles, between the last entry that matters and
 the MODE.
@@ -303,7 +305,8 @@ The update is modulo: q = p + step as a signed integer, then q - length if
 q >= base + length, then q + length if q < base, and the pointer takes q
 modulo 512. A length of 0 means 512.
 The step must be smaller than the length, and pointers must lie in
-[base, base + length).
+[base, base + length). With a length below 512, base + length must not
+exceed 512.
 
 =========  ================================================================
 Generator  Address
@@ -535,8 +538,8 @@ Profile tables are numbered 0 MAC, 1 operand, 2 address generator, 3
 write-back, 4 special, 5 stream. Unused upper bits read 0. In a 64-bit
 memory, byte offset 0 is bits [31:0] and offset 4 is bits [63:32]. A write
 of the low half is held in the load port, and a write of the high half
-writes the whole word with the held low half. Reads of either half read
-the word.
+writes the whole word with the held low half. Every engine reset clears
+the held half to 0. Reads of either half read the word.
 
 7.3 Strip registers
 -------------------
@@ -551,6 +554,8 @@ Address     Name    Bits
 0x0008      IRQ     R, write 1 to clear: [0] halted, [1] error, [2] event
 0x000C      IRQEN   RW: [2:0] enables, reset 0
 ==========  ======  ======================================================
+
+Writes to ``ID`` and ``PWR`` are ignored with OKAY.
 
 ``IRQ.halted`` is set when the engine's halted status rises, ``IRQ.error``
 when the engine's error status rises, and ``IRQ.event`` on each firmware
@@ -576,17 +581,23 @@ Address     Name        Bits
                         ``tlast`` of the last popped beat, [9] saturated
                         (revision 1.1, section 11.1; reads 0 in 1.0)
 0x0048      START_PC    RW: [8:0], reset 0
-0x004C      PC          R: [8:0], PC of the micro-instruction in P
+0x004C      PC          R: [8:0], PC of the micro-instruction in P;
+                        after a HALT, the HALT's address; after a stop,
+                        the address of the micro-instruction that the
+                        stop kept from issuing
 0x0050      ERROR       R, write 1 to clear: [0] bank 0, [1] bank 1
                         dropped, [2] saturated (revision 1.2, section
-                        11.2; reads 0 and ignores writes before 1.2)
+                        11.2; reads 0 and ignores writes before 1.2);
+                        for every bit, a set in the cycle of a clearing
+                        write wins
 0x0054      MODE        R: [2:0] write-back delay, [5:4] MAC delay
 0x0058      CYCLES      R: cycles since the first fetch
 0x005C      MACS        R: lane MACs performed (M2 of an accumulating lane)
 0x0060      FIRST_MAC   R: CYCLES value at the first MAC's M2
 0x0064      LAST_MAC    R: CYCLES value at the last MAC's M2
 0x0068      LAST_WRITE  R: CYCLES value at the W of the last bank or
-                        array write or push
+                        array write or push, a dropped bank write
+                        included
 0x0080+16g  AG_BASE     RW: [8:0] base, [24:16] length (0 means 512)
 0x0084+16g  AG_STRIDE   RW: [8:0] stride
 0x0088+16g  AG_PTR01    RW: [8:0] pointer 0, [24:16] pointer 1
@@ -595,8 +606,11 @@ Address     Name        Bits
 
 A write of ``CTRL.start`` while halted clears the counters, loads the PC
 from ``START_PC`` and starts fetching, and that fetch is cycle 0 of
-``CYCLES``. It is ignored while running or quiesced. ``CTRL.stop`` stops
-fetching as a HALT would. Engine registers all reset to 0 (halted set).
+``CYCLES``. It also makes every loop level inactive, and keeps MODE, the
+bank drop flags, the pointers, the accumulators and the result registers.
+It is ignored while running or quiesced. ``CTRL.stop`` stops fetching as
+a HALT would. A write with both bits set acts as a start while halted and
+as a stop while running. Engine registers all reset to 0 (halted set).
 ``CYCLES`` counts from cycle 0 until halted rises. ``STATUS.running``
 falls when the HALT issues or ``CTRL.stop`` is taken, and halted rises
 at the end of the drain (section 3.4). Other
@@ -643,12 +657,14 @@ New engine accesses are refused with ERROR, and the open crossing
 handshake finishes. Once the engine reports halted and its output empty,
 the controller raises the quiesce request (QUIESCE). The engine drops
 ``s_axis_tready``, refuses ``CTRL.start``, and confirms once halted and
-empty. The clamps then assert (ISOLATE), the engine reset request rises,
-``pwr_ack`` falls and the controller enters OFF. If ``pwr_req`` rises
-again in DRAIN or QUIESCE, the controller returns to ON and drops the
-quiesce request. The engine sees the drop through its synchronizer two to
-three ``clk`` cycles later, and ignores a ``CTRL.start`` taken before
-then.
+empty. Beats still in the input FIFO at ISOLATE are lost. The clamps then
+assert (ISOLATE), the engine reset request rises, ``pwr_ack`` falls and
+the controller enters OFF. If ``pwr_req`` rises again in DRAIN or
+QUIESCE, the controller returns to ON and drops the quiesce request. The
+engine sees the drop through its synchronizer two to three ``clk`` cycles
+later, and ignores a ``CTRL.start`` taken before then. A rise that the
+controller sees after QUIESCE does not cancel. ``pwr_ack`` falls, then
+rises after a full wake, with the engine's state lost.
 
 9.2 Clamps
 ----------
@@ -778,10 +794,11 @@ as before.
 The engine's error status, which crosses into the strip, is the OR of
 ``ERROR[2:0]``. It is registered once in the engine, so it rises at the end
 of the cycle after the flag is set, and ``IRQ.error`` is set when the strip
-sees it rise (section 7.3). ``irq`` then follows ``IRQEN[1]`` as for a bank
-flag. While a bank flag already holds the error status high, a set of the
-saturation flag makes no rise, so ``IRQ.error`` is not set again if firmware
-has cleared it. Firmware reads ``ERROR`` after each ``IRQ.error`` and clears
+sees it rise (section 7.3). The strip sees a rise only when the status was
+low for at least two ``hclk`` cycles before it and stays high for two.
+``irq`` then follows ``IRQEN[1]`` as for a bank flag. While a bank flag
+already holds the error status high, a set of the saturation flag makes
+no rise, so ``IRQ.error`` is not set again if firmware has cleared it. Firmware reads ``ERROR`` after each ``IRQ.error`` and clears
 every bit that it has handled, so that the next flag makes a new rise.
 Clearing ``IRQ.error`` never changes ``ERROR``, and clearing ``ERROR``
 never changes ``IRQ``.
