@@ -91,23 +91,18 @@ reason = "the power manager's request has no clock; the controller takes it thro
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_aon.u_psc.eng_rst_req", "u_aon.u_psc.quiesce_req", "u_aon.u_ahb.xreq"]
-gated_by = ["u_engine.rst_n_q2", "u_engine.u_rst_sync.stage2_q"]
-reason   = "levels from the strip into the engine's synchronizers, which the engine's own reset clears"
+gated_by = ["u_engine.u_rst_sync.stage2_q"]
+reason   = "levels from the strip into the engine's two-flop synchronizers. The engine reset request's own synchronizer has no reset, and its output clears the other two, which rst_n does not clear"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_engine.error_q", "u_engine.event_q", "u_engine.halted_q", "u_engine.out_empty_q", "u_engine.quiesced_q", "u_engine.ready_q", "u_engine.u_load.xack"]
-reason = "engine status levels, the event toggle and the crossing acknowledge, each a flop into a two-flop synchronizer of the strip"
+from   = ["u_engine.error_q", "u_engine.event_q", "u_engine.halted_q", "u_engine.out_empty_q", "u_engine.quiesced_q", "u_engine.ready_q", "u_engine.u_load.xack", "u_engine.u_load.xerr", "u_engine.u_load.xrdata"]
+reason = "engine status levels, the event toggle, and the crossing acknowledge with its error flag and read data, each a flop into a two-flop synchronizer of the strip. The strip takes the response one cycle after it sees the acknowledge, when the error flag and read data, which the engine holds while the acknowledge is high, rst_n included, have passed both stages"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_aon.u_ahb.xaddr", "u_aon.u_ahb.xwrite", "u_aon.u_ahb.xwdata"]
 reason = "address, direction and write data are held by the strip while the request is high, and the engine takes them only once its synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_engine.u_load.xrdata", "u_engine.u_load.xerr"]
-reason = "read data and error are held by the engine while its acknowledge is high, and the strip takes them only once its synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "static"
