@@ -11,7 +11,7 @@ Yaqui-BPE Plan Review Results
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading later added cases R1 to R5. Revision 1.1 was reviewed the
+second reading later added cases R1 to R6. Revision 1.1 was reviewed the
 same way, from the requirements, the plan and the changed specification,
 and gave cases V1 to V7, which were settled in the specification and the
 plan. The 1,105.92 MHz grade of release 1.2 (plan section 12) was reviewed
@@ -231,6 +231,19 @@ and coverage.
        the reset flip-flops that feed it are kept out of the chains, and
        scan runs with the engine awake.
      - ``make scan_shift``, chain check in CI
+   * - R6
+     - ``pwr_req`` falls while ``rst_n`` holds the engine in reset. The
+       engine's quiesce synchronizer and its confirmation stay at their
+       reset value 0, so the controller waits in QUIESCE and ``pwr_ack``
+       stays high until ``rst_n`` rises.
+     - serious
+     - From revision 1.3 the quiesce synchronizer and the confirmation
+       reset with the controller's engine reset request alone, so an
+       engine in reset, halted and empty with ``s_axis_tready`` low,
+       confirms (interface specification 9.1). Releases 1.0 to 1.4.1
+       keep the fault, and their rule is ``rst_n`` high through a
+       power-down (release notes, section 9.6).
+     - ``power``: a power-down with ``rst_n`` held low ends in OFF
    * - V1
      - Revision 1.1. Accumulating at shift 0 and reading out at shift 15
        in a word that enables no lane clips a written result with the

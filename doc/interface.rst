@@ -149,8 +149,10 @@ A micro-instruction in P issues unless one of these holds:
 
 - ``pop`` is set and the input FIFO holds no beat that is not already
   claimed by the micro-instruction in X;
-- ``push`` is set and the output FIFO entries plus the pushes issued and
-  not yet written reach 16;
+- ``push`` is set and the output FIFO entries plus the pushes that can
+  still be written reach 16. A push issued and not yet written counts,
+  until a newer entry replaces it in the write-back delay line (section
+  3.4);
 - ``recip`` is set and the reciprocal unit is busy. The busy flag is set
   when a ``recip`` micro-instruction issues (end of P) and cleared at the
   end of cycle t+18, so two reciprocal starts are at least 20 cycles apart.
@@ -559,7 +561,11 @@ Writes to ``ID`` and ``PWR`` are ignored with OKAY.
 
 ``IRQ.halted`` is set when the engine's halted status rises, ``IRQ.error``
 when the engine's error status rises, and ``IRQ.event`` on each firmware
-event. The error status is the OR of the bank flags, and from revision
+event. ``IRQ.event`` is set at most 16 ``clk`` cycles and 4 ``hclk``
+cycles after the X stage of the micro-instruction that makes the event,
+and events less than 16 ``clk`` cycles apart can set it once. This holds
+while the ``hclk`` period is at most 8 ``clk`` periods. An engine reset is
+no firmware event. The error status is the OR of the bank flags, and from revision
 1.2 of the saturation flag too (section 11.2).
 ``irq`` is high while any enabled status bit is set. The strip takes
 these edges only in the states ON, DRAIN and QUIESCE, so that clamping and
@@ -657,7 +663,8 @@ New engine accesses are refused with ERROR, and the open crossing
 handshake finishes. Once the engine reports halted and its output empty,
 the controller raises the quiesce request (QUIESCE). The engine drops
 ``s_axis_tready``, refuses ``CTRL.start``, and confirms once halted and
-empty. Beats still in the input FIFO at ISOLATE are lost. The clamps then
+empty. An engine that ``rst_n`` holds in reset is halted and empty, so it
+confirms too, and the power-down ends while ``rst_n`` is low. Beats still in the input FIFO at ISOLATE are lost. The clamps then
 assert (ISOLATE), the engine reset request rises, ``pwr_ack`` falls and
 the controller enters OFF. If ``pwr_req`` rises again in DRAIN or
 QUIESCE, the controller returns to ON and drops the quiesce request. The
@@ -686,10 +693,16 @@ Reset          Effect
                pipeline empty, accumulators and result registers 0,
                registers and address generators 0. Memories and register
                arrays keep their contents. The strip sees the engine not
-               ready and refuses engine accesses. A crossing request
-               pending when the engine leaves reset is answered with
-               ERROR, and an acknowledge already on its way to the strip
-               carries ERROR.
+               ready and refuses engine accesses. ``rst_n`` does not
+               change the crossing's acknowledge, error flag or read
+               data, so an access that the engine acknowledged before
+               the reset ends with that response, also while ``rst_n``
+               is low. An access that the engine took but did not
+               acknowledge, and a request that waits while the engine
+               is in reset, are answered with ERROR once the engine
+               leaves reset. A memory write of such an access can have
+               taken effect. ``rst_n`` sets ``IRQ.halted`` if the engine
+               was running, and no other ``IRQ`` bit.
 ``hresetn``    resets the strip. The controller passes RESET to OFF, which
                also resets the engine. A transfer in progress is lost.
                After the reset, the strip raises a new crossing request

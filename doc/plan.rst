@@ -154,7 +154,9 @@ cycles and gives 31.
   output is driven by one. ``rst_n`` passes two flip-flops before it is
   distributed.
 - Every signal between ``clk`` and ``hclk`` is a level held until its
-  synchronized acknowledge, or a toggle.
+  synchronized acknowledge, or a toggle. Revision 1.3 also spaces the
+  toggle's moves and passes the crossing's response through
+  synchronizers (section 16.11).
 
 5. Memories
 ===========
@@ -1848,3 +1850,44 @@ The corrected layout's utilization is 0.5 points above the band: its
 synthesis draw came out 40 um2 larger than run 019d's, and three
 corrections that were tried either left it there or missed setup (run
 023, section 5).
+
+16.11 Events, Push Count, Power-Down and Crossing Response
+----------------------------------------------------------
+
+Revision 1.3 also corrects five behaviours at the ports that revisions
+1.0 to 1.2 share (release notes, section 9.6). The changes are listed
+below.
+
+- Firmware events. The engine's event toggle moves at most once in 16
+  ``clk`` cycles. An event within that time sets a pending flag, and the
+  toggle moves for it when the 4-bit wait counter has run out. Each level
+  then lasts at least 16.3 ns, two ``hclk`` periods whenever ``hclk`` is
+  at least an eighth of ``clk``, so the strip's synchronizer samples
+  every level and sees every move. The toggle, the flag and the counter
+  reset with the controller's engine reset request alone, so ``rst_n``
+  moves nothing that the strip counts.
+- Push count. The write-back delay line carries a push bit beside each
+  valid bit, written at issue. An issue with delay d from 1 to 6 writes
+  slot d-1 in place of the entry moving down from slot d, and an issue
+  with delay 0 reads the table in place of the entry leaving slot 0.
+  When that entry is a push, the sequencer's count of pushes still to be
+  written falls by one in that cycle, so the count rises with each push
+  issued and falls with each push written or replaced.
+- Power-down in reset. The quiesce request's synchronizer and the
+  engine's confirmation register reset with the controller's request
+  alone, and keep running through ``rst_n``. An engine in reset is
+  halted, with its output empty and ``s_axis_tready`` low, so it
+  confirms, and after ``rst_n`` it stays quiesced.
+- Crossing response. ``rst_n`` no longer resets the engine's
+  acknowledge, error flag and read data. In reset the acknowledge falls
+  once the request has fallen, as outside it, and the other two hold.
+  The engine's request synchronizer resets with the controller's
+  request, so it sees that fall. In the strip, the error flag and the
+  read data pass a 33-bit two-flop synchronizer, and the slave takes the
+  response in a phase of its own one ``hclk`` cycle after it sees the
+  acknowledge, when every bit has passed both stages. The registers
+  that form the response then decide from synchronized bits, and an
+  engine access takes one ``hclk`` cycle more.
+
+Synthesis gives 79 more registers and 26.6 um2 more area than the
+revision before the change (8,162 against 8,083 registers).

@@ -1075,3 +1075,32 @@ The points below were found by probes or by reasoning, and stay open.
   to fail.
 - Release 1.4.1 leaves the inverter that drove ``xrdata[2]``'s D pin in
   release 1.4 in place, with no load.
+
+9.6 Function at the Ports
+-------------------------
+
+Releases 1.0 to 1.4.1 share five faults at the ports, which revision 1.3
+corrects (plan section 16.11). Each is listed with the use that avoids it.
+
+- ``IRQ.event`` is lost when two firmware events are one or two ``clk``
+  cycles apart, because the event toggle moves twice within one ``hclk``
+  period. Firmware keeps its events at least 6 cycles apart, or the host
+  waits for ``IRQ.halted`` instead.
+- ``rst_n`` sets ``IRQ.event`` after an odd number of firmware events,
+  because the reset clears the event toggle while the engine is on. The
+  host clears ``IRQ.event`` (writes 4) at least 4 ``hclk`` cycles after
+  each engine reset, before it starts the engine again.
+- A push that a newer write-back entry replaces (interface specification
+  3.4) stays counted as a push still to be written until an engine
+  reset, and after 16 such pushes every push waits. Firmware leaves the
+  difference in delays, in cycles, between its last push and a MODE that
+  reduces the write-back delay, so that no push is replaced, or the host
+  resets the engine with ``rst_n`` after a run that replaced a push.
+- A power-down never ends while ``rst_n`` holds the engine in reset
+  (review finding R6). The system keeps ``rst_n`` high from the fall of
+  ``pwr_req`` until ``pwr_ack`` falls.
+- ``rst_n`` changes the crossing's acknowledge, error flag and read data
+  while the strip may be taking them, and the strip's response
+  registers decide from the unsynchronized error flag, so a transfer can
+  end malformed and the next one can be lost. The system asserts
+  ``rst_n`` only while no engine access is open over AHB-Lite.

@@ -605,3 +605,42 @@ function with ``scan_en`` at 0 (test mode ORed with ``hwrite``, or
 inverted) and on the cut held at 0, once the reset is named. Without the
 reset those runs end with no answer (exit 2) after 13 minutes, so only
 the runs with the reset named count. The mutant stays listed.
+
+10. Revision 1.3 Port Checks
+============================
+
+Revision 1.3's test patch adds five checks to existing runs, since the
+bench allows no more runs. The table below gives each check, its run and
+what it requires. Each failed on the RTL before the corrections of plan
+section 16.11 and passes on the corrected RTL, in the simulator and in
+Verilator (run 025). All 12 runs took 4.2 s in Verilator.
+
+=================  ==============  ===============================================
+Check              Run             Requirement
+=================  ==============  ===============================================
+Event interrupt    ``ahb``         two events 1 or 2 cycles apart, and four in a
+                                   row, after 0 to 6 NOPs (21 kernels), each
+                                   leave ``IRQ`` at 0x5; a second event after
+                                   the host's clear sets ``IRQ.event`` again
+Reset and events   ``reset_core``  ``rst_n`` of 2 to 5 cycles after 1, 2 and 3
+                                   events leaves ``IRQ`` at 0
+Replaced push      ``modes``       a push replaced by a delay cut, in four
+                                   groups, run 6 times without a reset: every
+                                   run halts after 91 cycles with one word
+Power-down in      ``power``       ``pwr_req`` falls 4, 17 or 40 cycles into
+reset                              an ``rst_n`` held low: OFF with ``pwr_ack``
+                                   low follows, then a wake answers again
+Read across reset  ``reset_core``  a ``START_PC`` read with ``rst_n`` low for
+                                   200 cycles from each of 31 offsets ends OKAY
+                                   with its value before ``rst_n`` rises, or
+                                   ERROR after it, and the next transfers are
+                                   taken
+=================  ==============  ===============================================
+
+The read-across-reset check was seen to fail on the earlier RTL only in a
+copy of the bench without the reset-and-events check, which fails first in
+the same run (5 of 31 offsets ended with ERROR while ``rst_n`` was low).
+The latency bound of ``IRQ.event`` (interface specification 7.3) is not
+measured, since the X stage is not seen at the ports. The stability of the
+crossing's response under ``rst_n`` is not shown by simulation: the
+crossing check judges its structure (run 025).

@@ -86,4 +86,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 023g   release 1.5, whole run      signed off      +15.4      0          +7.5        --        0      7,232        ``023_release_1_5_entry.rst``
 024a   release run, part 1         1.0-1.2 signed  --         --         --          --        --     --           ``024_release_run.rst``
 024b   release run, part 2         1.3 signed off  --         --         --          --        --     --           ``024_release_run.rst``
+025    1.5 port corrections        routed          +23.5 LT   0 LT       +6.3 LT     --        0      7,249        ``025_release_1_5_port_checks.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
