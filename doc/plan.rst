@@ -396,6 +396,7 @@ Release     Bench run     Peak window                   Cycles of clk
 1.2         ``matmul``    3,847.876 to 3,870.476 ns     25 at 904.22 ps
 1.3         ``workload``  23,028.439 to 23,276.587 ns   244 at 1,017.25 ps
 1.4, 1.4.1  ``workload``  23,028.439 to 23,276.587 ns   244 at 1,017.25 ps
+1.5         ``workload``  25,898.413 to 26,146.561 ns   244 at 1,017.25 ps
 ==========  ============  ============================  ==============
 
 Releases 1.4 and 1.4.1 run release 1.3's RTL and bench, revision 1.2
@@ -405,6 +406,14 @@ the same times. Release 1.4's 47 kernels were surveyed in run 017d, and
 its peak window is the highest in power (71.66 mW, against 66.51 mW for
 the matrix product's kernel) and in drop on VDD_SW and VSS. Release
 1.4.1's were not surveyed.
+
+Release 1.5 runs revision 1.3, whose engine runs the kernel cycle for
+cycle as revision 1.2 does with test mode off, so its peak is taken to be
+the same kernel. Each engine access over AHB-Lite takes one ``hclk``
+cycle more (section 16.11), so the firmware, tables and samples load
+more slowly and the kernel starts 2,869.974 ns later in the ``workload``
+run. ``make windows`` found it at the times in the table. Release 1.5's
+kernels were not surveyed.
 
 The testbench prints no time, so each configuration states its window as
 ``[power]`` ``from_ns`` and ``to_ns``. ``make windows``, in ``make ci``

@@ -12,14 +12,16 @@ include = ["signoff/yaqui_bpe.limits.toml", "signoff/power_sources.toml", "signo
 # Power
 # ----------------------------------------------------------------------------
 
-# Test mode is off in function, so revision 1.3 runs the workload exactly as
-# revision 1.2 does, and the peak window of releases 1.3 to 1.4.1 stands
-# (plan, section 9.2): the channel-estimation kernel.
+# Test mode is off in function, and the engine runs the workload's kernel
+# cycle for cycle as revision 1.2 does, so the peak window of releases 1.3 to
+# 1.4.1 stands (plan, section 9.2): the channel-estimation kernel. The strip
+# answers an engine access one hclk cycle after the acknowledge, so loading
+# over AHB-Lite takes longer and the kernel starts later in the run.
 [power]
 mode     = "func"
 workload = "test=workload"
-from_ns  = 23028.439
-to_ns    = 23276.587
+from_ns  = 25898.413
+to_ns    = 26146.561
 
 # ----------------------------------------------------------------------------
 # Hand-off set of release 1.5
