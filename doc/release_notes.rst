@@ -837,34 +837,35 @@ on revision 1.3 alone.
 8.3 Figures
 -----------
 
-The table below gives release 1.5's figures. Run 023b measured the
-layout, run 023e the test set and runs 023f and 023g signed off both
-configurations.
+The table below gives release 1.5's figures with revision 1.3's port
+corrections. Run 025 measured the layout and made the test set at
+commit ``8d66af9``, and runs 026a and 026b signed off both configurations
+of the same layout at commit ``1f45c5c``.
 
 =============================  ======================  ====================  =====
 Target                         Specification           Measured              Run
 =============================  ======================  ====================  =====
-Setup at SS, ``func``          WNS >= 0                +15.4 ps              023f
-Setup at SS, ``capture``       WNS >= 0                +83.4 ps              023f
-Hold at FF, every mode         WNS >= 0                +7.5 ps               023f
-Placed standard cells          about 50,000            47,498                023b
-Utilization (plan)             56% (band 55-57%)       57.5%, missed         023b
-SLVT share                     at most 28%             1.2%                  023b
-Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      023b
-Registers on scan chains       every one, but the      every one but the     023b
+Setup at SS, ``func``          WNS >= 0                +26.8 ps              026a
+Setup at SS, ``capture``       WNS >= 0                +109.6 ps             026a
+Hold at FF, every mode         WNS >= 0                +5.9 ps               026a
+Placed standard cells          about 50,000            47,804                026
+Utilization (plan)             56% (band 55-57%)       57.6%, missed         026
+SLVT share                     at most 28%             2.0%                  026
+Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      026
+Registers on scan chains       every one, but the      every one but the     026
                                listed set              controller and the
                                                        three test flops
-Stuck-at test coverage         at least 98%            99.02%, FC 91.28%     023e
-Scan patterns, test time       --                      1,412, 14.131 ms      023e
-Pattern simulation             every care bit matches  0 of 11,571,279       023e
-Memory test, March C-          every macro             12 of 12 pass         023e
-Power at the peak window, TT   --                      72.38 mW              023f
-Static IR drop, peak window    at most 2.4% at the     2.31% VDD_SW,         023f
-                               peak window             2.00% VSS,
-                                                       0.40% VDD_AON
-Workload power, whole run, TT  at most 57.3 mW (goal)  36.47 mW              023g
-Sign-off                       SIGNOFF PASS            SIGNOFF PASS, both    023f,
-                                                       configurations        023g
+Stuck-at test coverage         at least 98%            99.07%, FC 91.16%     025
+Scan patterns, test time       --                      1,396, 13.999 ms      025
+Pattern simulation             every care bit matches  0 of 11,550,441       026
+Memory test, March C-          every macro             12 of 12 pass         026
+Power at the peak window, TT   --                      72.44 mW              026a
+Static IR drop, peak window    at most 2.4% at the     2.19% VDD_SW,         026a
+                               peak window             2.01% VSS,
+                                                       0.45% VDD_AON
+Workload power, whole run, TT  at most 57.3 mW (goal)  36.28 mW              026b
+Sign-off                       SIGNOFF PASS            SIGNOFF PASS, both    026a,
+                                                       configurations        026b
 =============================  ======================  ====================  =====
 
 8.4 Runs
@@ -876,7 +877,10 @@ the redundant faults of releases 1.4.1 and 1.5, run 021 made the test set
 022 judged every release from a clean checkout and found the entry's
 fault. Run 023 laid out the corrected revision 1.3, made its test set and
 signed off both configurations in the project's working tree, and the
-release run of the README's commit judges them from a clean checkout.
+release run of commit ``c13c43a`` judged them from a clean checkout (run
+024). Run 025 laid out revision 1.3 again with its port corrections and
+made its test set, and runs 026a and 026b signed off both configurations
+of that layout in the project's working tree.
 
 9. Known Limitations
 ====================
@@ -1023,6 +1027,10 @@ The points below were found by probes or by reasoning, and stay open.
 9.4 Verification
 ----------------
 
+- In release 1.5's mutant check, mutant 105 (``event_wait != 4'd0`` stuck
+  at 1 in the event logic) survives. It delays an isolated firmware event
+  by up to 15 ``clk`` cycles, within the bound of the interface
+  specification, section 7.3, which the testbench checks (run 026).
 - A clamp of the crossing's read data stuck open changes no port, and the
   sign-off command's testbench may not reach inside the design, so the
   command's mutant check leaves it as its one survivor. The project's RTL
@@ -1048,8 +1056,9 @@ The points below were found by probes or by reasoning, and stay open.
 9.5 Layout and ECOs
 -------------------
 
-- Release 1.5's routed utilization is 57.5%, 0.5 points above the plan's
-  band, after three corrections (run 023, section 5).
+- Release 1.5's routed utilization is 57.6%, 0.6 points above the plan's
+  band (run 026). Three corrections were tried on the earlier RTL (run
+  023, section 5).
 - ``make signoff`` writes a lane's step log and the sign-off log of the
   configuration that bears the lane's name into the same file, so the
   sign-off run's output replaces the lane's step output there. The

@@ -87,4 +87,6 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 024a   release run, part 1         1.0-1.2 signed  --         --         --          --        --     --           ``024_release_run.rst``
 024b   release run, part 2         1.3 signed off  --         --         --          --        --     --           ``024_release_run.rst``
 025    1.5 port corrections        routed          +23.5 LT   0 LT       +6.3 LT     --        0      7,249        ``025_release_1_5_port_checks.rst``
+026a   1.5 ports, kernel window    signed off      +26.8      0          +5.9        --        0      7,249        ``026_release_1_5_port_signoff.rst``
+026b   1.5 ports, whole run        signed off      +26.8      0          +5.9        --        0      7,249        ``026_release_1_5_port_signoff.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
