@@ -563,7 +563,9 @@ Writes to ``ID`` and ``PWR`` are ignored with OKAY.
 when the engine's error status rises, and ``IRQ.event`` on each firmware
 event. ``IRQ.event`` is set at most 16 ``clk`` cycles and 4 ``hclk``
 cycles after the X stage of the micro-instruction that makes the event,
-and events less than 16 ``clk`` cycles apart can set it once. This holds
+and events less than 16 ``clk`` cycles apart can set it once. An event
+with no other event in the 32 ``clk`` cycles before it sets ``IRQ.event``
+at most 1 ``clk`` cycle and 4 ``hclk`` cycles after its X stage. This holds
 while the ``hclk`` period is at most 8 ``clk`` periods. An engine reset is
 no firmware event. The error status is the OR of the bank flags, and from revision
 1.2 of the saturation flag too (section 11.2).
@@ -637,7 +639,9 @@ FIFO, with the beat in the input register, holds fewer than 14 beats, and
 low during engine reset and after a quiesce request. A beat is taken at a
 rising edge of ``clk`` with ``tvalid`` and ``tready`` high. The input FIFO
 and the output FIFO hold 16 beats each, and the output stage adds two more
-registers. The output holds ``tvalid`` and its data until taken.
+registers. A word that the W stage of cycle w writes into an empty output
+FIFO, with the output stage empty, raises ``m_axis_tvalid`` at the start
+of cycle w+2. The output holds ``tvalid`` and its data until taken.
 
 9. Power states
 ===============

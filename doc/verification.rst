@@ -609,11 +609,13 @@ the runs with the reset named count. The mutant stays listed.
 10. Revision 1.3 Port Checks
 ============================
 
-Revision 1.3's test patch adds five checks to existing runs, since the
+Revision 1.3's test patch adds six checks to existing runs, since the
 bench allows no more runs. The table below gives each check, its run and
-what it requires. Each failed on the RTL before the corrections of plan
-section 16.11 and passes on the corrected RTL, in the simulator and in
-Verilator (run 025). All 12 runs took 4.2 s in Verilator.
+what it requires. The first five failed on the RTL before the corrections
+of plan section 16.11 and pass on the corrected RTL, in the simulator and
+in Verilator (run 025). All 12 runs took 4.2 s in Verilator. The
+event-latency check answers a mutant that survived the sign-off command's
+mutant check (run 027).
 
 =================  ==============  ===============================================
 Check              Run             Requirement
@@ -635,12 +637,20 @@ Read across reset  ``reset_core``  a ``START_PC`` read with ``rst_n`` low for
                                    with its value before ``rst_n`` rises, or
                                    ERROR after it, and the next transfers are
                                    taken
+Event latency      ``ahb``         a push with the event bit after 0 to 15 NOPs,
+                                   with ``IRQEN`` on the event alone: ``irq``
+                                   rises at most 1 ``clk`` cycle and 4 ``hclk``
+                                   cycles after the X stage, which lies 7 ``clk``
+                                   edges before the rise of ``m_axis_tvalid``
 =================  ==============  ===============================================
 
 The read-across-reset check was seen to fail on the earlier RTL only in a
 copy of the bench without the reset-and-events check, which fails first in
 the same run (5 of 31 offsets ended with ERROR while ``rst_n`` was low).
-The latency bound of ``IRQ.event`` (interface specification 7.3) is not
-measured, since the X stage is not seen at the ports. The stability of the
+The event-latency check places the X stage by the rise of
+``m_axis_tvalid`` (interface specification, section 8) and confirms the
+write cycle by ``LAST_WRITE``, but does not check the rise itself. The
+bound of 16 ``clk`` cycles and 4 ``hclk`` cycles for events closer
+together is not measured. The stability of the
 crossing's response under ``rst_n`` is not shown by simulation: the
 crossing check judges its structure (run 025).
