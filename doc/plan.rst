@@ -1752,6 +1752,14 @@ below 57% for the feed buffers, hold cells and any test point. The routed
 layout of run 019d reached 56.9%, 0.8 points above release 1.4.1's, with
 1,618 more cells and no test point.
 
+Hold repair pads only the ends under its 5 ps margin, at the tree, at
+global route and on the routed block, and may use the RVT delay cells
+HB1xp67 and HB2xp67 beside the LVT ones. Padding every end that met the
+margin narrowly, as the repair does by default, took 1,683 hold buffers
+(about 128 um2) in run 026, 1,225 of them on scan inputs that kept 15 ps
+or more after routing, and left the block at 57.6%. Run 027 has 516 hold
+cells (about 31 um2) and 56.8%.
+
 16.8 Protocol
 -------------
 
@@ -1830,22 +1838,23 @@ Stuck-at test coverage              at least 98% of the design without its
 ==================================  ==========================================
 
 The table below gives what release 1.5 reached against release 1.4.1,
-from runs 023b, 023e and 023f for release 1.5, with its corrected entry,
-and runs 015f and 017 for release 1.4.1. The release notes, section 8.3,
+from run 027 and runs 027e and 027f for release 1.5, with its corrected
+entry, port corrections and hold repair, and runs 015f and 017 for
+release 1.4.1. The release notes, section 8.3,
 give every figure with its run, power and drop included.
 
 ==================================  ==============  ==============
 Figure                              Release 1.4.1   Release 1.5
 ==================================  ==============  ==============
-Placed standard cells               45,630          47,498
-Utilization                         56.1%           57.5%, missed
-SLVT share                          3.4%            1.2%
-Setup at SS, ``func``               +35.2 ps        +15.4 ps
-Hold at FF, every mode              +2.5 ps         +7.5 ps
-Test coverage, design               92.02%          99.02%
-Fault coverage, design              85.02%          91.28%
-Shadow of the macros (AU)           16,860          2,067
-Patterns                            1,112           1,412
+Placed standard cells               45,630          46,641
+Utilization                         56.1%           56.8%
+SLVT share                          3.4%            2.1%
+Setup at SS, ``func``               +35.2 ps        +28.5 ps
+Hold at FF, every mode              +2.5 ps         +4.1 ps
+Test coverage, design               92.02%          99.14%
+Fault coverage, design              85.02%          91.22%
+Shadow of the macros (AU)           16,860          1,830
+Patterns                            1,112           1,409
 Scan test time at 100 MHz           11.13 ms        14.13 ms
 ==================================  ==============  ==============
 
@@ -1855,10 +1864,9 @@ still aborted, so no test point was placed. The address table's read
 path, which takes a bypass gate, set the setup margin of the first
 layout at 7.2 ps. The ECO stage now rebuilds those gates with the read
 bit on their fastest input (run 023), and a lane path sets the margin.
-The corrected layout's utilization is 0.5 points above the band: its
-synthesis draw came out 40 um2 larger than run 019d's, and three
-corrections that were tried either left it there or missed setup (run
-023, section 5).
+The corrected layouts of runs 023 and 026 stood 0.5 and 0.6 points above
+the utilization band, and hold repair that pads only the ends under the
+margin (section 16.7) brought run 027 to 56.8%.
 
 16.11 Events, Push Count, Power-Down and Crossing Response
 ----------------------------------------------------------

@@ -89,4 +89,10 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 025    1.5 port corrections        routed          +23.5 LT   0 LT       +6.3 LT     --        0      7,249        ``025_release_1_5_port_checks.rst``
 026a   1.5 ports, kernel window    signed off      +26.8      0          +5.9        --        0      7,249        ``026_release_1_5_port_signoff.rst``
 026b   1.5 ports, whole run        signed off      +26.8      0          +5.9        --        0      7,249        ``026_release_1_5_port_signoff.rst``
+027a   1.5 hold ends only          routed          +20.9 LT   0 LT       +4.2 LT     --        0      7,158        ``027_release_1_5_hold_cells.rst``
+027b   027a, RVT delay cells       routed          +21.5 LT   0 LT       +3.2 LT     --        0      7,148        ``027_release_1_5_hold_cells.rst``
+027c   RVT delay cells alone       routed          +16.8 LT   0 LT       +6.3 LT     --        0      7,217        ``027_release_1_5_hold_cells.rst``
+027d   027b, 5 ps routed margin    routed          +21.5 LT   0 LT       +4.6 LT     --        0      7,149        ``027_release_1_5_hold_cells.rst``
+027e   027d, kernel window         signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
+027f   027d, whole run             signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
