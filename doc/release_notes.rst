@@ -31,20 +31,21 @@ Release  Part                         RTL                     ``clk``       Buil
 1.2      1,105.92 MHz grade           revision 1.1            1,105.92 MHz  ``make fast``    009e, 010, 024a
 1.3      low-power part               revision 1.1, gated     983.04 MHz    ``make lp``      011c, 012, 024b
                                       memory clocks
-1.4      low-power part on the        as release 1.3          983.04 MHz    ``make lps``     014
+1.4      low-power part on the        as release 1.3          983.04 MHz    ``make lps``     014, 028
          spare base
-1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016
+1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016, 028
          metal
-1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     023f, 023g, 024a
+1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     027e, 027f, 028
 =======  ===========================  ======================  ============  ===============  ======================
 
 The earlier sign-off runs of releases 1.0 to 1.4.1 predate the
 ``capture`` mode that the specification's limits now bind. The release
 run of commit ``c13c43a`` signed off releases 1.0, 1.1 and 1.2 (run
-024a) and release 1.3 (run 024b) under the present limits. Releases 1.4
-and 1.4.1 wait for its part 024c. Release 1.5 passed every check of the
-sign-off command there, but its routed utilization of 57.5% misses the
-plan's band, so it is not passed.
+024a) and release 1.3 (run 024b) under the present limits, and the
+release run of commit ``2389dd9`` signed off releases 1.4, 1.4.1 and 1.5
+(run 028). Release 1.4.1's kernel-window configuration failed there on
+its committed coverage report alone, whose text the pattern generator had
+outgrown, and passed once the report was remade (commit ``f56a0bd``).
 
 1.1 Figures
 -----------
@@ -828,7 +829,7 @@ project's own checks and both sign-off configurations,
 (whole workload run).
 
 CI runs its 20 steps in six lanes. On a clean clone of commit
-``c13c43a``, alone on the machine, it passed in 16 min 4 s, against 40 to
+``2389dd9``, alone on the machine, its steps passed in 839 s, against 40 to
 43 minutes in one lane at release 1.4.1. Its pattern step makes the CI
 set with one retry pass and simulates 16 blocks of 16 of its patterns
 drawn with seed 1, and its bench step runs the coverage and mutant checks
@@ -883,7 +884,8 @@ made its test set, and runs 026a and 026b signed off both configurations
 of that layout in the project's working tree. Run 027 brought the
 utilization into the band with a leaner hold repair, made the test set
 again, and signed off both configurations in the working tree (runs 027e
-and 027f).
+and 027f). The release run of commit ``2389dd9`` signed them off from a
+clean checkout (run 028).
 
 9. Known Limitations
 ====================

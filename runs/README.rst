@@ -95,4 +95,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 027d   027b, 5 ps routed margin    routed          +21.5 LT   0 LT       +4.6 LT     --        0      7,149        ``027_release_1_5_hold_cells.rst``
 027e   027d, kernel window         signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
 027f   027d, whole run             signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
+028    release run, 1.4 to 1.5     1.4-1.5 signed  --         --         --          --        --     --           ``028_release_run.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
