@@ -811,8 +811,9 @@ as before.
 The engine's error status, which crosses into the strip, is the OR of
 ``ERROR[2:0]``. It is registered once in the engine, so it rises at the end
 of the cycle after the flag is set, and ``IRQ.error`` is set when the strip
-sees it rise (section 7.3). The strip sees a rise only when the status was
-low for at least two ``hclk`` cycles before it and stays high for two.
+sees it rise (section 7.3). The strip sees every rise after a low of at
+least two ``hclk`` cycles that stays high for two. A shorter low or high
+can be missed.
 ``irq`` then follows ``IRQEN[1]`` as for a bank flag. While a bank flag
 already holds the error status high, a set of the saturation flag makes
 no rise, so ``IRQ.error`` is not set again if firmware has cleared it. Firmware reads ``ERROR`` after each ``IRQ.error`` and clears
