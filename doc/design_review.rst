@@ -240,10 +240,13 @@ and coverage.
      - From revision 1.3 the quiesce synchronizer and the confirmation
        reset with the controller's engine reset request alone, so an
        engine in reset, halted and empty with ``s_axis_tready`` low,
-       confirms (interface specification 9.1). Releases 1.0 to 1.4.1
-       keep the fault, and their rule is ``rst_n`` high through a
-       power-down (release notes, section 9.6).
-     - ``power``: a power-down with ``rst_n`` held low ends in OFF
+       confirms (interface specification 9.1). An engine access open
+       as ``rst_n`` falls is answered with ERROR in reset, so that the
+       open crossing handshake of DRAIN finishes (section 10). Releases
+       1.0 to 1.4.1 keep the fault, and their rule is ``rst_n`` high
+       through a power-down (release notes, section 9.6).
+     - ``power``: a power-down with ``rst_n`` held low ends in OFF, also
+       with an engine read or write open as ``rst_n`` falls
    * - V1
      - Revision 1.1. Accumulating at shift 0 and reading out at shift 15
        in a word that enables no lane clips a written result with the

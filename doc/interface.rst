@@ -703,8 +703,9 @@ Reset          Effect
                the reset ends with that response, also while ``rst_n``
                is low. An access that the engine took but did not
                acknowledge, and a request that waits while the engine
-               is in reset, are answered with ERROR once the engine
-               leaves reset. A memory write of such an access can have
+               is in reset, are answered with ERROR while the engine
+               is in reset, as fast as an access that the engine
+               refuses. A memory write of such an access can have
                taken effect. ``rst_n`` sets ``IRQ.halted`` if the engine
                was running, and no other ``IRQ`` bit.
 ``hresetn``    resets the strip. The controller passes RESET to OFF, which

@@ -1871,7 +1871,7 @@ margin (section 16.7) brought run 027 to 56.8%.
 16.11 Events, Push Count, Power-Down and Crossing Response
 ----------------------------------------------------------
 
-Revision 1.3 also corrects five behaviours at the ports that revisions
+Revision 1.3 also corrects six behaviours at the ports that revisions
 1.0 to 1.2 share (release notes, section 9.6). The changes are listed
 below.
 
@@ -1897,7 +1897,10 @@ below.
   confirms, and after ``rst_n`` it stays quiesced.
 - Crossing response. ``rst_n`` no longer resets the engine's
   acknowledge, error flag and read data. In reset the acknowledge falls
-  once the request has fallen, as outside it, and the other two hold.
+  once the request has fallen, as outside it, and the other two hold. A
+  request that waits in reset is answered with ERROR in reset, as a
+  refused access is, so that neither the bus nor a power-down waits for
+  ``rst_n`` to rise.
   The engine's request synchronizer resets with the controller's
   request, so it sees that fall. In the strip, the error flag and the
   read data pass a 33-bit two-flop synchronizer, and the slave takes the

@@ -1090,7 +1090,7 @@ The points below were found by probes or by reasoning, and stay open.
 9.6 Function at the Ports
 -------------------------
 
-Releases 1.0 to 1.4.1 share five faults at the ports, which revision 1.3
+Releases 1.0 to 1.4.1 share six faults at the ports, which revision 1.3
 corrects (plan section 16.11). Each is listed with the use that avoids it.
 
 - ``IRQ.event`` is lost when two firmware events are one or two ``clk``
@@ -1115,3 +1115,8 @@ corrects (plan section 16.11). Each is listed with the use that avoids it.
   registers decide from the unsynchronized error flag, so a transfer can
   end malformed and the next one can be lost. The system asserts
   ``rst_n`` only while no engine access is open over AHB-Lite.
+- An engine access that is open as ``rst_n`` falls waits, with
+  ``hreadyout`` low, until ``rst_n`` rises, and then ends with ERROR. The
+  bus is held for the whole reset, and a power-down waits for its end.
+  The host makes no engine access from the time it asks for an engine
+  reset until ``rst_n`` has risen again.

@@ -609,11 +609,14 @@ the runs with the reset named count. The mutant stays listed.
 10. Revision 1.3 Port Checks
 ============================
 
-Revision 1.3's test patch adds six checks to existing runs, since the
+Revision 1.3's test patch adds seven checks to existing runs, since the
 bench allows no more runs. The table below gives each check, its run and
 what it requires. The first five failed on the RTL before the corrections
 of plan section 16.11 and pass on the corrected RTL, in the simulator and
-in Verilator (run 025). All 12 runs took 4.2 s in Verilator. The
+in Verilator (run 025). The access-in-reset check and the read-across-reset
+check in its present form failed in the simulator on the RTL before the
+crossing's answer in reset (plan section 16.11) and pass on the RTL with
+it, in the simulator and, for the ``power`` run, in Verilator (run 029). All 12 runs took 4.2 s in Verilator. The
 event-latency check answers a mutant that survived the sign-off command's
 mutant check (run 027).
 
@@ -632,11 +635,19 @@ Replaced push      ``modes``       a push replaced by a delay cut, in four
 Power-down in      ``power``       ``pwr_req`` falls 4, 17 or 40 cycles into
 reset                              an ``rst_n`` held low: OFF with ``pwr_ack``
                                    low follows, then a wake answers again
+Access in reset    ``power``       a read of ``START_PC`` or of a bank word, or
+                                   a write of ``START_PC``, with ``rst_n``
+                                   falling 0 or 1 ``clk`` cycles after its
+                                   address phase and held low, and ``pwr_req``
+                                   falling 4 to 43 cycles later (6 trials):
+                                   ERROR within 16 ``hclk`` cycles of the fall
+                                   of ``rst_n``, then OFF with ``pwr_ack`` low
+                                   and ``rst_n`` still low, then a wake answers
+                                   again
 Read across reset  ``reset_core``  a ``START_PC`` read with ``rst_n`` low for
-                                   200 cycles from each of 31 offsets ends OKAY
-                                   with its value before ``rst_n`` rises, or
-                                   ERROR after it, and the next transfers are
-                                   taken
+                                   200 cycles from each of 31 offsets ends
+                                   before ``rst_n`` rises, OKAY with its value
+                                   or ERROR, and the next transfers are taken
 Event latency      ``ahb``         a push with the event bit after 0 to 15 NOPs,
                                    with ``IRQEN`` on the event alone: ``irq``
                                    rises at most 1 ``clk`` cycle and 4 ``hclk``
@@ -644,9 +655,15 @@ Event latency      ``ahb``         a push with the event bit after 0 to 15 NOPs,
                                    edges before the rise of ``m_axis_tvalid``
 =================  ==============  ===============================================
 
-The read-across-reset check was seen to fail on the earlier RTL only in a
-copy of the bench without the reset-and-events check, which fails first in
-the same run (5 of 31 offsets ended with ERROR while ``rst_n`` was low).
+The read-across-reset check was seen to fail on the RTL before the port
+corrections only in a copy of the bench without the reset-and-events check,
+which fails first in the same run. The access-in-reset check lets
+``rst_n`` fall only after the strip has taken the address. The one-lane
+build has no ``stream_copy`` case, so the ``power`` run fails there before
+it reaches the power-down checks. Those two checks were run at one lane in
+a copy of the bench whose ``power`` run holds only the power-up, the wake
+and the two checks, and the access-in-reset check failed there on the RTL
+before its correction and passed on the corrected RTL (run 029).
 The event-latency check places the X stage by the rise of
 ``m_axis_tvalid`` (interface specification, section 8) and confirms the
 write cycle by ``LAST_WRITE``, but does not check the rise itself. The
