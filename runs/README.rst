@@ -96,4 +96,8 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 027e   027d, kernel window         signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
 027f   027d, whole run             signed off      +28.5      0          +4.1        --        0      7,149        ``027_release_1_5_hold_cells.rst``
 028    release run, 1.4 to 1.5     1.4-1.5 signed  --         --         --          --        --     --           ``028_release_run.rst``
+029a   1.5 answer in reset         routed          -20.5 LT   -334.5 LT  +5.1 LT     --        --     --           ``029_release_1_5_reset_access.rst``
+029b   one clock gate a feed net   routed          +13.7 LT   0 LT       +5.2 LT     --        0      7,136        ``029_release_1_5_reset_access.rst``
+029c   029b, kernel window         signed off      +15.2      0          +4.9        --        0      7,136        ``029_release_1_5_reset_access.rst``
+029d   029b, whole run             signed off      +15.2      0          +4.9        --        0      7,136        ``029_release_1_5_reset_access.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================

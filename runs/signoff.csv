@@ -16,34 +16,34 @@ yaqui_bpe,timed_endpoints,67561
 yaqui_bpe,wire_length_um,312015
 yaqui_bpe_dft,bench_cmacs_per_cycle,3
 yaqui_bpe_dft,bench_matmul_cycles,31
-yaqui_bpe_dft,cell_area_um2,7149.16
+yaqui_bpe_dft,cell_area_um2,7135.57
 yaqui_bpe_dft,core_area_um2,17375.1
 yaqui_bpe_dft,die_area_um2,17951.7
 yaqui_bpe_dft,excepted_endpoints,1385
 yaqui_bpe_dft,exceptions,15
-yaqui_bpe_dft,hold_slack_ns,0.004121
+yaqui_bpe_dft,hold_slack_ns,0.004932
 yaqui_bpe_dft,max_delays_ns,1
 yaqui_bpe_dft,period_ns,1.01725
-yaqui_bpe_dft,power_mw,72.3923
-yaqui_bpe_dft,setup_slack_ns,0.028521
-yaqui_bpe_dft,synth_cells,41517
+yaqui_bpe_dft,power_mw,72.1918
+yaqui_bpe_dft,setup_slack_ns,0.015157
+yaqui_bpe_dft,synth_cells,41511
 yaqui_bpe_dft,timed_endpoints,68476
-yaqui_bpe_dft,wire_length_um,331345
+yaqui_bpe_dft,wire_length_um,339402
 yaqui_bpe_dft_workload,bench_cmacs_per_cycle,3
 yaqui_bpe_dft_workload,bench_matmul_cycles,31
-yaqui_bpe_dft_workload,cell_area_um2,7149.16
+yaqui_bpe_dft_workload,cell_area_um2,7135.57
 yaqui_bpe_dft_workload,core_area_um2,17375.1
 yaqui_bpe_dft_workload,die_area_um2,17951.7
 yaqui_bpe_dft_workload,excepted_endpoints,1385
 yaqui_bpe_dft_workload,exceptions,15
-yaqui_bpe_dft_workload,hold_slack_ns,0.004121
+yaqui_bpe_dft_workload,hold_slack_ns,0.004932
 yaqui_bpe_dft_workload,max_delays_ns,1
 yaqui_bpe_dft_workload,period_ns,1.01725
-yaqui_bpe_dft_workload,power_mw,36.2385
-yaqui_bpe_dft_workload,setup_slack_ns,0.028521
-yaqui_bpe_dft_workload,synth_cells,41517
+yaqui_bpe_dft_workload,power_mw,36.2078
+yaqui_bpe_dft_workload,setup_slack_ns,0.015157
+yaqui_bpe_dft_workload,synth_cells,41511
 yaqui_bpe_dft_workload,timed_endpoints,68476
-yaqui_bpe_dft_workload,wire_length_um,331345
+yaqui_bpe_dft_workload,wire_length_um,339402
 yaqui_bpe_eco1,bench_cmacs_per_cycle,3
 yaqui_bpe_eco1,bench_matmul_cycles,31
 yaqui_bpe_eco1,cell_area_um2,7153.84
