@@ -850,16 +850,16 @@ SDCs are not committed, and ``make dft_views`` builds them.
 The coverage report gives the fault counts by class and group with their
 formulas, the test coverage, the pattern count and the scan test time at
 100 MHz. Release 1.5 is released against the 98% bar of the plan, section
-15.7, and reaches it. The table below gives the figures of run 027, whose
+15.7, and reaches it. The table below gives the figures of run 029, whose
 patterns and coverage report are those handed off.
 
 ==============================  ==========================================
 Figure                          Release 1.5
 ==============================  ==========================================
-Test coverage, design without   99.14% (293,594 of 296,140 counted
-unused spares                   collapsed faults), fault coverage 91.22%
-Patterns                        1,409, 4 of them chain tests
-Scan test time at 100 MHz       14.129 ms, power-up of 75 cycles included
+Test coverage, design without   99.10% (291,332 of 293,982 counted
+unused spares                   collapsed faults), fault coverage 91.34%
+Patterns                        1,425, 4 of them chain tests
+Scan test time at 100 MHz       14.289 ms, power-up of 75 cycles included
 March test                      69,122 transfers, as release 1.4.1's
 ==============================  ==========================================
 

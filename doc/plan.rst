@@ -1757,8 +1757,14 @@ global route and on the routed block, and may use the RVT delay cells
 HB1xp67 and HB2xp67 beside the LVT ones. Padding every end that met the
 margin narrowly, as the repair does by default, took 1,683 hold buffers
 (about 128 um2) in run 026, 1,225 of them on scan inputs that kept 15 ps
-or more after routing, and left the block at 57.6%. Run 027 has 516 hold
-cells (about 31 um2) and 56.8%.
+or more after routing, and left the block at 57.6%. The layout of run
+029 has 727 hold cells and 56.7%.
+
+Each memory's clock gate takes the clock one buffer ahead of the nearest
+register leaf, as in release 1.4, but no feed net takes more than one
+gate. Five of the profile tables' gates on one net made it 30 ps later
+than the other feed nets, and the address table's read paths missed
+setup by 20.5 ps (run 029).
 
 16.8 Protocol
 -------------
@@ -1838,7 +1844,7 @@ Stuck-at test coverage              at least 98% of the design without its
 ==================================  ==========================================
 
 The table below gives what release 1.5 reached against release 1.4.1,
-from run 027 and runs 027e and 027f for release 1.5, with its corrected
+from run 029 and runs 029c and 029d for release 1.5, with its corrected
 entry, port corrections and hold repair, and runs 015f and 017 for
 release 1.4.1. The release notes, section 8.3,
 give every figure with its run, power and drop included.
@@ -1846,16 +1852,16 @@ give every figure with its run, power and drop included.
 ==================================  ==============  ==============
 Figure                              Release 1.4.1   Release 1.5
 ==================================  ==============  ==============
-Placed standard cells               45,630          46,641
-Utilization                         56.1%           56.8%
-SLVT share                          3.4%            2.1%
-Setup at SS, ``func``               +35.2 ps        +28.5 ps
-Hold at FF, every mode              +2.5 ps         +4.1 ps
-Test coverage, design               92.02%          99.14%
-Fault coverage, design              85.02%          91.22%
-Shadow of the macros (AU)           16,860          1,830
-Patterns                            1,112           1,409
-Scan test time at 100 MHz           11.13 ms        14.13 ms
+Placed standard cells               45,630          46,461
+Utilization                         56.1%           56.7%
+SLVT share                          3.4%            2.5%
+Setup at SS, ``func``               +35.2 ps        +15.2 ps
+Hold at FF, every mode              +2.5 ps         +4.9 ps
+Test coverage, design               92.02%          99.10%
+Fault coverage, design              85.02%          91.34%
+Shadow of the macros (AU)           16,860          1,833
+Patterns                            1,112           1,425
+Scan test time at 100 MHz           11.13 ms        14.29 ms
 ==================================  ==============  ==============
 
 The bypass turned the shadow and nearly every aborted fault into
@@ -1863,10 +1869,11 @@ detected ones, and the complete search decided the faults that PODEM
 still aborted, so no test point was placed. The address table's read
 path, which takes a bypass gate, set the setup margin of the first
 layout at 7.2 ps. The ECO stage now rebuilds those gates with the read
-bit on their fastest input (run 023), and a lane path sets the margin.
-The corrected layouts of runs 023 and 026 stood 0.5 and 0.6 points above
-the utilization band, and hold repair that pads only the ends under the
-margin (section 16.7) brought run 027 to 56.8%.
+bit on their fastest input (run 023), and with one memory clock gate on
+each feed net (section 16.7) the same path sets the margin of run 029 at
+15.2 ps. The corrected layouts of runs 023 and 026 stood 0.5 and 0.6
+points above the utilization band, and hold repair that pads only the
+ends under the margin (section 16.7) keeps run 029 at 56.7%.
 
 16.11 Events, Push Count, Power-Down and Crossing Response
 ----------------------------------------------------------

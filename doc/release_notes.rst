@@ -35,17 +35,19 @@ Release  Part                         RTL                     ``clk``       Buil
          spare base
 1.4.1    release 1.4 with ECO 2 in    revision 1.2            983.04 MHz    ``make eco2``    015f, 016, 028
          metal
-1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     027e, 027f, 028
+1.5      test-ready part              revision 1.3            983.04 MHz    ``make dft``     029c, 029d, 030
 =======  ===========================  ======================  ============  ===============  ======================
 
 The earlier sign-off runs of releases 1.0 to 1.4.1 predate the
 ``capture`` mode that the specification's limits now bind. The release
 run of commit ``c13c43a`` signed off releases 1.0, 1.1 and 1.2 (run
 024a) and release 1.3 (run 024b) under the present limits, and the
-release run of commit ``2389dd9`` signed off releases 1.4, 1.4.1 and 1.5
+release run of commit ``2389dd9`` signed off releases 1.4 and 1.4.1
 (run 028). Release 1.4.1's kernel-window configuration failed there on
 its committed coverage report alone, whose text the pattern generator had
 outgrown, and passed once the report was remade (commit ``f56a0bd``).
+The release run of commit ``d7bc7d5`` signed off release 1.5 as laid out
+in run 029 (run 030).
 
 1.1 Figures
 -----------
@@ -810,10 +812,13 @@ first form of revision 1.3 took ``scan_en`` high at the release edge,
 which shifts every chain on the stitched netlist (runs 022k to 022m), and
 was corrected in place before release (run 023). In test mode each macro's
 read data is replaced by a value formed in the same cycle from its own
-inputs. With test mode off, the function is revision 1.2's, and the
-locked testbench and ECO 2's tests pass on it. The part is laid out
-afresh on release 1.4's die, grid and spare plan, with release 1.0's
-pins, and a new ``capture`` mode times every bypass path at 10 ns.
+inputs. With test mode off, the function is revision 1.2's but for the
+six behaviours at the ports that plan section 16.11 corrects, among them
+the ERROR answer to an engine access that waits in ``rst_n``. The part is
+laid out afresh on release 1.4's die, grid and spare plan, with release
+1.0's pins, and a new ``capture`` mode times every bypass path at 10 ns.
+Each memory's clock gate stands on a feed net of its own (plan section
+16.7).
 
 8.2 Build
 ---------
@@ -829,8 +834,8 @@ project's own checks and both sign-off configurations,
 (whole workload run).
 
 CI runs its 20 steps in six lanes. On a clean clone of commit
-``2389dd9``, alone on the machine, its steps passed in 839 s, against 40 to
-43 minutes in one lane at release 1.4.1. Its pattern step makes the CI
+``d7bc7d5`` its steps passed in 829 s, beside the release run's layout
+and test steps, against 40 to 43 minutes in one lane at release 1.4.1. Its pattern step makes the CI
 set with one retry pass and simulates 16 blocks of 16 of its patterns
 drawn with seed 1, and its bench step runs the coverage and mutant checks
 on revision 1.3 alone.
@@ -838,35 +843,34 @@ on revision 1.3 alone.
 8.3 Figures
 -----------
 
-The table below gives release 1.5's figures with revision 1.3's port
-corrections and the leaner hold repair. Run 027 measured the layout and
-made the test set at commit ``223c08e``, and runs 027e and 027f signed
-off both configurations.
+The table below gives release 1.5's figures. Run 029 measured the
+layout and made the test set at commit ``66cd221``, and runs 029c and
+029d signed off both configurations.
 
 =============================  ======================  ====================  =====
 Target                         Specification           Measured              Run
 =============================  ======================  ====================  =====
-Setup at SS, ``func``          WNS >= 0                +28.5 ps              027e
-Setup at SS, ``capture``       WNS >= 0                +122.5 ps             027e
-Hold at FF, every mode         WNS >= 0                +4.1 ps               027e
-Placed standard cells          about 50,000            46,641                027
-Utilization (plan)             56% (band 55-57%)       56.8%                 027
-SLVT share                     at most 28%             2.1%                  027
-Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      027
-Registers on scan chains       every one, but the      every one but the     027
+Setup at SS, ``func``          WNS >= 0                +15.2 ps              029c
+Setup at SS, ``capture``       WNS >= 0                +67.4 ps              029c
+Hold at FF, every mode         WNS >= 0                +4.9 ps               029c
+Placed standard cells          about 50,000            46,461                029
+Utilization (plan)             56% (band 55-57%)       56.7%                 029
+SLVT share                     at most 28%             2.5%                  029
+Spare reach, engine and strip  25 um, 27 um            23.9 um, 26.8 um      029
+Registers on scan chains       every one, but the      every one but the     029
                                listed set              controller and the
                                                        three test flops
-Stuck-at test coverage         at least 98%            99.14%, FC 91.22%     027
-Scan patterns, test time       --                      1,409, 14.129 ms      027
-Pattern simulation             every care bit matches  0 of 11,658,001       027
-Memory test, March C-          every macro             12 of 12 pass         027
-Power at the peak window, TT   --                      72.39 mW              027e
-Static IR drop, peak window    at most 2.4% at the     2.19% VDD_SW,         027e
-                               peak window             2.01% VSS,
-                                                       0.45% VDD_AON
-Workload power, whole run, TT  at most 57.3 mW (goal)  36.24 mW              027f
-Sign-off                       SIGNOFF PASS            SIGNOFF PASS, both    027e,
-                                                       configurations        027f
+Stuck-at test coverage         at least 98%            99.10%, FC 91.34%     029
+Scan patterns, test time       --                      1,425, 14.289 ms      029
+Pattern simulation             every care bit matches  0 of 11,790,387       029
+Memory test, March C-          every macro             12 of 12 pass         029
+Power at the peak window, TT   --                      72.19 mW              029c
+Static IR drop, peak window    at most 2.4% at the     2.30% VDD_SW,         029c
+                               peak window             2.00% VSS,
+                                                       0.49% VDD_AON
+Workload power, whole run, TT  at most 57.3 mW (goal)  36.21 mW              029d
+Sign-off                       SIGNOFF PASS            SIGNOFF PASS, both    029c,
+                                                       configurations        029d
 =============================  ======================  ====================  =====
 
 8.4 Runs
@@ -885,7 +889,12 @@ of that layout in the project's working tree. Run 027 brought the
 utilization into the band with a leaner hold repair, made the test set
 again, and signed off both configurations in the working tree (runs 027e
 and 027f). The release run of commit ``2389dd9`` signed them off from a
-clean checkout (run 028).
+clean checkout (run 028). Run 029 laid out revision 1.3 afresh with the
+ERROR answer to an engine access that waits in ``rst_n`` and one memory
+clock gate on each feed net, made the test set again, and signed off
+both configurations in the working tree (runs 029c and 029d). The
+release run of commit ``d7bc7d5`` signed them off from a clean checkout
+(run 030).
 
 9. Known Limitations
 ====================
@@ -1058,9 +1067,10 @@ The points below were found by probes or by reasoning, and stay open.
 -------------------
 
 - Release 1.5's hold repair pads only the ends under its margin, which
-  leaves +4.1 ps of hold at FF (run 027) against +5.9 ps with the default
-  padding (run 026), and its utilization stands 0.2 points under the top
-  of its band.
+  leaves +4.9 ps of hold at FF (run 029) against +5.9 ps with the default
+  padding (run 026), and its utilization stands 0.3 points under the top
+  of its band. Its static drop on VDD_SW over the peak window is 2.30%,
+  0.1 points under the 2.4% bar (run 029).
 - ``make signoff`` writes a lane's step log and the sign-off log of the
   configuration that bears the lane's name into the same file, so the
   sign-off run's output replaces the lane's step output there. The

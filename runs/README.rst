@@ -100,4 +100,5 @@ Run    Design                      Stage reached   WNS (ps)   TNS (ps)   Hold (p
 029b   one clock gate a feed net   routed          +13.7 LT   0 LT       +5.2 LT     --        0      7,136        ``029_release_1_5_reset_access.rst``
 029c   029b, kernel window         signed off      +15.2      0          +4.9        --        0      7,136        ``029_release_1_5_reset_access.rst``
 029d   029b, whole run             signed off      +15.2      0          +4.9        --        0      7,136        ``029_release_1_5_reset_access.rst``
+030    release run, 1.5            1.5 signed off  --         --         --          --        --     --           ``030_release_run.rst``
 =====  ==========================  ==============  =========  =========  ==========  ========  =====  ===========  ======================
